@@ -1,0 +1,346 @@
+Coswig-DSP interface
+====================
+
+This document gives what you see at the pins of ``coswig``: the ports and
+their timing at the board, the SPI protocol and register map, the result
+frame, what each reset does, and the outcome wherever two requests meet on
+one register or resource. The processing behind it is in the
+*Coswig-DSP specification*.
+
+Ports
+-----
+
+Every signal passes a pad of the kit: ``sg13g2_IOPadIn`` for inputs and
+``sg13g2_IOPadOut16mA`` for outputs. Supply pads are the kit's core and I/O
+supply pads.
+
+.. list-table::
+   :header-rows: 1
+
+   * - port
+     - direction
+     - side
+     - clock
+     - function
+   * - ``adc_data[23:0]``
+     - in
+     - west
+     - ``adc_clk``, both edges
+     - rising launch: beat A (11:0), beat B (23:12); falling launch: reference A, reference B
+   * - ``adc_clk``
+     - in
+     - west
+     -
+     - ADC sample clock, 50 MHz
+   * - ``sweep_sync``
+     - in
+     - west
+     - asynchronous
+     - a rising edge marks a sweep start
+   * - ``res_data[7:0]``
+     - out
+     - east
+     - ``res_clk``, both edges
+     - result byte
+   * - ``res_clk``
+     - out
+     - east
+     -
+     - forwarded result clock, ``clk``/4, low between frames
+   * - ``res_frame``
+     - out
+     - east
+     - ``res_clk``, both edges
+     - high while the frame's 16 bytes are sent
+   * - ``clk``
+     - in
+     - north
+     -
+     - core clock, 115 MHz; test clock
+   * - ``rst_n``
+     - in
+     - north
+     - asynchronous
+     - chip reset, active low
+   * - ``spi_sck``
+     - in
+     - north
+     -
+     - SPI clock, mode 0, up to 20 MHz
+   * - ``spi_cs_n``
+     - in
+     - north
+     - ``spi_sck``
+     - SPI chip select, active low
+   * - ``spi_mosi``
+     - in
+     - north
+     - ``spi_sck``
+     - SPI data in
+   * - ``spi_miso``
+     - out
+     - north
+     - ``spi_sck``
+     - SPI data out, driven 0 while ``spi_cs_n`` is high
+   * - ``irq``
+     - out
+     - north
+     - asynchronous
+     - interrupt, active high level
+   * - ``test_mode``
+     - in
+     - south
+     - static
+     - 1 selects scan test
+   * - ``scan_en``
+     - in
+     - south
+     - ``clk`` in test
+     - 1 shifts the scan chains
+   * - ``scan_in[3:0]``
+     - in
+     - south
+     - ``clk`` in test
+     - scan chain inputs
+   * - ``scan_out[3:0]``
+     - out
+     - south
+     - ``clk`` in test
+     - scan chain outputs
+
+Board timing
+------------
+
+All delays are at the pad pin.
+
+.. list-table::
+   :header-rows: 1
+
+   * - ports
+     - reference
+     - budget
+   * - ``adc_data``
+     - each edge of ``adc_clk``
+     - input delay 0.8 ns min, 4.0 ns max
+   * - ``res_data``, ``res_frame``
+     - each edge of ``res_clk``
+     - output delay 8.0 ns, 10 pF load
+   * - ``spi_mosi``, ``spi_cs_n``
+     - rising ``spi_sck``
+     - input delay 20 ns
+   * - ``spi_miso``
+     - rising ``spi_sck``
+     - output delay 25 ns
+   * - ``scan_in``, ``scan_en``, ``scan_out``
+     - ``clk`` (50 ns in test)
+     - 40% of the period, timed only in test
+   * - ``sweep_sync``, ``rst_n``, ``irq``
+     - none
+     - asynchronous, at most 8.0 ns to the first register
+
+Every output is specified into 10 pF and every input is driven by a
+``sg13g2_buf_4``. A result byte is launched 1.5 ``clk`` cycles ahead of
+the ``res_clk`` edge that it belongs to, so it is stable about 13.0 ns
+before and 4.3 ns after that edge at the chip.
+
+Result frame
+------------
+
+A frame is 16 bytes. Byte 0 is sent on the first rising edge of
+``res_clk``, byte 1 on the falling edge after it, and so on. Multi-byte
+fields are little-endian.
+
+.. list-table::
+   :header-rows: 1
+
+   * - byte
+     - field
+   * - 0
+     - 0xA5, frame marker
+   * - 1
+     - sweep sequence number, counting accepted sweeps from 0 after reset, modulo 256
+   * - 2
+     - flags: bit 0 refined, bit 1 laser A short, bit 2 laser B short, bit 3 window invalid,
+       bit 4 previous sweep lost, bit 5 reseeded, bit 6 slip corrected, bit 7 slip ambiguous
+   * - 3
+     - sweeps dropped since the last frame, saturating at 255
+   * - 4 to 6
+     - range, 24 bits
+   * - 7, 8
+     - laser A peak position, 1/64 bin
+   * - 9, 10
+     - laser B peak position, 1/64 bin
+   * - 11, 12
+     - laser A phase change, signed, 65,536 to a turn
+   * - 13, 14
+     - laser B phase change, signed
+   * - 15
+     - XOR of bytes 0 to 14
+
+A phase change that is not usable is sent as 0. A frame that is cut by
+BIST has fewer than 16 bytes under ``res_frame``, and you should discard
+it.
+
+SPI protocol
+------------
+
+The port is an SPI mode 0 slave, most significant bit first. MOSI is
+sampled on the rising edge of ``spi_sck``. Each MISO bit is launched on the
+rising edge that samples the MOSI bit before it, so you sample it on the
+next rising edge, one full period later. The first MISO bit is driven when
+``spi_cs_n`` falls.
+
+A transfer starts with a command byte: bit 7 is 1 for a write and 0 for a
+read, bits 6:0 the register address.
+
+* Write: each following 16-bit word is written to that address when its
+  last bit is sampled. A burst of words repeats the address, which suits
+  ``WIN_DATA``.
+* Read: one dummy byte follows, during which the register is read, then
+  16 data bits on MISO. Later bits read as 0.
+
+A transfer counts only if ``spi_cs_n`` fell at least 100 ns after
+``rst_n`` rose. ``spi_cs_n`` high clears the frame logic, so a transfer
+that ends before a word is complete leaves nothing behind. A word that is
+complete is held apart from the frame logic until the core has taken it,
+so it lands even when ``spi_cs_n`` rises half a period after its last bit.
+Give at least 1 us between transfers.
+
+Registers
+---------
+
+.. list-table::
+   :header-rows: 1
+
+   * - address
+     - name
+     - access
+     - reset
+     - bits
+   * - 0x00
+     - ``ID``
+     - R
+     - 0xC05A
+     - chip identifier
+   * - 0x01
+     - ``CTRL``
+     - RW
+     - 0x0000
+     - 0 ``enable``: accept sweeps; 1 ``window_valid``: the window is loaded
+   * - 0x02
+     - ``STATUS``
+     - R
+     - 0x0000
+     - 0 sweep active; 1 transform busy; 2 BIST running; 3 window valid
+   * - 0x03
+     - ``IRQ_FLAGS``
+     - R/W1C
+     - 0x0000
+     - 0 frame sent; 1 sweep dropped; 2 BIST done; 3 short sweep
+   * - 0x04
+     - ``IRQ_ENABLE``
+     - RW
+     - 0x0000
+     - one enable for each flag
+   * - 0x05
+     - ``MIN_SWEEP``
+     - RW
+     - 0x0800
+     - minimum sets between accepted sweep starts
+   * - 0x06
+     - ``RANGE_SCALE``
+     - RW
+     - 0x0100
+     - unsigned range scale
+   * - 0x07
+     - ``PHASE_SCALE``
+     - RW
+     - 0x0100
+     - signed phase scale
+   * - 0x08
+     - ``TRACK_WINDOW``
+     - RW
+     - 0x0400
+     - largest allowed difference between refined and coarse range
+   * - 0x09
+     - ``DROPPED``
+     - R/W1C
+     - 0x0000
+     - sweeps dropped since cleared, saturating
+   * - 0x0A
+     - ``BIST_CMD``
+     - W
+     -
+     - write 0xB157 to start BIST; other values are ignored
+   * - 0x0B
+     - ``BIST_STATUS``
+     - R
+     - 0x0000
+     - 8:0 failing macros (bit 8 the window macro), 14 fail, 15 done
+   * - 0x0C
+     - ``SWEEPS``
+     - R
+     - 0x0000
+     - accepted sweeps, modulo 65,536
+   * - 0x0D
+     - ``RANGE_LOW``
+     - R
+     - 0x0000
+     - last reported range, bits 15:0
+   * - 0x0E
+     - ``RANGE_HIGH``
+     - R
+     - 0x0000
+     - last reported range, bits 23:16
+   * - 0x10
+     - ``WIN_ADDR``
+     - RW
+     - 0x0000
+     - 8:0 next window address
+   * - 0x11
+     - ``WIN_DATA``
+     - W
+     -
+     - coefficient for ``WIN_ADDR``, which then counts up
+
+A read of an unused address returns 0 and a write to one is ignored. A
+write to ``WIN_DATA`` clears ``CTRL.window_valid``. After loading all 512
+coefficients, set it again.
+
+``irq`` is high while any flag in ``IRQ_FLAGS`` is set with its enable. It
+stays high until you clear the flag.
+
+Resets
+------
+
+``rst_n`` low resets every register of every domain at once, without a
+clock. Each domain leaves reset on its own clock: ``clk`` two cycles after
+``rst_n`` rises, ``adc_clk`` two cycles after. The minimum low time of
+``rst_n`` is 100 ns. Sample sets that arrive before the ``clk`` domain has
+left reset are dropped, and a sweep can start only with a ``sweep_sync``
+edge that follows the release. The macros keep their contents, but every
+buffer is marked empty and ``CTRL.window_valid`` is 0.
+
+``spi_cs_n`` high is the SPI port's own reset. It clears the frame logic
+and nothing else, at any time. A transfer that is cut short loses its
+incomplete word.
+
+Requests that meet
+------------------
+
+* A coefficient write and a window read in one cycle: the read goes first,
+  the write waits. The sweep being windowed is marked window-invalid.
+* A hardware flag set and a W1C clear of ``IRQ_FLAGS`` or ``DROPPED`` in
+  one cycle: the flag stays set, and the counter counts.
+* A write to ``CTRL``, ``MIN_SWEEP`` or a scale register while sweeps run:
+  ``CTRL.enable`` and ``MIN_SWEEP`` act on the next sweep start, the scales
+  on the next range step.
+* ``BIST_CMD`` while sweeps run: the sweep in progress and all work in
+  flight are dropped without frames, a frame being sent is cut, and BIST
+  starts two cycles after the macros have gone idle. The next frame is
+  that of the first sweep after BIST.
+* A register read and a hardware update in one cycle: you read the value
+  from before the update.
+* A sweep start while a transform is running or waiting: the sweep that
+  ends is dropped, ``DROPPED`` and ``IRQ_FLAGS`` bit 1 count it, and the
+  next accepted sweep carries the previous-sweep-lost flag.
