@@ -292,6 +292,11 @@ Registers
      - R
      - 0x0000
      - last reported range, bits 23:16
+   * - 0x0F
+     - ``FFT_CYCLES``
+     - R
+     - 0x0000
+     - length of the last transform in ``clk`` cycles, from its start to its last write
    * - 0x10
      - ``WIN_ADDR``
      - RW

@@ -155,8 +155,9 @@ Readout (``fft_engine`` to ``peak_finder``)
      - 1 (in)
      - pulse: the peak unit has finished reading; the buffer is free
 
-Also from ``fft_engine``: ``fft_busy`` (level), ``sweep_dropped`` (pulse),
-``fft_cycles`` is not a port.
+Also from ``fft_engine``: ``fft_busy`` (level, high from a transform's start
+to its last write; ``register_file`` counts its length for ``FFT_CYCLES``)
+and ``sweep_dropped`` (pulse).
 
 Peaks (``peak_finder`` to ``range_tracker``)
 --------------------------------------------
