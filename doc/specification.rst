@@ -309,8 +309,9 @@ crossing near the start moves in or out of the record. A one-point shift
 turns bin *k* by 2 pi k/1024, which would otherwise read as movement.
 
 A laser's phase change is usable when its reference bit was set, the slip
-is not ambiguous, and the sweep's buffer does not carry the
-previous-sweep-lost flag. That flag is stored with the next accepted sweep
+is not ambiguous, the sweep has 1,024 points on that laser and a valid
+window, and the sweep's buffer does not carry the previous-sweep-lost
+flag. That flag is stored with the next accepted sweep
 when a sweep is dropped, so the reference of the sweep before the drop is
 still used by the sweep that was already in flight, and only the sweep
 after the gap ignores it.

@@ -1,0 +1,186 @@
+Design review
+=============
+
+The plan was reviewed against the requirements before design work began,
+by working concrete cases through it: area and pin counts against the
+floorplan, timing budgets across boundaries and corners, clocks, power,
+and the design's own hazards. A second reading added the cases C1 to C6.
+Each row gives the failing case, its severity, the fix that is now in the
+*Coswig-DSP specification* or the *Coswig-DSP interface*, and the run or
+check that covers it. Severity is high where a requirement or a sign-off
+check fails, medium where one fails only in a corner of operation, and
+low for a misstatement.
+
+The bench runs named below are described in *Coswig-DSP verification*.
+A run or check that has not passed yet is listed in ``tb/pending`` or
+``signoff/pending``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 8 32 20
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - R1
+     - A short sweep that was zero-filled cost up to 462 extra cycles, so
+       its latency reached 6,735 cycles and the next healthy sweep was
+       dropped as an overrun.
+     - high
+     - No zero writes. Each laser's point count stays with its buffer, and
+       stage 0 of the transform reads zero at or above it.
+     - bench run ``short`` (0, 100 and 600 points on one laser)
+   * - R2
+     - A free-running ``res_clk`` quantized frame starts to every second
+       or fourth cycle, so latency spread by up to 4 cycles.
+     - high
+     - ``res_clk`` runs only during frames and starts a fixed count after
+       the range step.
+     - bench run ``workload``, figure ``latency_spread_cycles``
+   * - R3
+     - Output registers on ``clk`` were timed against the ``res_clk``
+       edge 4.35 ns later, about -4.6 ns on every ``res_data`` bit.
+     - high
+     - Output registers on the ``clk``/2 clock ``res_clk_launch``, each
+       byte 1.5 ``clk`` cycles ahead of its edge.
+     - sign-off timing on ``res_data`` and ``res_frame``, ``func``, slow
+       and fast
+   * - R4
+     - ``spi_miso`` launched on the falling edge had 25 ns against a 25 ns
+       output delay, about -5.4 ns.
+     - high
+     - MISO launched on the rising edge that samples the previous bit.
+     - sign-off timing on ``spi_miso``, bench runs at 20 MHz SPI
+   * - R5
+     - The input pad's falling edge is 0.68 ns slower than its rising
+       edge at the slow corner, which ate the 0.8 ns ADC hold window.
+     - high
+     - Data paths about 2 ns longer than the clock path, falling-edge
+       capture registers listed as clocked apart, registers at the west
+       edge of the band.
+     - sign-off hold and clocks checks on ``adc_data``, slow and fast
+   * - R6
+     - ``irq`` held to 40% of the clock into 10 pF failed with no wire,
+       and scan outputs failed the same way when timed in ``func``.
+     - medium
+     - ``irq`` is an asynchronous level bounded by ``set_max_delay``;
+       scan ports are timed only in ``shift`` and ``capture``.
+     - sign-off ``sdc`` and ``slack`` in every mode
+   * - R7
+     - The kit's Liberty times ``A_DOUT`` from ``A_CLK`` alone, so a
+       separate BIST clock was either unclocked in timing or unsafe on
+       silicon.
+     - high
+     - ``A_CLK`` and ``A_BIST_CLK`` of each macro on one net.
+     - sign-off timing in ``bist``, gate-level BIST run on the final
+       netlist
+   * - R8
+     - BIST started during processing broke the macros' rule of no access
+       around an ``A_BIST_EN`` change and left the window at zero while
+       frames went out unflagged.
+     - high
+     - BIST only from idle: sweeps stopped, work in flight aborted,
+       ``A_MEN`` low two cycles around each ``A_BIST_EN`` change, window
+       marked invalid until reloaded.
+     - bench run ``bist``
+   * - R9
+     - A ringing ``sweep_sync`` started an empty sweep, two transforms
+       queued and the buffers ran out.
+     - medium
+     - Any sweep that ends while a transform runs or waits is dropped;
+       edges sooner than ``MIN_SWEEP`` are ignored.
+     - bench run ``fast``
+   * - R10
+     - A per-domain reset synchronizer on ``spi_sck`` lost the first two
+       bits, and a reset in mid-burst could misframe coefficient bits as
+       a command.
+     - high
+     - SPI frame logic cleared asynchronously by ``spi_cs_n`` high or
+       ``rst_n`` low; a transfer counts only if it began after reset.
+     - bench run ``resets``
+   * - R11
+     - The phase change was taken between different bins when the peak
+       moved, and against a stale reference after reset or a drop.
+     - high
+     - Per-laser previous bin, angle and valid bit; the current value is
+       taken at the previous bin.
+     - bench runs ``workload`` (bin crossing) and ``resets``
+   * - R12
+     - 53% utilization computed from the synthesized area came to about
+       60% on the final layout.
+     - medium
+     - Utilization is measured on the final layout; the width is derived
+       from it.
+     - ``scripts/check_floorplan.py`` on the placed design
+   * - R13
+     - If buffer roles advanced only at sweep ends, the result left at
+       about 6,720 cycles.
+     - medium
+     - A buffer becomes the readout buffer when its transform ends.
+     - bench run ``workload``, figure ``latency_cycles``
+   * - R14
+     - X[k] and X[N-k] share a bank for 170 of 511 bins.
+     - low
+     - Read schedule of about 681 cycles, within the 750-cycle step.
+     - bench run ``workload``, figure ``latency_cycles``
+   * - R15
+     - The plan called all macro setup times negative; ``A_WEN`` and
+       ``A_MEN`` need up to 0.85 ns.
+     - low
+     - Wire budget to the farthest bank taken as about 6 ns.
+     - sign-off setup at the SRAM pins
+   * - C1
+     - The host raises ``spi_cs_n`` half a period after the last bit of a
+       write. The write request could take 34 ns to reach the core, but
+       ``spi_cs_n`` cleared the frame logic at 25 ns, so the write was
+       lost or took cleared data.
+     - high
+     - A completed word's address, data and request toggle are held in
+       registers that only ``rst_n`` clears.
+     - bench run ``spi_late_cs``
+   * - C2
+     - ``sweep_sync`` is asynchronous to ``adc_clk``, so the first sample
+       of a sweep moves by one sample. A crossing near the start then
+       moves in or out of the record, the record shifts by one point, and
+       a stationary target at bin 200 showed a 70 degree phase change.
+     - high
+     - Each laser's crossing offset is kept. A shift of one crossing is
+       corrected by 2 pi k/1024, and an ambiguous one makes the phase
+       change unusable.
+     - bench run ``jitter``
+   * - C3
+     - The plan could be read with the rising edge as the capture edge of
+       the beats, which swaps beats and references on the real ADC, and
+       it did not say which two captures form one set.
+     - medium
+     - The interface gives each launch edge's channels, their capture
+       edges, and the pairing of a set.
+     - every bench run drives beats from the rising and references from
+       the falling launch edge
+   * - C4
+     - A dropped sweep cleared the phase reference at once. The sweep in
+       flight then went out unrefined, and the sweep after it used a
+       reference two sweeps old without a flag.
+     - medium
+     - A dropped sweep sets a previous-sweep-lost flag on the next
+       accepted sweep's buffer, and only that sweep ignores the
+       reference.
+     - bench run ``fast``
+   * - C5
+     - A window reload during sweeps met coefficient reads on the one
+       port with no rule, and frames of sweeps windowed during the load
+       went out marked valid.
+     - high
+     - Coefficient writes wait for a cycle without a read. Window-valid
+       is stored per sweep, set only if no write was pending or done
+       during the whole sweep.
+     - bench run ``reload``
+   * - C6
+     - With synchronizer stages reset to 0 and only the history flop to
+       1, a ``sweep_sync`` high at reset release produced an edge and
+       started a false sweep.
+     - medium
+     - Both synchronizer stages and the history flop reset to 1.
+     - bench run ``resets``
