@@ -114,8 +114,11 @@ Sweep control
 The ``resampler`` reads one set from the FIFO whenever one is present and
 numbers the sets of the stream. A tagged set starts a new sweep when
 processing is enabled (``CTRL.enable`` = 1, no BIST running) and either no
-sweep has started since reset or BIST, or at least ``MIN_SWEEP`` sets have
-passed since the last accepted start. Other tags are ignored. The tagged
+sweep has started since processing was last enabled, or at least
+``MIN_SWEEP`` sets have passed since the last accepted start. Tags that
+come sooner than 3 sets (``TAPS`` 2 or 3), 4 sets (``TAPS`` 4 or 5) or
+5 sets (``TAPS`` 6) after the last accepted start are always ignored,
+because the interpolator still holds that sweep's last points. Other tags are ignored. The tagged
 set is sample 0 of the new sweep. An accepted start ends the sweep before
 it, if that one has not ended already.
 

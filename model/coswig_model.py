@@ -15,6 +15,9 @@ TAPS = 4
 OFFSET_LIMIT = 0xFFFF
 RANGE_LIMIT = (1 << 24) - 1
 
+# Start tags closer than this to the last start are ignored, by TAPS
+SHORTEST_SWEEP = {2: 3, 3: 3, 4: 4, 5: 4, 6: 5}
+
 # Timeline in sample sets
 CLK_NS = 8.695
 ADC_NS = 20.0
@@ -643,6 +646,8 @@ class Chip:
     def write_register(self, address, data, time):
         if address == CTRL:
             self.registers[CTRL] = data & 0x3
+            if not data & 0x1:
+                self.started = False
             if not data & 0x2 and self.active:
                 self.active.window_valid = False
         elif address in (MIN_SWEEP, RANGE_SCALE, PHASE_SCALE, TRACK_WINDOW, IRQ_ENABLE):
@@ -691,6 +696,8 @@ class Chip:
             return False
         if not self.started:
             return True
+        if n - self.last_start < SHORTEST_SWEEP[self.taps]:
+            return False
         return n - self.last_start >= self.registers[MIN_SWEEP]
 
     def start_sweep(self, n):
