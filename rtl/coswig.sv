@@ -1,5 +1,7 @@
 // Coswig-DSP chip top with pad ring
-module coswig (
+module coswig #(
+  parameter int TAPS = 4
+) (
   input  logic [23:0] adc_data,
   input  logic        adc_clk,
   input  logic        sweep_sync,
@@ -334,7 +336,9 @@ module coswig (
   (* keep *) sg13g2_IOPadVss u_pad_vss_south_0 ();
 
   // Core
-  coswig_core u_core (
+  coswig_core #(
+    .TAPS(TAPS)
+  ) u_core (
     .adc_data  (adc_data_p2c),
     .adc_clk   (adc_clk_p2c),
     .sweep_sync(sweep_sync_p2c),

@@ -1,5 +1,7 @@
 // Coswig-DSP core
-module coswig_core (
+module coswig_core #(
+  parameter int TAPS = 4
+) (
   input  logic [23:0] adc_data,
   input  logic        adc_clk,
   input  logic        sweep_sync,
@@ -170,7 +172,9 @@ module coswig_core (
     .sample_ref_b (sample_ref_b)
   );
 
-  resampler u_resampler (
+  resampler #(
+    .TAPS(TAPS)
+  ) u_resampler (
     .clk              (clk),
     .rst_n            (core_rst_n),
     .sample_valid     (sample_valid),
