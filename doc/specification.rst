@@ -181,6 +181,26 @@ samples, and samples before the first set after reset are zero. A point
 whose taps reach past the sweep's last set waits for the sets that follow.
 When both lasers cross at one sample, laser A is interpolated first.
 
+``TAPS`` is 2. The plan sets it to the value whose first synthesis lands
+nearest the 33,000-cell estimate, and every value gave more logic cells
+than that (run ``taps``, ORFS synthesis with ABC's buffers left out):
+
+.. list-table::
+   :header-rows: 1
+
+   * - ``TAPS``
+     - logic cells
+     - flip-flops
+   * - 2
+     - 39,780
+     - 5,456
+   * - 3
+     - 42,687
+     - 5,583
+   * - 4
+     - 44,821
+     - 5,636
+
 Windowing
 ~~~~~~~~~
 

@@ -11,7 +11,7 @@ import numpy as np
 # Sizes
 POINTS = 1024
 BINS = 512
-TAPS = 4
+TAPS = 2
 OFFSET_LIMIT = 0xFFFF
 RANGE_LIMIT = (1 << 24) - 1
 

@@ -1,6 +1,6 @@
 // Coswig-DSP chip top with pad ring
 module coswig #(
-  parameter int TAPS = 4
+  parameter int TAPS = 2
 ) (
   input  logic [23:0] adc_data,
   input  logic        adc_clk,

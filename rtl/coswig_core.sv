@@ -1,6 +1,6 @@
 // Coswig-DSP core
 module coswig_core #(
-  parameter int TAPS = 4
+  parameter int TAPS = 2
 ) (
   input  logic [23:0] adc_data,
   input  logic        adc_clk,

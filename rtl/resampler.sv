@@ -1,6 +1,6 @@
 // Zero-crossing resampler
 module resampler #(
-  parameter int TAPS = 4
+  parameter int TAPS = 2
 ) (
   input  logic        clk,
   input  logic        rst_n,
