@@ -200,6 +200,12 @@ than that (run ``taps``, ORFS synthesis with ABC's buffers left out):
    * - 4
      - 44,821
      - 5,636
+   * - 5
+     - 46,155
+     - 5,743
+   * - 6
+     - 46,994
+     - 5,784
 
 Windowing
 ~~~~~~~~~
