@@ -36,7 +36,27 @@
     {"port": "spi_sck", "period_ns": 50.0, "target_ns": 50.0}
   ],
   "reset": {"port": "rst_n", "active": "low", "sync": false},
-  "bench": null,
+  "bench": {
+    "top": "coswig_tb",
+    "files": ["tb/coswig_tb.sv"],
+    "inc": [],
+    "data": ["tests/cases"],
+    "timescale": "1ns/1ps",
+    "seconds": 20,
+    "plusargs": [
+      "+test=workload",
+      "+test=registers",
+      "+test=spi",
+      "+test=resets +verilator+rand+reset+2",
+      "+test=bist",
+      "+test=fast",
+      "+test=short",
+      "+test=jitter",
+      "+test=reload",
+      "+test=bist_case",
+      "+test=reset_case"
+    ]
+  },
   "spec": "doc/specification.rst",
   "model": "model/coswig_model.py",
   "macros": ["RM_IHPSG13_1P_512x32_c2_bm_bist", "RM_IHPSG13_1P_512x16_c2_bm_bist"],

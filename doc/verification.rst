@@ -1,0 +1,352 @@
+Coswig-DSP verification
+=======================
+
+The top-level testbench ``coswig_tb`` (``tb/coswig_tb.sv``) drives
+``coswig`` only at its pins, the way the board does, and checks what comes
+back against the *Coswig-DSP specification* and the *Coswig-DSP
+interface*. It was written from those documents and not from the RTL. The
+design stands once as ``dut``, with no parameter override. A run is chosen
+with ``+test=NAME``, and the ``clk`` period comes from ``+period_ns``. Every
+run ends with ``BENCH PASS``, or with ``BENCH FAIL`` and the number of
+errors, each of which is printed as ``ERROR`` with its time. A watchdog ends
+every run that outlives its stream or its expected length, and outputs
+are judged only from the release of the first reset.
+
+You run all of it through the sign-off command:
+
+.. code-block:: sh
+
+   signoff run signoff/coswig.toml --only design,bench
+
+The runs are listed in the ``bench`` entry of ``design.json``.
+
+What the testbench drives
+-------------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - pin
+     - how it is driven
+   * - ``clk``
+     - 8.695 ns, or the ``+period_ns`` value
+   * - ``adc_clk``
+     - 20 ns, starting at a random phase against ``clk`` (seeded). In the
+       ``jitter`` run every half period moves by up to 0.4 ns. The
+       ``resets`` run holds it low after power-up until processing is
+       enabled.
+   * - ``adc_data``
+     - beat word of set *n* 1.5 ns after the rising edge that starts period
+       *n*, reference word of set *n* 1.5 ns after the falling edge in its
+       middle, inside the 0.8 to 4.0 ns budget
+   * - ``sweep_sync``
+     - changes 3 ns after a falling edge of ``adc_clk``, so the level at each
+       rising edge is exact
+   * - ``spi_sck``, ``spi_cs_n``, ``spi_mosi``
+     - mode 0 master at 20 MHz. MOSI moves 10 ns after each rising edge, MISO
+       is sampled at the rising edge, ``spi_cs_n`` rises 50 ns after the
+       last rising edge, and transfers are at least 1 us apart.
+   * - ``rst_n``
+     - high for the first 60 ns while the clocks run, then low for the
+       100 ns minimum. ``spi_cs_n`` is low until 1 ns into the reset. A
+       simulation that starts from a random state then sees every reset
+       net and the clear of the SPI frame logic fall, instead of starting
+       low with no edge.
+   * - ``test_mode``, ``scan_en``, ``scan_in``
+     - 0
+
+What the testbench checks at every output
+------------------------------------------
+
+The result receiver takes a byte on every edge of ``res_clk`` while
+``res_frame`` is high. It checks that byte 0 comes on a rising edge, that
+``res_data`` and ``res_frame`` are stable at least 10 ns before and 3 ns
+after each edge, that ``res_clk`` changes every two ``clk`` periods inside
+a frame and never rises outside one, and that each frame has the marker
+0xA5 and the XOR checksum. A frame shorter than 16 bytes is an error
+except where a run cuts it on purpose with BIST or reset. ``spi_miso`` must
+be 0 whenever ``spi_cs_n`` has been high for 20 ns.
+
+Runs against the model
+----------------------
+
+The reference model in ``model/`` gives, for each case in
+``tests/cases/NAME/``, the ADC stream set by set, the window, the register
+events, the expected frames and the last sample of each frame's sweep. The
+testbench plays the stream, performs each event so that it ends before its
+set, and compares every frame with the expected one, byte for byte, or in
+bytes 0 to 3 only where the case marks a frame as not predictable. A
+missing frame, an extra one, or an event that cannot end in time is an
+error. At the end of each such run the testbench reads the status
+registers: ``irq`` must equal the OR of ``IRQ_FLAGS`` under ``IRQ_ENABLE``,
+``STATUS`` must show the ``CTRL`` window bit and no BIST, and, in a case
+without a reset, the frame-sent flag must be set, ``RANGE_LOW`` and
+``RANGE_HIGH`` must hold the last frame's range, and ``SWEEPS`` must exceed
+the last frame's sequence number.
+
+The events are planned backwards from their sets. A window load takes
+about 410 us at 20 MHz, so the stream starts after enough idle sets of
+zeros to fit the earliest event after reset. The model treats samples
+before the first set as zero, so the idle sets change nothing. After the
+last set, the last set is repeated, so no crossing or start is added.
+
+Latency is measured for every frame from the falling edge of ``adc_clk``
+that launches the reference word of the sweep's last sample to the
+``res_clk`` edge of byte 15, in ``clk`` periods rounded up. It must stay at
+or below 6,500 cycles, and its spread over a run at or below one cycle
+(two cycles in the ``jitter`` run, where the ADC edges themselves move).
+The ADC and core clocks are not related, so the sweeps of a run end at
+many phases against ``clk``.
+
+Built-in runs
+-------------
+
+The ``registers``, ``spi``, ``resets`` and ``bist`` runs need no case. Their
+ADC source is a pair of tones per laser (about 0.84 crossings per set, so
+a sweep reaches 1,024 points in about 1,250 sets), and the testbench
+places every ``sweep_sync`` edge itself. The transform takes about 2,270
+sets, so the runs space their sweeps to make each drop or non-drop
+certain. They check the frame fields that follow from the sequence of
+events: sequence number, flags, dropped count, marker and checksum, and
+that the phase changes are 0 in a frame that is not refined.
+
+Runs
+----
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - what it does
+     - covers
+   * - ``workload``
+     - Ten sweeps at 20 kHz after a full window load, with targets moving
+       across bin boundaries. Reads ``FFT_CYCLES`` and ``DROPPED`` at the
+       end and prints the figures.
+     - R2, R11, R13, R14, interface case 3
+   * - ``registers``
+     - Reset value of every readable register, read and write of every
+       read-write register with four patterns, unused addresses, writes to
+       read-only registers, ``BIST_CMD`` with wrong keys, ``WIN_ADDR``
+       counting and wrapping through ``WIN_DATA``, ``CTRL.window_valid``
+       cleared by ``WIN_DATA``. Then sweeps that end short, drop and ring:
+       ``STATUS``, ``SWEEPS``, ``DROPPED``, ``IRQ_FLAGS``, write-one-to-clear,
+       ``irq`` against each enable, ``FFT_CYCLES``, ``RANGE_LOW`` and
+       ``RANGE_HIGH`` against the frame, and the previous-sweep-lost flag.
+     - R9, interface case 4
+   * - ``spi``
+     - Writes whose ``spi_cs_n`` rises half a period after the last bit,
+       read back at eight phases against ``clk``. Bursts, transfers one
+       gap apart, ``spi_cs_n`` high inside the command, inside a word and
+       inside a read, each followed at once by a new transfer, a burst cut
+       in its third word, bits after read data, and a slow ``spi_sck``.
+     - R4, R10, interface case 1
+   * - ``resets``
+     - See below.
+     - R10, interface case 6
+   * - ``bist``
+     - Sweeps with a valid window, then BIST started while a sweep fills
+       and a frame is being sent. Checks the BIST-done time, ``STATUS``
+       during BIST, ``BIST_STATUS``, an edge of ``sweep_sync`` ignored during
+       BIST, no frame during BIST, the next frame from the first sweep
+       after BIST flagged window-invalid, and the flag gone after the
+       window is loaded again.
+     - R8
+   * - ``fast``
+     - Model case with sweeps faster than 20 kHz and a ringing
+       ``sweep_sync``. Overruns, previous-sweep-lost flags and dropped
+       counts are in the expected frames, and ``DROPPED`` must cover them.
+     - R9, interface case 4
+   * - ``short``
+     - Model case with short sweeps (0, 100 and 600 points on one laser).
+       Latency must equal that of a full sweep within the spread, and the
+       following sweep must not be dropped.
+     - R1
+   * - ``jitter``
+     - Model case whose ``sweep_sync`` moves against the laser sweep, so
+       records slip by a crossing. The testbench also moves each
+       ``adc_clk`` edge.
+     - R11, interface case 2
+   * - ``reload``
+     - Model case that loads the window again while sweeps run. Sweeps
+       windowed during the load are compared in bytes 0 to 3.
+     - interface case 5
+   * - ``bist_case``
+     - Model case with BIST in the middle of a sweep and a window load
+       after it.
+     - R8
+   * - ``reset_case``
+     - Model case with a minimum-length ``rst_n`` pulse in mid-traffic,
+       then the setup written again without a window load, since the
+       window macro keeps its contents.
+     - R10, R11
+
+Resets
+------
+
+The ``resets`` run covers the reset requirements as follows.
+
+.. list-table::
+   :header-rows: 1
+
+   * - requirement
+     - how the run covers it
+   * - each reset alone
+     - ``rst_n`` is pulsed alone in every step below. ``spi_cs_n`` rises
+       alone inside a burst and inside a write while a sweep runs, and
+       throughout the ``spi`` run.
+   * - in mid-traffic
+     - ``rst_n`` falls during a frame, while a sweep fills, a transform runs
+       and a coefficient burst is shifted whose bytes read 0x8A, 0xB1, 0x57
+       (a ``BIST_CMD`` write if misframed). The burst goes on after the
+       release. Outputs must be idle 1 ns into the reset, the frame is cut,
+       and afterwards every register holds its reset value.
+   * - an access in the first cycle after each reset
+     - after every ``rst_n`` pulse the next transfer starts exactly 100 ns
+       after the release, the earliest moment the interface allows, and
+       must land. After ``spi_cs_n`` high, a new transfer starts 50 ns later.
+   * - minimum length
+     - every ``rst_n`` pulse is 100 ns
+   * - alone and together
+     - the read-phase sweep raises ``spi_cs_n`` in the same instant as
+       ``rst_n`` falls
+   * - from a random start state
+     - The run starts from random register and memory contents
+       (``+verilator+rand+reset+2``). Then, three times, random register
+       values, window writes and ``sweep_sync`` pulses run for a random
+       time, and ``rst_n`` falls at a random phase. The gate-level runs of
+       the sign-off add their own random and all-ones starts.
+   * - in each cycle of a transfer between clocks
+     - ``rst_n`` falls at 26 offsets in half ``clk`` steps from half an SPI
+       period before the last bit of a register write to 100 ns after it
+       (SPI to ``clk``), at 24 offsets after the command byte of a read
+       (``clk`` to SPI), and at 8 offsets across an ``adc_clk`` period
+       (ADC FIFO). The SPI start also moves in 1.37 ns steps against
+       ``clk``.
+   * - ``sweep_sync`` high at release
+     - ``sweep_sync`` is high from power-up through the release, and
+       ``adc_clk`` starts only after ``CTRL.enable`` is set, so that the ADC
+       domain leaves reset while a start would be accepted. No sweep may
+       start and ``SWEEPS`` stays 0 until ``sweep_sync`` has been low, then
+       the first rising edge starts sweep 1.
+
+Design review findings
+----------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - finding
+     - runs
+     - check
+   * - R1
+     - ``short``
+     - Frames of short sweeps match the model, with their flags. Their
+       latency is within one cycle of the full sweeps', and the next sweep
+       is not dropped (``DROPPED`` reads 0).
+   * - R2
+     - ``workload`` and every model run
+     - ``latency_spread_cycles`` at most 1 over sweeps that end at many
+       ADC phases.
+   * - R8
+     - ``bist``, ``bist_case``
+     - BIST started mid-sweep. The rule on ``A_BIST_EN`` is inside the chip
+       and cannot be seen at the pins, so the outcome is checked instead:
+       ``BIST_STATUS`` reads done without fail, no frame during BIST,
+       frames flagged window-invalid until the window is loaded again,
+       ``bist_cycles`` within 6,000.
+   * - R9
+     - ``fast``, ``registers``
+     - Overruns counted in ``DROPPED``, ``IRQ_FLAGS`` and frame byte 3, an
+       edge inside ``MIN_SWEEP`` ignored, the next sweep flagged
+       previous-sweep-lost, later frames still correct.
+   * - R10
+     - ``resets``, ``spi``, ``reset_case``
+     - First access after each reset, reset in the middle of a coefficient
+       burst, no BIST started by misframed bits.
+   * - R11
+     - ``workload``, ``jitter``, ``reset_case``
+     - Phase changes, slips and reseeds compared with the model, including
+       the sweeps after a reset.
+
+Interface cases
+---------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - case
+     - run
+   * - 1. A word whose ``spi_cs_n`` rises half an SPI period after its last
+       bit lands and reads back.
+     - ``spi``
+   * - 2. ``sweep_sync`` jitter against the laser sweep, and ADC edge jitter
+     - ``jitter``
+   * - 3. Beats launched from the rising edge and references from the falling
+       edge of ``adc_clk``
+     - every run
+   * - 4. The sweep after a dropped one carries the previous-sweep-lost flag.
+     - ``fast``, ``registers``
+   * - 5. Window reloaded while sweeps run
+     - ``reload``
+   * - 6. ``sweep_sync`` high at reset release starts nothing.
+     - ``resets``
+
+Figures
+-------
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - run
+     - measured as
+   * - ``fft_cycles``
+     - ``workload``
+     - ``FFT_CYCLES`` read over SPI at the end, checked against 5,120 to 5,300
+   * - ``latency_cycles``
+     - ``workload``
+     - the worst frame's latency
+   * - ``latency_spread_cycles``
+     - ``workload``
+     - largest minus smallest latency
+   * - ``dropped_sweeps``
+     - ``workload``
+     - ``DROPPED`` read at the end, which must be 0
+   * - ``bist_cycles``
+     - ``bist``
+     - from ``spi_cs_n`` rising after the ``BIST_CMD`` write to ``irq`` rising,
+       with only the BIST-done interrupt enabled
+
+The ``workload`` run also gives the activity for power.
+
+Readings of the interface
+-------------------------
+
+Where the interface leaves a point open, the testbench takes the simplest
+reading and checks it as follows.
+
+* Bits that the register table does not list read as 0.
+* A read of a write-only register (``BIST_CMD``, ``WIN_DATA``) is not checked.
+* ``WIN_ADDR`` counts modulo 512.
+* ``DROPPED`` is cleared by writing all ones and kept by writing zeros.
+  Other patterns are not checked.
+* A reset voids the 1 us gap between transfers, so the first access after
+  ``rst_n`` starts 100 ns after the release. After a cut transfer with no
+  complete word, a new transfer follows 50 ns after ``spi_cs_n`` rises.
+* Whether work aborted by BIST counts as dropped is not checked. Byte 3
+  and the previous-sweep-lost flag of the first frame after BIST are left
+  out.
+* Whether a short sweep that is dropped sets the short-sweep flag is not
+  checked.
+
+Not checked
+-----------
+
+* The ``A_BIST_EN`` rule and every other rule at the macro pins, which are
+  inside the chip.
+* Requests that meet in one ``clk`` cycle (a flag set and its clear, a
+  register read and its update), since the SPI timing cannot place them
+  in one cycle. A coefficient write meeting a window read is covered only
+  by the ``reload`` case.
+* Scan and test mode, which have their own shift simulation.
