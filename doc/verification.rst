@@ -163,9 +163,10 @@ Runs
        following sweep must not be dropped.
      - R1
    * - ``jitter``
-     - Model case whose ``sweep_sync`` moves against the laser sweep, so
-       records slip by a crossing. The testbench also moves each
-       ``adc_clk`` edge.
+     - Model case whose ``sweep_sync`` moves against the laser sweeps, so
+       records slip by a crossing. Laser A slips alone in three sweeps and
+       laser B alone in two, and in one sweep laser B slips while laser A's
+       slip is ambiguous. The testbench also moves each ``adc_clk`` edge.
      - R11, interface case 2
    * - ``reload``
      - Model case that loads the window again while sweeps run. Sweeps
@@ -266,8 +267,8 @@ Design review findings
        burst, no BIST started by misframed bits.
    * - R11
      - ``workload``, ``jitter``, ``reset_case``
-     - Phase changes, slips and reseeds compared with the model, including
-       the sweeps after a reset.
+     - Phase changes, slips of either laser's record and reseeds compared
+       with the model, including the sweeps after a reset.
 
 Interface cases
 ---------------
@@ -319,6 +320,44 @@ Figures
        with only the BIST-done interrupt enabled
 
 The ``workload`` run also gives the activity for power.
+
+Mutants
+-------
+
+The sign-off's mutant check repeats these runs on mutants drawn from the
+RTL, and a surviving mutant is answered with a better test. Three
+survivors of the standard draw change nothing at the pins while the chip
+is used as the interface describes, so no run can catch them.
+
+.. list-table::
+   :header-rows: 1
+
+   * - mutant
+     - change
+     - why the pins cannot show it
+   * - 5
+     - In ``fft_engine``, the read enable of the banks of buffer 1 stuck
+       high.
+     - ``A_REN`` is then also high on every write to buffer 1, and the
+       macro's output shows the written word. The memory contents are the
+       same. The engine and the peak unit use read data only in the cycle
+       that belongs to their own read, and a buffer is never written while
+       its data is being read.
+   * - 22
+     - ``A_BIST_REN`` of ``u_buffer0_bank1`` stuck high.
+     - The macro's output shows the written word after each BIST write.
+       The read register takes a read's word on the edge that brings the
+       next operation into the macro, before a write can change the
+       output, and March C- ends with a read of every word, so the output
+       after BIST is the same. Outside BIST the pin is not used.
+   * - 21
+     - In ``result_port``, the ``clk`` input of the launch clock
+       multiplexer stuck high.
+     - The input is selected only when ``test_mode`` is 1. In test mode
+       the ADC domain runs on ``clk`` and writes a set every cycle, twice
+       as fast as the FIFO is read, so processing and frames are not
+       defined there. The path serves scan only and is left to the scan
+       shift simulation on the netlist.
 
 Readings of the interface
 -------------------------

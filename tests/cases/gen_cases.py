@@ -259,6 +259,24 @@ def flags_of(frames):
     return [frame.data[2] for frame in frames]
 
 
+def record_slips(chip):
+    """Each laser's slip class from one accepted sweep to the next, from its crossing offsets."""
+    references = (chip.stream["ref_a"], chip.stream["ref_b"])
+    starts = [time for time, kind, _, _ in chip.log if kind == "start"]
+    offsets = []
+    for start in starts:
+        pair = []
+        for reference in references:
+            n = start + 1
+            while not model.is_crossing(int(reference[n - 1]), int(reference[n])):
+                n += 1
+            phase = model.crossing_phase(int(reference[n - 1]), int(reference[n]))
+            pair.append(min(model.OFFSET_LIMIT, 256 * (n - 1 - start) + phase))
+        offsets.append(pair)
+    return [tuple(model.slip_class(now[laser] - before[laser]) for laser in range(2))
+            for before, now in zip(offsets, offsets[1:])]
+
+
 def require(name, condition, text):
     if not condition:
         raise CaseError("%s: %s" % (name, text))
@@ -417,13 +435,19 @@ def short():
 
 
 def jitter():
-    """A stationary target while the sweep start moves against the laser."""
+    """A stationary target while the sweep start moves against both lasers.
+
+    Each reference's first crossing lies close to the sweep start, so it moves
+    in or out of the record. Laser A slips alone in sweeps 2, 3 and 7, laser B
+    alone in sweeps 1 and 4, and in sweep 5 laser B slips while laser A's
+    slip is ambiguous.
+    """
     events = prologue([(model.TRACK_WINDOW, 0x0100)])
 
     def targets(index):
         return [Target(210.3, 1300, phase=0.15), Target(388.7, 300, phase=0.5)]
 
-    laser = {"linearity": (1.09, 0.9), "first_crossing": (1.2, 2.5)}
+    laser = {"linearity": (1.09, 0.9), "first_crossing": (1.2, 1.0)}
     phases = (0.7, 0.5, 0.2, 0.5, 0.75, 0.9, 0.88, 0.45)
     specs = [dict(laser, phase=phase) for phase in phases]
     segments, total = case_segments(targets, specs)
@@ -431,9 +455,15 @@ def jitter():
     def check(name, frames, chip):
         flags = flags_of(frames)
         corrected = model.FLAG_SLIP_CORRECTED | model.FLAG_REFINED
-        expected = [0, model.FLAG_REFINED, corrected, corrected, model.FLAG_REFINED,
-                    model.FLAG_SLIP_AMBIGUOUS, model.FLAG_REFINED, corrected]
+        expected = [0, corrected, corrected, corrected, corrected,
+                    model.FLAG_SLIP_AMBIGUOUS | model.FLAG_SLIP_CORRECTED,
+                    model.FLAG_REFINED, corrected]
         require(name, flags == expected, "flags %s" % ["%02x" % flag for flag in flags])
+        slips = record_slips(chip)
+        expected = [(0, 1), (1, 0), (-1, 0), (0, -1), (None, 1), (0, 0), (-1, 0)]
+        require(name, slips == expected, "record slips %s" % slips)
+        changes_b = [model.signed16(frame.data[13] | frame.data[14] << 8) for frame in frames]
+        require(name, changes_b[5] != 0, "laser B's phase change not sent beside an ambiguous laser A")
 
     return build("jitter", segments, events, total, seed=14, check=check)
 
