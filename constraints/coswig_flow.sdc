@@ -50,6 +50,12 @@ set muxed_pins [get_ports {adc_data* spi_mosi spi_miso}]
 set_false_path -setup -from [get_clocks {adc_clk spi_sck}] -through $muxed_pins -to [get_clocks clk]
 set_false_path -setup -from [get_clocks clk] -through $muxed_pins -to [get_clocks {adc_clk spi_sck}]
 
+# Cut the scan pins from the functional clocks. They act only in test
+# mode, where every register behind them runs on clk, so their pairings
+# with adc_clk, spi_sck and res_clk_launch are made up by the free
+# test_mode and would only draw repair effort.
+set_false_path -from [get_ports {scan_en scan_in*}] -to [get_clocks {adc_clk spi_sck res_clk_launch}]
+
 # Give the synchronized inputs a clock of zero delay, and bound the
 # forwarded clock from its divider to the pin. The flow's endpoint check
 # would otherwise list their first registers and the res_clk port as

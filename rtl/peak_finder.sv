@@ -63,14 +63,18 @@ module peak_finder (
   logic issue_high;
   logic scan_step_done;
 
-  // Read tags, one per cycle of read latency
-  logic [3:0] tag_valid_q;
-  logic [3:0] tag_low_q;
-  logic [3:0] tag_high_q;
-  logic [3:0] tag_bank_low_q;
-  logic [3:0] tag_bank_high_q;
-  logic [3:0] tag_last_q;
-  logic [8:0] tag_bin_q [4];
+  // Read tags, one per cycle of read latency and one for the input register
+  logic [4:0] tag_valid_q;
+  logic [4:0] tag_low_q;
+  logic [4:0] tag_high_q;
+  logic [4:0] tag_bank_low_q;
+  logic [4:0] tag_bank_high_q;
+  logic [4:0] tag_last_q;
+  logic [8:0] tag_bin_q [5];
+
+  // Read data, registered where it enters the unit
+  logic [31:0] data0_q;
+  logic [31:0] data1_q;
 
   // Bin pair
   logic [31:0] low_word;
@@ -213,33 +217,41 @@ module peak_finder (
   // Delay the tags to the read data
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      tag_valid_q[3:1] <= 3'b000;
+      tag_valid_q[4:1] <= 4'b0000;
     end else if (bist_active) begin
-      tag_valid_q[3:1] <= 3'b000;
+      tag_valid_q[4:1] <= 4'b0000;
     end else begin
-      tag_valid_q[3:1] <= tag_valid_q[2:0];
+      tag_valid_q[4:1] <= tag_valid_q[3:0];
     end
   end
 
   always_ff @(posedge clk) begin
-    tag_low_q[3:1] <= tag_low_q[2:0];
-    tag_high_q[3:1] <= tag_high_q[2:0];
-    tag_bank_low_q[3:1] <= tag_bank_low_q[2:0];
-    tag_bank_high_q[3:1] <= tag_bank_high_q[2:0];
-    tag_last_q[3:1] <= tag_last_q[2:0];
+    tag_low_q[4:1] <= tag_low_q[3:0];
+    tag_high_q[4:1] <= tag_high_q[3:0];
+    tag_bank_low_q[4:1] <= tag_bank_low_q[3:0];
+    tag_bank_high_q[4:1] <= tag_bank_high_q[3:0];
+    tag_last_q[4:1] <= tag_last_q[3:0];
     tag_bin_q[1] <= tag_bin_q[0];
     tag_bin_q[2] <= tag_bin_q[1];
     tag_bin_q[3] <= tag_bin_q[2];
+    tag_bin_q[4] <= tag_bin_q[3];
+  end
+
+  // Register the read data before the adders. The readout multiplexer in
+  // the engine and the separation adders do not fit one cycle together.
+  always_ff @(posedge clk) begin
+    data0_q <= readout_data0;
+    data1_q <= readout_data1;
   end
 
   // Pair X[k] with X[N-k]. X[k] is held only when it came a cycle ahead
   // from the same bank.
-  assign low_word = (tag_bank_low_q[3] ? readout_data1 : readout_data0);
-  assign high_word = (tag_bank_high_q[3] ? readout_data1 : readout_data0);
-  assign pair_low = tag_low_q[3] ? low_word : held_word_q;
+  assign low_word = (tag_bank_low_q[4] ? data1_q : data0_q);
+  assign high_word = (tag_bank_high_q[4] ? data1_q : data0_q);
+  assign pair_low = tag_low_q[4] ? low_word : held_word_q;
 
   always_ff @(posedge clk) begin
-    if (tag_valid_q[3] && tag_low_q[3]) begin
+    if (tag_valid_q[4] && tag_low_q[4]) begin
       held_word_q <= low_word;
     end
   end
@@ -251,14 +263,14 @@ module peak_finder (
       sep_last_q <= 1'b0;
       readout_done <= 1'b0;
     end else begin
-      sep_valid_q <= tag_valid_q[3] && tag_high_q[3] && !bist_active;
-      sep_last_q <= tag_valid_q[3] && tag_last_q[3] && !bist_active;
-      readout_done <= tag_valid_q[3] && tag_last_q[3] && !bist_active;
+      sep_valid_q <= tag_valid_q[4] && tag_high_q[4] && !bist_active;
+      sep_last_q <= tag_valid_q[4] && tag_last_q[4] && !bist_active;
+      readout_done <= tag_valid_q[4] && tag_last_q[4] && !bist_active;
     end
   end
 
   always_ff @(posedge clk) begin
-    sep_bin_q <= tag_bin_q[3];
+    sep_bin_q <= tag_bin_q[4];
     sep_a_re_q <= 17'($signed(pair_low[15:0])) + 17'($signed(high_word[15:0]));
     sep_a_im_q <= 17'($signed(pair_low[31:16])) - 17'($signed(high_word[31:16]));
     sep_b_re_q <= 17'($signed(pair_low[31:16])) + 17'($signed(high_word[31:16]));
