@@ -1,0 +1,120 @@
+# Coswig-DSP implementation flow
+
+SHELL := /bin/bash
+.SHELLFLAGS := -o pipefail -c
+.DELETE_ON_ERROR:
+.SUFFIXES:
+
+PROJECT := $(abspath .)
+BUILD ?= $(PROJECT)/build/coswig
+FLOW_DIR := $(PROJECT)/flow
+THREADS ?= 4
+
+# Design inputs
+DESIGN_FILES := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
+VERILOG_FILES ?= $(addprefix $(PROJECT)/,$(DESIGN_FILES))
+SDC_FILE ?= $(PROJECT)/constraints/coswig_flow.sdc
+
+# Core width, frozen once the first full layout has measured it
+CORE_WIDTH ?=
+
+export BUILD_DIR := $(BUILD)
+export FLOW_DIR SDC_FILE CORE_WIDTH
+export QT_QPA_PLATFORM := offscreen
+
+OPENROAD := openroad -exit -no_init -threads $(THREADS)
+ORFS := $(MAKE) --no-print-directory -C $(FLOW_HOME) -f $(FLOW_HOME)/Makefile \
+  DESIGN_CONFIG=$(FLOW_DIR)/config.mk \
+  VERILOG_FILES="$(VERILOG_FILES)" SDC_FILE=$(SDC_FILE) \
+  WORK_HOME=$(BUILD)/orfs RESULTS_DIR=$(BUILD) LOG_DIR=$(BUILD)/logs \
+  REPORTS_DIR=$(BUILD)/reports OBJECTS_DIR=$(BUILD)/objects \
+  NUM_CORES=$(THREADS) OPENROAD_EXE=$(shell command -v openroad) YOSYS_EXE=$(shell command -v yosys)
+
+# Stage keys
+# Each stage's output depends on a key file that holds a hash of its
+# inputs and of the previous stage's key. A key file is rewritten only
+# when the hash changes, so make reruns a stage when the content of its
+# inputs changes, never for a new date alone.
+COMMON := $(FLOW_DIR)/common.tcl
+KEY_INPUTS_synth := $(VERILOG_FILES) $(SDC_FILE) $(wildcard $(dir $(SDC_FILE))*.tcl) $(FLOW_DIR)/config.mk
+KEY_INPUTS_floorplan := synth $(FLOW_DIR)/floorplan.tcl $(FLOW_DIR)/pinout.tcl $(COMMON)
+KEY_INPUTS_pads := floorplan $(FLOW_DIR)/pads.tcl $(FLOW_DIR)/pinout.tcl
+KEY_INPUTS_macros := pads $(FLOW_DIR)/macros.tcl
+KEY_INPUTS_scan := macros $(FLOW_DIR)/scan.tcl
+KEY_INPUTS_pdn := scan $(FLOW_DIR)/pdn.tcl
+KEY_INPUTS_place := pdn $(FLOW_DIR)/place.tcl
+STAGES := synth floorplan pads macros scan pdn place
+
+define stage_key
+$(BUILD)/keys/$(1).key: $(patsubst %,$(BUILD)/keys/%.key,$(filter $(STAGES),$(KEY_INPUTS_$(1)))) FORCE
+	@mkdir -p $$(@D)
+	@( echo "$(VERILOG_FILES) $(SDC_FILE) $(CORE_WIDTH)"; \
+	   cat $(patsubst %,$(BUILD)/keys/%.key,$(filter $(STAGES),$(KEY_INPUTS_$(1)))) \
+	       $(filter-out $(STAGES),$(KEY_INPUTS_$(1))) ) | sha256sum > $$@.new
+	@if cmp -s $$@.new $$@; then rm $$@.new; else mv $$@.new $$@; echo "key $(1): inputs changed"; fi
+endef
+$(foreach stage,$(STAGES),$(eval $(call stage_key,$(stage))))
+
+.PHONY: FORCE
+FORCE:
+
+# Synthesis in the stock flow
+$(BUILD)/1_synth.odb: $(BUILD)/keys/synth.key
+	@echo "== synth"
+	@mkdir -p $(BUILD)/logs
+	rm -f $(BUILD)/1_*
+	$(ORFS) synth 2>&1 | tee $(BUILD)/logs/synth.log
+	@touch $@
+
+# The project's own stages
+# Every stage reads the previous stage's database and writes its own.
+define stage_rule
+$(BUILD)/$(2): $(BUILD)/keys/$(1).key | $(BUILD)/$(3)
+	@echo "== $(1)"
+	@mkdir -p $(BUILD)/logs
+	/usr/bin/time -f "$(1): %e s, %M kB" $(OPENROAD) $(FLOW_DIR)/$(1).tcl 2>&1 | tee $(BUILD)/logs/$(basename $(2)).log
+endef
+$(eval $(call stage_rule,floorplan,2_floorplan.odb,1_synth.odb))
+$(eval $(call stage_rule,pads,3_pads.odb,2_floorplan.odb))
+$(eval $(call stage_rule,macros,4_macros.odb,3_pads.odb))
+$(eval $(call stage_rule,scan,5_scan.odb,4_macros.odb))
+$(eval $(call stage_rule,pdn,6_pdn.odb,5_scan.odb))
+$(eval $(call stage_rule,place,7_place.odb,6_pdn.odb))
+
+# Clock tree, routing, finishing and the hand-off views
+include $(FLOW_DIR)/backend.mk
+
+.PHONY: synth floorplan pads macros scan pdn place
+synth: $(BUILD)/1_synth.odb
+floorplan: $(BUILD)/2_floorplan.odb
+pads: $(BUILD)/3_pads.odb
+macros: $(BUILD)/4_macros.odb
+scan: $(BUILD)/5_scan.odb
+pdn: $(BUILD)/6_pdn.odb
+place: $(BUILD)/7_place.odb
+
+# Checks and sign-off
+SIGNOFF_CONFIG := signoff/coswig.toml
+
+.PHONY: ci-flow early check bench test signoff
+ci-flow: place
+
+early: $(BUILD)/7_place.odb
+	signoff run $(SIGNOFF_CONFIG) --early $(BUILD)/7_place.odb --out build/signoff-early
+
+check: $(BUILD)/7_place.odb
+	python3 scripts/check_floorplan.py --def $(BUILD)/7_place.def --chains $(BUILD)/scan_chains.txt \
+	  --config $(FLOW_DIR)/config.mk --interface doc/interface.rst
+
+bench:
+	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants --out build/signoff-bench
+
+test: bench ci-flow early check
+
+# The full run rebuilds the finished database and its GDS first.
+signoff: $(BUILD)/final.gds
+	signoff run $(SIGNOFF_CONFIG)
+
+.PHONY: clean
+clean:
+	rm -rf $(BUILD)

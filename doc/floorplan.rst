@@ -1,0 +1,209 @@
+Coswig-DSP floorplan
+====================
+
+Coswig-DSP is one flat level in a 73-pad ring. Nine SRAM macros fill the
+top and bottom of the core, and the logic sits in a band across the middle,
+in the order of the data flow: ADC capture beside the west pads, then the
+resampler and the window stage, the FFT engine with the bank registers in
+the middle, and the peak unit, the range tracker and the result port towards
+the east pads. This guide tells you how the die is sized, where the pads and
+macros go, how the supply reaches every cell, and how the clocks and scan
+chains are laid out. The flow scripts in ``flow/`` build all of it from the
+synthesized netlist, one make target for each stage (``make floorplan``,
+``make pads``, ``make macros``, ``make scan``, ``make pdn``, ``make place``).
+
+Die size
+--------
+
+The west pad row sets the height. It holds 30 pads of 80 um. A 1 um I/O
+filler separates each supply pad from its neighbours, because the kit's
+contact rule (Cnt.b) fails where an IOVdd pad abuts an IOVss pad. The two
+I/O supply pairs of the row need three fillers each, 6 um in all. Two
+180 um corner cells close the row, and the 70 um bond pads and the 70 um
+seal-ring offset sit outside the pads on both ends.
+
+.. list-table::
+   :header-rows: 1
+
+   * - part
+     - length (um)
+   * - 30 pads
+     - 2,400
+   * - fillers beside the supply pads
+     - 6
+   * - two corners
+     - 360
+   * - bond pad and seal-ring offset, both ends
+     - 280
+   * - die height
+     - 3,046
+
+The pads end 320 um inside each die edge. A 60 um margin between the pads
+and the core holds the core supply ring, and the core edge is then rounded
+to the 3.78 um row grid, so the core starts 381.78 um above the die's lower
+edge and is 2,279.34 um (603 rows) tall.
+
+Utilization sets the width. It is measured on the final layout as the
+standard-cell area (scan flops, clock tree and repair buffers included, fill
+excluded) plus the macro area, over the core area. The floorplan stage takes
+the synthesized cell area without the synthesis buffers, adds 10% for scan
+and 15% for the clock tree and timing repair, and sizes the core for 53%:
+
+.. math::
+
+   W_{core} = \frac{1.10 \cdot 1.15 \cdot A_{cells} + A_{macros}}{0.53 \cdot H_{core}}
+
+The current synthesis gives 612,736 um2 of cells (tie cells included) and
+683,068 um2 of macros, so the core is 1,206.72 um wide and the die 1,971 um.
+The placed design measures 51.4%, before the clock tree and hold repair.
+The core may never be narrower than two 512x32 macros and a 300 um gap
+between them (1,133.28 um), and the die never narrower than the longest pad
+row on the north or south side plus its corners. Once the first
+full layout has measured the real figure, the width is frozen by setting
+``CORE_WIDTH`` in the Makefile.
+
+Pads
+----
+
+The pad stage finds each signal pad by the port on its ``pad`` pin and each
+supply pad by its master and the side in its instance name
+(``u_pad_vdd_east_1``). The order of every row is written in
+``flow/pinout.tcl``. Rows with spare length spread it over the stretches
+marked there, and the gaps are closed with the kit's I/O fillers.
+
+.. list-table::
+   :header-rows: 1
+
+   * - side
+     - order (west and east from south to north, north and south from west to east)
+   * - west
+     - ``adc_data[0:5]``, IOVDD, IOVSS, ``adc_data[6:11]``, ``adc_clk``,
+       ``adc_data[12:17]``, IOVSS, IOVDD, ``adc_data[18:23]``, ``sweep_sync``
+   * - east
+     - VDD, VSS, IOVDD, IOVSS, ``res_data[0:3]``, ``res_clk``, ``res_frame``,
+       ``res_data[4:7]``, VSS, VDD, VDD, VSS
+   * - north
+     - VDD, VSS, ``spi_sck``, ``spi_cs_n``, ``spi_mosi``, ``spi_miso``,
+       ``clk``, ``rst_n``, ``irq``, IOVDD, IOVSS, VSS, VDD
+   * - south
+     - ``test_mode``, ``scan_en``, ``scan_in[0:3]``, VDD, VSS,
+       ``scan_out[0:3]``
+
+The ADC bus lies on both sides of its clock, so that the capture registers
+on the west edge of the band see the same spread of wire on both halves.
+The result port sits in the middle of the east row with its own I/O supply
+pair. ``clk`` lies in the middle of the north row, above the gap between the
+macro columns. Every pad gets a 70 um bond pad, and the ring's supply rails
+join by abutment.
+
+Macros
+------
+
+The eight 512x32 macros form two stacks of two rows. Each sweep buffer is
+one row, bank 0 flush with the west core edge and bank 1 flush with the east
+edge, so the two banks of a buffer are the same distance from the engine in
+the middle of the band.
+
+.. list-table::
+   :header-rows: 1
+
+   * - row, from the top
+     - buffer
+     - orientation
+   * - upper outer (flush with the core's top edge)
+     - 2
+     - R0, pins down
+   * - upper inner
+     - 0
+     - R0, pins down
+   * - lower inner
+     - 1
+     - MX, pins up
+   * - lower outer (flush with the core's bottom edge)
+     - 3
+     - MX, pins up
+
+The two rows of a stack are 83.16 um apart (80 um rounded up to the row
+grid). That channel holds the outer row's read registers, which must lie
+within 50 um of the pins. The inner rows face the band directly. The
+512x16 window macro sits in the band, west of the middle, with its centre
+at 30% of the core width and half the band's height, R0.
+
+Placement blockages keep cells 6 um from a macro's pin edge and 20 um from
+its other edges. The gap between the columns carries the outer rows'
+wiring into the band and holds no cells. The channels stay open for the
+read registers. The macro stage stops the flow on a macro that is not
+R0 or MX, lies off the 5 nm manufacturing grid, leaves the core or overlaps
+another.
+
+Power grid
+----------
+
+The core ring has one 10 um VDD and one 10 um VSS loop, 5 um apart and 6 um
+outside the core, on TopMetal2 (horizontal sides) and TopMetal1 (vertical
+sides). Inside it, 6 um straps at a 60 um pitch run on TopMetal1 (vertical)
+and TopMetal2 (horizontal) over the whole core, macros included. The Metal1
+rails of the standard-cell rows connect to the TopMetal1 straps.
+
+Each SRAM has its supply pins on Metal4: ``VDD!`` near the pin edge,
+``VDDARRAY!`` above it and ``VSS!`` over the full height, all on the core
+supply. Metal5 stripes, 2 um wide at a 20 um pitch, cross every macro and
+connect down to those pins and up to the TopMetal1 straps.
+
+The ring reaches the pads through short links into the pad ring's supply
+rails. The stage keeps only the links in front of the twelve core supply
+pads (VDD and VSS, on the north, east and south sides) and removes the rest,
+so the core is fed from those pads alone. The stage then checks that every
+supply pin is on a net and that every shape on VDD and VSS is connected.
+
+Signals route on Metal2 to Metal5, and Metal5 is the only signal layer
+over the macros.
+
+Clocks
+------
+
+The ``clk`` pad in the middle of the north row feeds the core clock tree,
+whose root runs down the gap between the upper stack's columns to the middle
+of the band. ``adc_clk`` enters in the middle of the west row and drives a
+spine along the west edge of the band, where the capture registers sit. The
+clock trees are built after placement.
+
+Scan
+----
+
+Scan flops replace every flop before the power grid is built, because
+``scan_replace`` fails on a database that has one. A rough placement then
+gives every flop a location, and the flops are shared among four chains of
+equal length (within one flop). Each chain starts with its quarter of the
+falling-edge flops, taken by height, followed by a vertical strip of
+rising-edge flops. A strip is walked up its west half and down its east
+half in 20 um rows of alternating direction, so both ends of a chain lie
+towards the scan pads on the south side. A chain never ends on a
+synchronizer's first stage. ``scan_en``, ``scan_in`` and ``scan_out`` connect
+to the south pads' core pins, and ``test_mode`` is left as the RTL drives it.
+
+The chain order is written to ``build/coswig/scan_chains.txt``, one line per
+flop with the chain, its position, the instance name and its clock edge.
+
+Placement
+---------
+
+Global placement runs at a target density of 0.6 and is driven by wire
+length, because the timing-driven mode aborts on this netlist inside the
+timer (see the run records). ``repair_design`` then fixes slew, capacitance
+and fanout, the cells are legalized, and ``repair_timing`` repairs setup at
+the slow corner on legal locations before a last legalization. The stage
+writes ``7_1_global.odb``, ``7_2_repair.odb`` and ``7_place.odb`` with
+``7_place.def``, the timing reports in ``build/coswig/reports``, and the
+picture ``build/coswig/placed.png``.
+
+Checks
+------
+
+``make check`` runs ``scripts/check_floorplan.py`` on the placed DEF. It
+measures utilization, and checks the macro keep-outs, the side of every
+port against the Ports section of the *Coswig-DSP interface*, the macro
+orientations, the scan chains' number, balance and order, and the signal
+layers in ``flow/config.mk``. The stage scripts themselves stop on an
+unconstrained endpoint, a constraint that names nothing, an illegal macro
+and an unconnected supply pin.

@@ -1,0 +1,61 @@
+# Coswig-DSP back end: clock tree, routing, finishing, GDS and ECO
+# Included by the Makefile after its stage_key and stage_rule macros.
+
+# Stage keys
+KEY_INPUTS_cts := place $(FLOW_DIR)/cts.tcl
+KEY_INPUTS_route := cts $(FLOW_DIR)/route.tcl
+KEY_INPUTS_finish := route $(FLOW_DIR)/finish.tcl
+KEY_INPUTS_gds := finish $(PROJECT)/scripts/seal_fill_gds.py
+KEY_INPUTS_eco := gds $(FLOW_DIR)/eco.tcl $(PROJECT)/scripts/seal_fill_gds.py
+BACKEND_STAGES := cts route finish gds eco
+STAGES += $(BACKEND_STAGES)
+$(foreach stage,$(BACKEND_STAGES),$(eval $(call stage_key,$(stage))))
+
+# Tree, routes and the finished database
+$(eval $(call stage_rule,cts,8_cts.odb,7_place.odb))
+$(eval $(call stage_rule,route,9_route.odb,8_cts.odb))
+$(eval $(call stage_rule,finish,final.odb,9_route.odb))
+$(BUILD)/final.def $(BUILD)/final.v: $(BUILD)/final.odb
+
+# Views that the GDS is streamed from
+PLATFORM_DIR := $(FLOW_HOME)/platforms/ihp-sg13g2
+SRAM_DIR := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram
+SRAM_MACROS := RM_IHPSG13_1P_512x32_c2_bm_bist RM_IHPSG13_1P_512x16_c2_bm_bist
+STREAM_LEFS := $(PLATFORM_DIR)/lef/sg13g2_tech.lef $(PLATFORM_DIR)/lef/sg13g2_stdcell.lef \
+  $(PLATFORM_DIR)/lef/sg13g2_io.lef $(PLATFORM_DIR)/lef/bondpad_70x70.lef \
+  $(foreach macro,$(SRAM_MACROS),$(SRAM_DIR)/lef/$(macro).lef)
+STREAM_GDS := $(PLATFORM_DIR)/gds/sg13g2_stdcell.gds $(PLATFORM_DIR)/gds/sg13g2_io.gds \
+  $(PLATFORM_DIR)/gds/bondpad_70x70.gds \
+  $(foreach macro,$(SRAM_MACROS),$(SRAM_DIR)/gds/$(macro).gds)
+SEAL_FILL_GDS = python3 $(PROJECT)/scripts/seal_fill_gds.py --top coswig \
+  --tech $(PLATFORM_DIR)/sg13g2.lyt --map $(PLATFORM_DIR)/sg13g2.map \
+  --lef $(STREAM_LEFS) --gds $(STREAM_GDS)
+
+# Stream the GDS with seal ring and fill
+$(BUILD)/final.gds: $(BUILD)/keys/gds.key | $(BUILD)/final.odb
+	@echo "== gds"
+	/usr/bin/time -f "gds: %e s, %M kB" $(SEAL_FILL_GDS) --def $(BUILD)/final.def --out $@ \
+	  2>&1 | tee $(BUILD)/logs/final_gds.log
+
+# ECO on the finished database
+# It writes a database and GDS of its own, so the frozen build stays as
+# make made it.
+$(BUILD)/eco/final.odb: $(BUILD)/keys/eco.key | $(BUILD)/final.gds
+	@echo "== eco"
+	@mkdir -p $(BUILD)/eco $(BUILD)/logs
+	/usr/bin/time -f "eco: %e s, %M kB" $(OPENROAD) $(FLOW_DIR)/eco.tcl 2>&1 | tee $(BUILD)/logs/eco.log
+
+$(BUILD)/eco/final.gds: $(BUILD)/eco/final.odb
+	/usr/bin/time -f "eco gds: %e s, %M kB" $(SEAL_FILL_GDS) --def $(BUILD)/eco/final.def --out $@ \
+	  2>&1 | tee $(BUILD)/logs/eco_gds.log
+
+.PHONY: cts route finish gds eco clock-slew
+cts: $(BUILD)/8_cts.odb
+route: $(BUILD)/9_route.odb
+finish: $(BUILD)/final.odb
+gds: $(BUILD)/final.gds
+eco: $(BUILD)/eco/final.gds
+
+# Clock slew on the final layout, every mode and corner
+clock-slew: $(BUILD)/final.odb
+	$(OPENROAD) $(PROJECT)/scripts/clock_slew.tcl 2>&1 | tee $(BUILD)/logs/clock_slew.log

@@ -1,0 +1,121 @@
+# Shared stage steps
+
+set build_dir $::env(BUILD_DIR)
+set platform_dir $::env(FLOW_HOME)/platforms/ihp-sg13g2
+set sram_dir $::env(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram
+set sram_macros {RM_IHPSG13_1P_512x32_c2_bm_bist RM_IHPSG13_1P_512x16_c2_bm_bist}
+
+# Read a stage database with both corners and the flow constraints
+proc load_stage {odb} {
+  global build_dir platform_dir sram_dir sram_macros
+
+  define_corners slow fast
+  read_liberty -corner slow $platform_dir/lib/sg13g2_stdcell_slow_1p08V_125C.lib
+  read_liberty -corner slow $platform_dir/lib/sg13g2_io_slow_1p08V_3p0V_125C.lib
+  read_liberty -corner fast $platform_dir/lib/sg13g2_stdcell_fast_1p32V_m40C.lib
+  read_liberty -corner fast $platform_dir/lib/sg13g2_io_fast_1p32V_3p6V_m40C.lib
+  foreach macro $sram_macros {
+    read_liberty -corner slow $sram_dir/lib/${macro}_slow_1p08V_125C.lib
+    read_liberty -corner fast $sram_dir/lib/${macro}_fast_1p32V_m55C.lib
+  }
+
+  read_db $build_dir/$odb
+  read_flow_sdc
+  source $platform_dir/setRC.tcl
+  puts "loaded $odb: [llength [[ord::get_db_block] getInsts]] instances"
+}
+
+# Read the constraints and stop on any name that matches nothing
+proc read_flow_sdc {} {
+  utl::teeStringBegin
+  read_sdc $::env(SDC_FILE)
+  set messages [utl::teeStringEnd]
+  set misses [regexp -all -line -inline {^.*(?:not found|no valid objects).*$} $messages]
+  if {[llength $misses] > 0} {
+    utl::error FLW 1 "the constraints name objects that do not exist:\n[join $misses \n]"
+  }
+}
+
+# Stop on endpoints that no constraint reaches
+proc check_constrained {} {
+  utl::teeStringBegin
+  check_setup -unconstrained_endpoints -verbose
+  set messages [string trim [utl::teeStringEnd]]
+  if {$messages ne ""} {
+    utl::error FLW 2 "unconstrained endpoints:\n$messages"
+  }
+  puts "check: every endpoint is constrained"
+}
+
+# Stop on a macro that is off grid, turned, outside the core or overlapping
+proc check_macros {} {
+  set block [ord::get_db_block]
+  set grid [[ord::get_db_tech] getManufacturingGrid]
+  set core [$block getCoreArea]
+  set macros {}
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getType] eq "BLOCK"} {
+      lappend macros $inst
+    }
+  }
+  set faults {}
+  foreach inst $macros {
+    set name [$inst getName]
+    set box [$inst getBBox]
+    if {[$inst getPlacementStatus] ni {FIRM LOCKED COVER}} {
+      lappend faults "$name is not fixed ([$inst getPlacementStatus])"
+    }
+    if {[$inst getOrient] ni {R0 MX}} {
+      lappend faults "$name has orientation [$inst getOrient]"
+    }
+    if {[$box xMin] % $grid != 0 || [$box yMin] % $grid != 0} {
+      lappend faults "$name is off the manufacturing grid"
+    }
+    if {[$box xMin] < [$core xMin] || [$box yMin] < [$core yMin] ||
+        [$box xMax] > [$core xMax] || [$box yMax] > [$core yMax]} {
+      lappend faults "$name lies outside the core"
+    }
+    foreach other $macros {
+      if {$other eq $inst || [$other getName] < $name} {
+        continue
+      }
+      set obox [$other getBBox]
+      if {[$box xMin] < [$obox xMax] && [$obox xMin] < [$box xMax] &&
+          [$box yMin] < [$obox yMax] && [$obox yMin] < [$box yMax]} {
+        lappend faults "$name overlaps [$other getName]"
+      }
+    }
+  }
+  if {[llength $macros] != 9} {
+    lappend faults "found [llength $macros] macros, expected 9"
+  }
+  if {[llength $faults] > 0} {
+    utl::error FLW 3 "illegal macros:\n[join $faults \n]"
+  }
+  puts "check: [llength $macros] macros legal"
+}
+
+# Stop on a supply pin that is on no net
+proc check_supply_pins {} {
+  set block [ord::get_db_block]
+  set faults {}
+  foreach inst [$block getInsts] {
+    foreach iterm [$inst getITerms] {
+      set type [[$iterm getMTerm] getSigType]
+      if {$type in {POWER GROUND} && [$iterm getNet] eq "NULL"} {
+        lappend faults "[$inst getName]/[[$iterm getMTerm] getName]"
+      }
+    }
+  }
+  if {[llength $faults] > 0} {
+    utl::error FLW 4 "[llength $faults] unconnected supply pins, first: [lrange $faults 0 9]"
+  }
+  puts "check: every supply pin is connected"
+}
+
+# Write a stage database and say so
+proc save_stage {odb} {
+  global build_dir
+  write_db $build_dir/$odb
+  puts "wrote $build_dir/$odb"
+}

@@ -1,0 +1,152 @@
+# Timing and routing ECO on the finished layout
+source $::env(FLOW_DIR)/common.tcl
+set ::clock_tree_built 1
+load_stage final.odb
+set block [ord::get_db_block]
+set_dont_use {sg13g2_IOPad* sg13g2_lgcp_1 sg13g2_sighold sg13g2_slgcp_1 sg13g2_dfrbp_2}
+set_propagated_clock [all_clocks]
+set eco_dir $build_dir/eco
+set reports $eco_dir/reports
+file mkdir $reports
+
+# Read the parasitics of the finished layout
+# Sign-off's extraction is used where it exists, else the flow's own.
+set spef_dir [file normalize $build_dir/../signoff/coswig/parasitics]
+set slow_spef $spef_dir/slow_1p08V_125C.spef
+set fast_spef $spef_dir/fast_1p32V_m40C.spef
+define_process_corner -ext_model_index 0 X
+if {[file exists $slow_spef] && [file exists $fast_spef]} {
+  read_spef -corner slow $slow_spef
+  read_spef -corner fast $fast_spef
+  puts "parasitics from $spef_dir"
+} else {
+  extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
+  puts "parasitics from the flow's own extraction"
+}
+puts "timing before the ECO"
+report_tns
+report_wns
+report_worst_slack -min
+
+# Take out fill
+# Fill cells and metal fill would block the repairs and their routes.
+# Both are put back at the end.
+remove_fillers
+foreach fill [$block getFills] {
+  odb::dbFill_destroy $fill
+}
+
+# Note each net's pins and their places
+# A net whose pins change in the repair loses its wires and is routed
+# again, as is every net of a moved or resized cell.
+proc net_pins {block} {
+  set pins {}
+  foreach net [$block getNets] {
+    if {[$net isSpecial]} {
+      continue
+    }
+    set signature {}
+    foreach iterm [$net getITerms] {
+      set inst [$iterm getInst]
+      lappend signature [$inst getName]/[[$iterm getMTerm] getName] [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient]
+    }
+    dict set pins [$net getName] [lsort $signature]
+  }
+  return $pins
+}
+set pins_before [net_pins $block]
+
+# Note each cell's master
+set masters {}
+foreach inst [$block getInsts] {
+  dict set masters [$inst getName] [[$inst getMaster] getName]
+}
+
+# Leave the divided clocks out of this repair
+# With both corners in one session, a generated clock takes the slow
+# corner's latency up to its divider at the fast corner too, so its
+# slack is false here, and repair stalls on it. The result port has
+# several ns to spare when each corner is timed alone, as sign-off does.
+# The exception lives in this session only and is not written out.
+foreach clock [all_clocks] {
+  if {[get_property $clock is_generated]} {
+    set_false_path -from $clock
+    set_false_path -to $clock
+  }
+}
+
+# Repair the last setup, hold, slew and capacitance misses
+global_route -start_incremental
+repair_design
+repair_timing -hold_margin 0.03 -repair_tns 100 -verbose
+
+# Place the new and resized cells
+# Every other cell is locked, so that only the repair's cells move.
+set locked {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {[$inst getPlacementStatus] eq "PLACED" && [dict exists $masters $name] &&
+      [dict get $masters $name] eq [[$inst getMaster] getName]} {
+    $inst setPlacementStatus LOCKED
+    lappend locked $inst
+  }
+}
+detailed_placement
+foreach inst $locked {
+  $inst setPlacementStatus PLACED
+}
+check_placement -verbose
+
+# Drop the wires of every net whose pins changed
+set pins_after [net_pins $block]
+set changed 0
+dict for {net_name signature} $pins_after {
+  if {![dict exists $pins_before $net_name] || [dict get $pins_before $net_name] ne $signature} {
+    set wire [[$block findNet $net_name] getWire]
+    if {$wire ne "NULL"} {
+      odb::dbWire_destroy $wire
+    }
+    incr changed
+  }
+}
+puts "ECO changed $changed nets"
+global_route -end_incremental -congestion_report_file $reports/congestion.rpt
+
+# Route the changed nets and repair antennas
+file delete -force $reports/route_drc.rpt
+detailed_route -output_drc $reports/route_drc.rpt -verbose 1
+for {set round 1} {$round <= 3 && [check_antennas] > 0} {incr round} {
+  puts "antenna repair round $round"
+  repair_antennas sg13g2_antennanp
+  global_connect
+  file delete -force $reports/route_drc.rpt
+  detailed_route -output_drc $reports/route_drc.rpt -verbose 1
+}
+set violations 0
+if {[file exists $reports/route_drc.rpt]} {
+  set file [open $reports/route_drc.rpt]
+  set violations [regexp -all -line {^\s*violation type:} [read $file]]
+  close $file
+}
+puts "routing violations: $violations"
+
+# Fill again
+filler_placement {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
+check_placement -verbose
+global_connect
+check_supply_pins
+density_fill -rules $platform_dir/fill.json
+
+# Write the ECO views
+save_stage eco/final.odb
+write_def $eco_dir/final.def
+write_verilog $eco_dir/final.v
+
+# Report timing on extracted parasitics
+extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
+puts "timing after the ECO"
+report_tns
+report_wns
+report_worst_slack -min
+report_checks -path_delay max -scenes slow -group_path_count 20 -format end > $reports/setup.txt
+report_checks -path_delay min -scenes fast -group_path_count 20 -format end > $reports/hold.txt

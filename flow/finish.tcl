@@ -1,0 +1,44 @@
+# Finishing
+source $::env(FLOW_DIR)/common.tcl
+set ::clock_tree_built 1
+load_stage 9_route.odb
+set block [ord::get_db_block]
+set_propagated_clock [all_clocks]
+set reports $build_dir/reports
+file mkdir $reports
+
+# Fill the rows
+# Plain fill cells only: the kit's decap cells break M1.b beside routed
+# wires.
+filler_placement {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
+check_placement -verbose
+global_connect
+check_supply_pins
+
+# Fill the metals to the kit's density rules
+# Fill shapes keep the distances in the platform's fill rules to every
+# wire, pin and obstruction, and take no net.
+density_fill -rules $platform_dir/fill.json
+
+report_design_area
+check_antennas -report_file $reports/final_antennas.txt
+
+# Write the final views
+# They go out before extraction, which drops the router's patches.
+save_stage final.odb
+write_def $build_dir/final.def
+write_verilog $build_dir/final.v
+puts "wrote $build_dir/final.def and $build_dir/final.v"
+
+# Report timing on extracted parasitics
+define_process_corner -ext_model_index 0 X
+extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
+write_spef $build_dir/final.spef
+read_spef $build_dir/final.spef
+report_tns
+report_wns
+report_worst_slack -min
+report_checks -path_delay max -scenes slow -group_path_count 20 -format end > $reports/final_setup.txt
+report_checks -path_delay min -scenes fast -group_path_count 20 -format end > $reports/final_hold.txt
+report_clock_skew -setup -scenes slow
+report_clock_skew -hold -scenes fast
