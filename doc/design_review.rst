@@ -84,7 +84,7 @@ A run or check that has not passed yet is listed in ``tb/pending`` or
      - BIST only from idle: sweeps stopped, work in flight aborted,
        ``A_MEN`` low two cycles around each ``A_BIST_EN`` change, window
        marked invalid until reloaded.
-     - bench run ``bist``
+     - bench runs ``bist`` and ``bist_case``
    * - R9
      - A ringing ``sweep_sync`` started an empty sweep, two transforms
        queued and the buffers ran out.
@@ -99,14 +99,14 @@ A run or check that has not passed yet is listed in ``tb/pending`` or
      - high
      - SPI frame logic cleared asynchronously by ``spi_cs_n`` high or
        ``rst_n`` low; a transfer counts only if it began after reset.
-     - bench run ``resets``
+     - bench runs ``resets`` and ``spi``
    * - R11
      - The phase change was taken between different bins when the peak
        moved, and against a stale reference after reset or a drop.
      - high
      - Per-laser previous bin, angle and valid bit; the current value is
        taken at the previous bin.
-     - bench runs ``workload`` (bin crossing) and ``resets``
+     - bench runs ``workload`` (bin crossing), ``jitter`` and ``reset_case``
    * - R12
      - 53% utilization computed from the synthesized area came to about
        60% on the final layout.
@@ -139,7 +139,7 @@ A run or check that has not passed yet is listed in ``tb/pending`` or
      - high
      - A completed word's address, data and request toggle are held in
        registers that only ``rst_n`` clears.
-     - bench run ``spi_late_cs``
+     - bench run ``spi``
    * - C2
      - ``sweep_sync`` is asynchronous to ``adc_clk``, so the first sample
        of a sweep moves by one sample. A crossing near the start then
