@@ -3,3 +3,4 @@ r01,2026-12-24,pdn (stopped: 4 unconnected supply pins),,,,,,
 r02,2026-12-24,place (stopped: timing-driven placement abort),,,,,,
 r03,2026-12-24,place,-9.88,-740.20,-7.14,not routed,not routed,729293 um2 cells (51.3%)
 r04,2026-12-24,place,-1.34,-169.62,-6.72,not routed,not routed,729454 um2 cells (51.4%)
+r05,2026-12-24,place,-0.79 (clk -0.37),-6.36,-0.57 (ideal clocks),not routed,not routed,734244 um2 cells (51.3%)
