@@ -83,6 +83,7 @@ $(eval $(call stage_rule,place,7_place.odb,6_pdn.odb))
 
 # Clock tree, routing, finishing and the hand-off views
 include $(FLOW_DIR)/backend.mk
+include $(FLOW_DIR)/checks.mk
 
 .PHONY: synth floorplan pads macros scan pdn place
 synth: $(BUILD)/1_synth.odb
@@ -114,6 +115,7 @@ test: bench ci-flow early check
 # The full run rebuilds the finished database and its GDS first.
 signoff: $(BUILD)/final.gds
 	signoff run $(SIGNOFF_CONFIG)
+	$(MAKE) own-checks
 
 .PHONY: clean
 clean:

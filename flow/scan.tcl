@@ -107,6 +107,30 @@ proc sync_first_stage {inst} {
   return [string match *.stage1_q* [$inst getName]]
 }
 
+# End each chain on a flop that reset clears, so that scan_out is known
+# after reset in functional mode. Flops without a reset have RESET_B tied
+# high.
+proc reset_flop {inst} {
+  set reset [$inst findITerm RESET_B]
+  if {$reset eq "NULL" || [$reset getNet] eq "NULL"} {
+    return 0
+  }
+  set driven 0
+  foreach iterm [[$reset getNet] getITerms] {
+    if {[$iterm isOutputSignal]} {
+      set driven 1
+      if {[string match sg13g2_tie* [[[$iterm getInst] getMaster] getName]]} {
+        return 0
+      }
+    }
+  }
+  return $driven
+}
+
+proc chain_end_ok {inst} {
+  return [expr {![sync_first_stage $inst] && [reset_flop $inst]}]
+}
+
 set chain_file [open $build_dir/scan_chains.txt w]
 for {set chain 0} {$chain < $chains} {incr chain} {
   set strip $chain_rising($chain)
@@ -117,7 +141,7 @@ for {set chain 0} {$chain < $chains} {incr chain} {
     [serpentine [lrange $strip $half end] 0]]
   set order [lmap item $order {lindex $item 0}]
   set last [expr {[llength $order] - 1}]
-  for {set index $last} {$index > 0 && [sync_first_stage [lindex $order $index]]} {incr index -1} {}
+  for {set index $last} {$index > 0 && ![chain_end_ok [lindex $order $index]]} {incr index -1} {}
   if {$index != $last} {
     set order [concat [lrange $order 0 [expr {$index - 1}]] [lrange $order [expr {$index + 1}] end] [list [lindex $order $index]]]
   }
@@ -173,8 +197,8 @@ if {$shortest == 0 || $longest > 1.05 * $shortest} {
   utl::error FLW 30 "chain lengths $lengths differ by more than 5%"
 }
 foreach chain {0 1 2 3} {
-  if {[sync_first_stage [lindex $chain_order($chain) end]]} {
-    utl::error FLW 31 "chain $chain ends on a synchronizer's first stage"
+  if {![chain_end_ok [lindex $chain_order($chain) end]]} {
+    utl::error FLW 31 "chain $chain ends on a synchronizer's first stage or a flop without reset"
   }
 }
 puts "check: chains of $lengths flops"

@@ -1,0 +1,45 @@
+# Coswig-DSP checks beyond the sign-off command
+# Included by the Makefile. Each check takes its inputs as variables, so
+# it can also run on another netlist or layout. Recipes set pipefail
+# themselves, so a failing check fails through tee in any shell setup.
+
+BUILD ?= $(abspath build/coswig)
+THREADS ?= 4
+CHECKS_DIR ?= $(BUILD)/checks
+PLATFORM_LEF := $(FLOW_HOME)/platforms/ihp-sg13g2/lef
+SRAM_LEF := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lef
+
+# Scan shift through every chain
+SCAN_NETLIST ?= $(BUILD)/final.v
+SCAN_CHAINS ?= $(BUILD)/scan_chains.txt
+
+# Unknown outputs after reset
+XCHECK_NETLIST ?= $(BUILD)/final.v
+
+# Supply current density
+# The currents come from the sign-off run's IR step, on the final layout.
+EM_IR ?= build/signoff/coswig/ir
+EM_DEF ?= $(BUILD)/final.def
+EM_TECH_LEF ?= $(PLATFORM_LEF)/sg13g2_tech.lef
+EM_LEFS ?= $(PLATFORM_LEF)/sg13g2_stdcell.lef $(PLATFORM_LEF)/sg13g2_io.lef $(PLATFORM_LEF)/bondpad_70x70.lef \
+  $(SRAM_LEF)/RM_IHPSG13_1P_512x32_c2_bm_bist.lef $(SRAM_LEF)/RM_IHPSG13_1P_512x16_c2_bm_bist.lef
+
+.PHONY: scan-sim xcheck em own-checks
+
+scan-sim: $(SCAN_NETLIST) $(SCAN_CHAINS)
+	@mkdir -p $(CHECKS_DIR) $(BUILD)/logs
+	set -o pipefail; /usr/bin/time -f "scan-sim: %e s, %M kB" python3 scripts/scan_shift_sim.py --netlist $(SCAN_NETLIST) \
+	  --chains $(SCAN_CHAINS) --work $(CHECKS_DIR)/scan --threads $(THREADS) 2>&1 | tee $(BUILD)/logs/scan_sim.log
+
+xcheck: $(XCHECK_NETLIST)
+	@mkdir -p $(CHECKS_DIR) $(BUILD)/logs
+	set -o pipefail; /usr/bin/time -f "xcheck: %e s, %M kB" python3 scripts/xcheck_sim.py --netlist $(XCHECK_NETLIST) \
+	  --work $(CHECKS_DIR)/xcheck 2>&1 | tee $(BUILD)/logs/xcheck.log
+
+em: $(EM_DEF)
+	@mkdir -p $(BUILD)/logs
+	set -o pipefail; /usr/bin/time -f "em: %e s, %M kB" python3 scripts/em_check.py --ir $(EM_IR) --def $(EM_DEF) \
+	  --tech-lef $(EM_TECH_LEF) --lef $(EM_LEFS) 2>&1 | tee $(BUILD)/logs/em.log
+
+# Run all three, after the sign-off command has written the IR files
+own-checks: scan-sim xcheck em
