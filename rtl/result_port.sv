@@ -28,6 +28,7 @@ module result_port (
   logic next_frame_q;
   logic port_toggle_q;
   logic port_clock_q;
+  logic port_reset_n;
   logic res_clk_launch;
   logic launch_clock;
   logic [7:0] res_data_q;
@@ -93,9 +94,19 @@ module result_port (
     end
   end
 
+  // Release the falling-edge flop from a local synchronizer. The core
+  // reset tree takes most of the half cycle that a falling-edge flop leaves
+  // for recovery.
+  reset_sync u_port_reset (
+    .clk      (clk),
+    .rst_n_in (rst_n),
+    .test_mode(test_mode),
+    .rst_n_out(port_reset_n)
+  );
+
   // Toggle the forwarded clock on the falling edge
-  always_ff @(negedge clk or negedge rst_n) begin
-    if (!rst_n) begin
+  always_ff @(negedge clk or negedge port_reset_n) begin
+    if (!port_reset_n) begin
       port_clock_q <= 1'b0;
     end else if (port_toggle_q) begin
       port_clock_q <= !port_clock_q;
