@@ -4,3 +4,5 @@ r02,2026-12-24,place (stopped: timing-driven placement abort),,,,,,
 r03,2026-12-24,place,-9.88,-740.20,-7.14,not routed,not routed,729293 um2 cells (51.3%)
 r04,2026-12-24,place,-1.34,-169.62,-6.72,not routed,not routed,729454 um2 cells (51.4%)
 r05,2026-12-24,place,-0.79 (clk -0.37),-6.36,-0.57 (ideal clocks),not routed,not routed,734244 um2 cells (51.3%)
+r06,2026-12-24,place,-1.05 (clk -0.32),-8.01,-0.57 (ideal clocks),not routed,not routed,734346 um2 cells (51.3%)
+r07,2026-12-24,place,-0.97 (clk +0.04),-6.83,-0.57 (ideal clocks),not routed,not routed,734288 um2 cells (51.3%)
