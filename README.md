@@ -12,8 +12,10 @@ ring.
 
 ![placed layout](runs/layout.png)
 
-**Status: not signed off.** The design is placed; routing, the GDS and the
-full sign-off run are still open. See *What is open* below.
+**Status: not signed off.** The chip is synthesized at its final `TAPS`
+and placed on its floorplan with all nine macros and 73 pads, and the bench
+passes with coverage and mutants. The clock tree, routing, the GDS and the
+full sign-off run are not finished. See *What is open* below.
 
 ## Targets and results
 
@@ -65,3 +67,25 @@ Build results go to `build/`, which you can make a link to a cache folder.
 - `doc/floorplan.rst`: the floorplan, pad ring, power grid and clocks
 
 ## What is open
+
+- Clock tree, routing, GDS: the back-end stages (`make cts route finish gds`)
+  are drafts. On the r07 placement the tree met setup and hold with
+  estimated parasitics, global routing had no overflow, and detailed
+  routing did not finish within this pass. The macro-clock check of the
+  tree stage fails on `u_core.u_fft.u_buffer3_bank0.u_macro`, whose clock
+  arrives 46 ps after its read registers' (the plan allows only early).
+- The full `signoff run` (gate-level simulation, equivalence, timing in
+  every mode and corner, power, IR drop, DRC, LVS) has not run, so no
+  check beyond `lock`, `design`, `bench`, `coverage`, `mutants` and the
+  early checks has a result yet.
+- The project's own checks (`make scan-sim xcheck em`) ran only on
+  placed netlists, not on a final one. On r07 the unknown-output
+  simulation passed (no output unknown over 5 us after reset). The
+  current-density check read 106% on one Metal1 rail of the r05 layout,
+  with the tool's default activity at the typical corner (an estimate,
+  not the workload's power).
+- The core width is derived from the synthesized area and is not frozen.
+  RTL freeze has not been declared.
+- The timing-driven mode of global placement aborts inside OpenROAD on
+  this netlist (`runs/r02-placement.rst`), so placement is wire-driven with
+  timing repair after legalization.
