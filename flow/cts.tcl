@@ -90,7 +90,7 @@ for {set y $trunk_start} {$y > $trunk_end - $trunk_step / 2} {set y [expr {$y - 
   set origin [$row getBBox]
   set x [expr {[$origin xMin] + ($trunk_x - [ord::microns_to_dbu 6] - [$origin xMin]) / $site_width * $site_width}]
   set buffer [insert_buffer -buffer_cell sg13g2_buf_16 -net $clk_net \
-    -buffer_name clk_trunk -net_name clk_trunk \
+    -buffer_name clk_trunk -net_name clk_trunk_net \
     -location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns [$origin yMin]]]]
   set buffer [$block findInst [get_full_name $buffer]]
   $buffer setOrient [$row getOrient]
@@ -138,7 +138,7 @@ for {set tap 0} {$tap < $taps} {incr tap} {
   }
   set y [expr {int($spine_bottom + ($tap + 0.5) * $tap_height)}]
   insert_buffer -buffer_cell sg13g2_buf_16 -net [$adc_net getName] -load_pins $load_pins \
-    -buffer_name adc_clock_tap -net_name adc_clock_tap \
+    -buffer_name adc_clock_tap -net_name adc_clock_tap_net \
     -location [list [ord::dbu_to_microns $spine_x] [ord::dbu_to_microns $y]]
 }
 puts "adc_clk spine: $taps taps over [format %.0f [ord::dbu_to_microns [expr {$spine_top - $spine_bottom}]]] um, [llength $adc_loads] loads"
@@ -233,7 +233,7 @@ foreach macro $macros {
   lassign [[$macro findITerm A_CLK] getAvgXY] found pin_x pin_y
   set offset [expr {[$macro getOrient] eq "MX" ? 8 : -8}]
   set buffer [insert_buffer -buffer_cell sg13g2_buf_4 -net [$branch getName] -load_pins $load_pins \
-    -buffer_name macro_clock -net_name macro_clock \
+    -buffer_name macro_clock -net_name macro_clock_net \
     -location [list [ord::dbu_to_microns $pin_x] [expr {[ord::dbu_to_microns $pin_y] + $offset}]]]
   set macro_buffer([$macro getName]) [$block findInst [get_full_name $buffer]]
 }
@@ -246,7 +246,8 @@ global_connect
 set_dont_touch [get_cells -quiet clk_trunk*]
 
 # Read the constraints again on the built tree
-# Port delays then count from the registers' mean clock arrival.
+# With ::clock_tree_built set, the constraints can give port delays
+# against the tree's mean clock arrival, as sign-off reads them.
 set ::clock_tree_built 1
 read_flow_sdc
 set_propagated_clock [all_clocks]
@@ -264,38 +265,129 @@ proc macro_clock_lead {macro registers} {
   return [list [expr {$earliest - $macro_arrival}] [expr {$latest - $macro_arrival}]]
 }
 
-# Move a late macro clock up the tree
-# Each step feeds its buffer from the net above, about one buffer delay
-# earlier. Macros can share branches, and a move changes the load on
-# them, so the passes repeat until none moves.
-set moved 1
-for {set pass 0} {$moved && $pass < 10} {incr pass} {
-  set moved 0
+# Repeat a long clock wire
+# A buf_8 goes in every 250 um on the straight line from the driver to
+# the load, since repair skips clock nets.
+set step [ord::microns_to_dbu 250]
+proc repeat_wire {block net load_pin step} {
+  lassign [[$net getFirstOutput] getAvgXY] found x0 y0
+  lassign [[$block findITerm $load_pin] getAvgXY] found x1 y1
+  set count [expr {(abs($x1 - $x0) + abs($y1 - $y0)) / $step}]
+  for {set k $count} {$k >= 1} {incr k -1} {
+    set x [expr {$x0 + ($x1 - $x0) * $k / ($count + 1)}]
+    set y [expr {$y0 + ($y1 - $y0) * $k / ($count + 1)}]
+    set buffer [insert_buffer -buffer_cell sg13g2_buf_8 -load_pins $load_pin \
+      -buffer_name clock_repeater -net_name clock_repeater_net \
+      -location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]]]
+    set load_pin [get_full_name $buffer]/A
+  }
+  return $count
+}
+
+# Find the first buffer of a macro clock's own chain
+proc chain_head {buffer} {
+  while {1} {
+    set driver [[[$buffer findITerm A] getNet] getFirstOutput]
+    if {$driver eq "NULL" || ![string match clock_repeater* [[$driver getInst] getName]]} {
+      return $buffer
+    }
+    set buffer [$driver getInst]
+  }
+}
+
+# Move late macro clocks up the tree
+# Each step feeds a late macro's chain from the net above, about one
+# buffer delay earlier. Macros can share branches, and a move changes
+# the load on them, so the passes repeat until none moves.
+proc move_late_macros {macros readers macro_buffer} {
+  set moved 1
+  for {set pass 0} {$moved && $pass < 10} {incr pass} {
+    set moved 0
+    foreach macro $macros {
+      if {[lindex [macro_clock_lead $macro [dict get $readers [$macro getName]]] 0] >= 0} {
+        continue
+      }
+      set input [[chain_head [dict get $macro_buffer [$macro getName]]] findITerm A]
+      set driver [[$input getNet] getFirstOutput]
+      if {$driver eq "NULL" || ![string match sg13g2_buf_* [[[$driver getInst] getMaster] getName]]} {
+        continue
+      }
+      $input disconnect
+      $input connect [[[$driver getInst] findITerm A] getNet]
+      set moved 1
+    }
+    estimate_parasitics -placement
+  }
+}
+
+# Repeat the macro chains that reach far
+# The repeaters delay a chain again, so the moves follow once more.
+for {set round 0} {$round < 6} {incr round} {
+  move_late_macros $macros [array get readers] [array get macro_buffer]
+  set added 0
   foreach macro $macros {
-    if {[lindex [macro_clock_lead $macro $readers([$macro getName])] 0] >= 0} {
-      continue
+    set head [chain_head $macro_buffer([$macro getName])]
+    set net [[$head findITerm A] getNet]
+    lassign [[$net getFirstOutput] getAvgXY] found x0 y0
+    lassign [[$head findITerm A] getAvgXY] found x1 y1
+    if {abs($x1 - $x0) + abs($y1 - $y0) > $step} {
+      incr added [repeat_wire $block $net [$head getName]/A $step]
     }
-    set input [$macro_buffer([$macro getName]) findITerm A]
-    set driver [[$input getNet] getFirstOutput]
-    if {$driver eq "NULL" || ![string match sg13g2_buf_* [[[$driver getInst] getMaster] getName]]} {
-      continue
-    }
-    $input disconnect
-    $input connect [[[$driver getInst] findITerm A] getNet]
-    set moved 1
+  }
+  puts "macro clocks, round $round: $added repeaters"
+  if {$added == 0} {
+    break
   }
   estimate_parasitics -placement
 }
+move_late_macros $macros [array get readers] [array get macro_buffer]
+
+# Repeat the long wires of the forwarded clock
+# The result clock runs from its register through a buffer of its own to
+# the east pad. The tree builder leaves that path alone and repair skips
+# clock nets, so every load more than 250 um from its driver gets
+# repeaters.
+set repeaters 0
+foreach clock [all_clocks] {
+  set sources [lmap source [get_property $clock sources] {get_full_name $source}]
+  if {![get_property $clock is_generated] || [llength [get_ports -quiet $sources]] == 0} {
+    continue
+  }
+  set port_net [[$block findBTerm [lindex $sources 0]] getNet]
+  set chain_pin ""
+  foreach iterm [$port_net getITerms] {
+    set chain_pin [[$iterm getInst] getName]/c2p
+  }
+  while {$chain_pin ne ""} {
+    set net [[$block findITerm $chain_pin] getNet]
+    set driver [$net getFirstOutput]
+    lassign [$driver getAvgXY] found x0 y0
+    foreach load [$net getITerms] {
+      lassign [$load getAvgXY] found x1 y1
+      if {[$load isInputSignal] && abs($x1 - $x0) + abs($y1 - $y0) > $step} {
+        incr repeaters [repeat_wire $block $net [[$load getInst] getName]/[[$load getMTerm] getName] $step]
+      }
+    }
+    set chain_pin ""
+    if {[regexp {^sg13g2_(buf|inv)_} [[[$driver getInst] getMaster] getName]]} {
+      set chain_pin [[$driver getInst] getName]/A
+    }
+  }
+  puts "[get_name $clock]: $repeaters repeaters from its register to its pad"
+}
+global_connect
+estimate_parasitics -placement
 
 # Check the macro clocks
 # Each macro may see clk up to 0.8 ns before its read registers, never
-# after.
+# after. Hold repair moves arrivals by fractions of a picosecond, so a
+# lead that rounds to zero at 1 ps counts as on time.
 proc check_macro_clocks {macros readers} {
   set faults {}
   foreach macro $macros {
     lassign [macro_clock_lead $macro [dict get $readers [$macro getName]]] first last
     puts [format "macro clock %-40s leads its read registers by %.3f to %.3f ns" [$macro getName] $first $last]
-    if {$first < 0 || $last > 0.8} {
+    if {$first < -0.0005 || $last > 0.8} {
       lappend faults [$macro getName]
     }
   }
@@ -311,12 +403,45 @@ foreach corner {slow fast} {
   report_clock_latency -scenes $corner
 }
 
-# Leave the divided clocks out of this repair
+# Mend hold into the launch registers of the divided clock
+# At the slow corner this session times the divided clock right, so each
+# data and reset pin of its registers gets delay cells there until its
+# hold passes with the margin. The fast corner follows, since its clock
+# and its delay cells are both faster.
+proc slow_hold_slack {pin} {
+  set paths [find_timing_paths -path_delay min -scenes slow -to [get_pins $pin]]
+  if {[llength $paths] == 0} {
+    return 1.0
+  }
+  return [get_property [lindex $paths 0] slack]
+}
+set delay_cells 0
+foreach clock [all_clocks] {
+  set sources [lmap source [get_property $clock sources] {get_full_name $source}]
+  if {![get_property $clock is_generated] || [llength [get_ports -quiet $sources]] > 0} {
+    continue
+  }
+  foreach pin [concat [get_pins -quiet [all_registers -clock $clock -data_pins]] [get_pins -quiet [all_registers -clock $clock -async_pins]]] {
+    for {set cells 0} {$cells < 6 && [slow_hold_slack [get_full_name $pin]] < 0.03} {incr cells} {
+      set location [lrange [[sta::sta_to_db_pin $pin] getAvgXY] 1 2]
+      insert_buffer -buffer_cell sg13g2_dlygate4sd3_1 -load_pins [get_full_name $pin] \
+        -buffer_name launch_hold -net_name launch_hold_net \
+        -location [lmap value $location {ord::dbu_to_microns $value}]
+      estimate_parasitics -placement
+      incr delay_cells
+    }
+  }
+}
+puts "launch registers: $delay_cells delay cells for hold"
+
+# Leave the generated clocks out of this repair
 # With both corners in one session, a generated clock takes the slow
 # corner's latency up to its divider at the fast corner too, so its
-# slack is false here, and repair stalls on it. The result port has
-# several ns to spare when each corner is timed alone, as sign-off does.
-# The exception lives in this session only and is not written out.
+# slack is false at the fast corner, and repair either stalls on it or
+# fills shared reset and data paths with delay cells. The launch
+# registers' hold is mended apart above, and the result port has several
+# ns of setup to spare when each corner is timed alone. The exceptions
+# live in this session only and are not written out.
 foreach clock [all_clocks] {
   if {[get_property $clock is_generated]} {
     set_false_path -from $clock

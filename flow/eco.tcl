@@ -10,19 +10,18 @@ set reports $eco_dir/reports
 file mkdir $reports
 
 # Read the parasitics of the finished layout
-# Sign-off's extraction is used where it exists, else the flow's own.
+# Sign-off's extraction is used where it exists, else the finishing
+# stage's. Extraction in this session would break the router's wires.
 set spef_dir [file normalize $build_dir/../signoff/coswig/parasitics]
 set slow_spef $spef_dir/slow_1p08V_125C.spef
 set fast_spef $spef_dir/fast_1p32V_m40C.spef
-define_process_corner -ext_model_index 0 X
-if {[file exists $slow_spef] && [file exists $fast_spef]} {
-  read_spef -corner slow $slow_spef
-  read_spef -corner fast $fast_spef
-  puts "parasitics from $spef_dir"
-} else {
-  extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
-  puts "parasitics from the flow's own extraction"
+if {![file exists $slow_spef] || ![file exists $fast_spef]} {
+  set slow_spef $build_dir/final.spef
+  set fast_spef $build_dir/final.spef
 }
+read_spef -corner slow $slow_spef
+read_spef -corner fast $fast_spef
+puts "parasitics from $slow_spef and $fast_spef"
 puts "timing before the ECO"
 report_tns
 report_wns
@@ -62,12 +61,47 @@ foreach inst [$block getInsts] {
   dict set masters [$inst getName] [[$inst getMaster] getName]
 }
 
-# Leave the divided clocks out of this repair
+# Track the changes for incremental global routing
+global_route -start_incremental
+
+# Mend hold into the launch registers of the divided clock
+# At the slow corner this session times the divided clock right, so each
+# data and reset pin of its registers gets delay cells there until its
+# hold passes with the margin. The fast corner follows, since its clock
+# and its delay cells are both faster.
+proc slow_hold_slack {pin} {
+  set paths [find_timing_paths -path_delay min -scenes slow -to [get_pins $pin]]
+  if {[llength $paths] == 0} {
+    return 1.0
+  }
+  return [get_property [lindex $paths 0] slack]
+}
+set delay_cells 0
+foreach clock [all_clocks] {
+  set sources [lmap source [get_property $clock sources] {get_full_name $source}]
+  if {![get_property $clock is_generated] || [llength [get_ports -quiet $sources]] > 0} {
+    continue
+  }
+  foreach pin [concat [get_pins -quiet [all_registers -clock $clock -data_pins]] [get_pins -quiet [all_registers -clock $clock -async_pins]]] {
+    for {set cells 0} {$cells < 6 && [slow_hold_slack [get_full_name $pin]] < 0.03} {incr cells} {
+      set location [lrange [[sta::sta_to_db_pin $pin] getAvgXY] 1 2]
+      insert_buffer -buffer_cell sg13g2_dlygate4sd3_1 -load_pins [get_full_name $pin] \
+        -buffer_name launch_hold -net_name launch_hold_net \
+        -location [lmap value $location {ord::dbu_to_microns $value}]
+      incr delay_cells
+    }
+  }
+}
+puts "launch registers: $delay_cells delay cells for hold"
+
+# Leave the generated clocks out of this repair
 # With both corners in one session, a generated clock takes the slow
 # corner's latency up to its divider at the fast corner too, so its
-# slack is false here, and repair stalls on it. The result port has
-# several ns to spare when each corner is timed alone, as sign-off does.
-# The exception lives in this session only and is not written out.
+# slack is false at the fast corner, and repair either stalls on it or
+# fills shared reset and data paths with delay cells. The launch
+# registers' hold is mended apart above, and the result port has several
+# ns of setup to spare when each corner is timed alone. The exceptions
+# live in this session only and are not written out.
 foreach clock [all_clocks] {
   if {[get_property $clock is_generated]} {
     set_false_path -from $clock
@@ -76,7 +110,6 @@ foreach clock [all_clocks] {
 }
 
 # Repair the last setup, hold, slew and capacitance misses
-global_route -start_incremental
 repair_design
 repair_timing -hold_margin 0.03 -repair_tns 100 -verbose
 
@@ -143,7 +176,11 @@ write_def $eco_dir/final.def
 write_verilog $eco_dir/final.v
 
 # Report timing on extracted parasitics
+# The views are written, so extraction may now change the wires.
+define_process_corner -ext_model_index 0 X
 extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
+write_spef $eco_dir/final.spef
+read_spef $eco_dir/final.spef
 puts "timing after the ECO"
 report_tns
 report_wns

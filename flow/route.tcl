@@ -35,12 +35,14 @@ global_route -start_incremental
 detailed_placement
 global_route -end_incremental -congestion_report_file $reports/9_congestion_repair_design.rpt
 
-# Leave the divided clocks out of this repair
+# Leave the generated clocks out of this repair
 # With both corners in one session, a generated clock takes the slow
 # corner's latency up to its divider at the fast corner too, so its
-# slack is false here, and repair stalls on it. The result port has
-# several ns to spare when each corner is timed alone, as sign-off does.
-# The exception lives in this session only and is not written out.
+# slack is false at the fast corner, and repair either stalls on it or
+# fills shared reset and data paths with delay cells. The launch
+# registers' hold is mended at the tree stage, and the result port has several
+# ns of setup to spare when each corner is timed alone. The exceptions
+# live in this session only and are not written out.
 foreach clock [all_clocks] {
   if {[get_property $clock is_generated]} {
     set_false_path -from $clock

@@ -31,7 +31,7 @@ if {![info exists ::env(CLOCK_SLEW_MODE)]} {
       puts "clock slew: $mode at $corner"
       set status [catch {
         exec env CLOCK_SLEW_MODE=$mode CLOCK_SLEW_CORNER=$corner \
-          openroad -exit -no_init -threads 4 [info script] 2>@1
+          openroad -exit -no_init -threads 1 [info script] 2>@1
       } output]
       set result [lsearch -inline -all -glob [split $output \n] "RESULT *"]
       foreach line [split $output \n] {
@@ -77,15 +77,14 @@ read_db $build_dir/final.odb
 
 # Read the parasitics
 # Sign-off's extraction of this corner is used where it exists. Else the
-# flow's own extraction stands in, with nominal RC at every corner.
+# finishing stage's extraction stands in, with nominal RC at every
+# corner.
 set spef $spef_dir/$corner_name($corner).spef
-if {[file exists $spef]} {
-  read_spef $spef
-} else {
-  puts "NOTE $mode $corner: no $spef, nominal RC from the flow's extraction"
-  define_process_corner -ext_model_index 0 X
-  extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
+if {![file exists $spef]} {
+  puts "NOTE $mode $corner: no $spef, nominal RC from $build_dir/final.spef"
+  set spef $build_dir/final.spef
 }
+read_spef $spef
 
 # Record the SDC's clock-path slew limits as it is read
 set clock_limits {}
@@ -181,13 +180,29 @@ while {[llength $nets] > 0} {
 set tree_pins [lsort -unique $tree_pins]
 set sink_pins [lsort -unique $sink_pins]
 
+# Check that every driver in the clock network has parasitics
+# A net that extraction missed would show a slew far too small.
+utl::teeStringBegin
+report_parasitic_annotation -report_unannotated
+set annotation [utl::teeStringEnd]
+set unannotated {}
+foreach line [split $annotation \n] {
+  set pin_name [string trim $line]
+  if {$pin_name in $tree_pins} {
+    lappend unannotated $pin_name
+  }
+}
+if {[llength $unannotated] > 0} {
+  puts "OVER $mode $corner: [llength $unannotated] clock drivers without parasitics, first [lrange $unannotated 0 4]"
+}
+
 # Judge each pin's slew
 # The SDC's clock-path limit binds at every corner. Without one, the
 # typical corner is held to signoff's 150 ps, and the other corners are
 # only reported.
 set worst 0.0
 set worst_pin none
-set over 0
+set over [llength $unannotated]
 set limit_text none
 foreach pin_name $tree_pins {
   set pin [get_pins $pin_name]
