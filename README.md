@@ -58,13 +58,12 @@ Build results go to `build/`, which you can make a link to a cache folder.
 
 ## Documents
 
-- `doc/specification.rst`: the processing, clocks, buffers, BIST and structure
-- `doc/interface.rst`: ports, board timing, SPI, registers, frame, resets
-- `doc/units.rst`: the interfaces between the units
-- `doc/design_review.rst`: the review findings and what covers each
-- `doc/verification.rst`: the bench runs
-- `doc/constraints.rst`: the constraints by mode
-- `doc/floorplan.rst`: the floorplan, pad ring, power grid and clocks
+The documents in `doc/` are the *Coswig-DSP specification* (processing,
+clocks, buffers, BIST, structure), the *Coswig-DSP interface* (ports, board
+timing, SPI, registers, frame, resets), *Unit interfaces*, *Design review*,
+*Coswig-DSP verification* (the bench runs), the constraints by mode, and
+the floorplan with its pad ring, power grid and clocks. Run records and the
+table of runs are in `runs/`.
 
 ## What is open
 
@@ -87,5 +86,5 @@ Build results go to `build/`, which you can make a link to a cache folder.
 - The core width is derived from the synthesized area and is not frozen.
   RTL freeze has not been declared.
 - The timing-driven mode of global placement aborts inside OpenROAD on
-  this netlist (`runs/r02-placement.rst`), so placement is wire-driven with
+  this netlist (run record r02), so placement is wire-driven with
   timing repair after legalization.
