@@ -61,8 +61,8 @@ Build results go to `build/`, which you can make a link to a cache folder.
 The documents in `doc/` are the *Coswig-DSP specification* (processing,
 clocks, buffers, BIST, structure), the *Coswig-DSP interface* (ports, board
 timing, SPI, registers, frame, resets), *Unit interfaces*, *Design review*,
-*Coswig-DSP verification* (the bench runs), the constraints by mode, and
-the floorplan with its pad ring, power grid and clocks. Run records and the
+*Coswig-DSP verification* (the bench runs), *Coswig-DSP timing constraints*
+(by mode) and *Coswig-DSP floorplan* (pad ring, power grid, clocks). Run records and the
 table of runs are in `runs/`.
 
 ## What is open
