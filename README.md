@@ -12,32 +12,35 @@ ring.
 
 ![placed layout](runs/layout.png)
 
-**Status: not signed off.** The chip is synthesized at its final `TAPS`
-and placed on its floorplan with all nine macros and 73 pads, and the bench
-passes with coverage and mutants. The clock tree, routing, the GDS and the
-full sign-off run are not finished. See *What is open* below.
+**Status: not signed off.** The chip is routed, filled and streamed with a
+seal ring (run r07), and a first full sign-off pass has run. Timing,
+electrical rules, the RTL comparison and the locked routing-layer limit
+still miss, and DRC and LVS did not finish in that pass. Each miss is in
+`signoff/pending`. See *What is open* below.
 
 ## Targets and results
 
-Figures come from the run named beside them. Bench figures are from the
-RTL; the placement figures rest on placement parasitics and ideal clocks,
-so they are estimates until the routed design is signed off.
+Bench figures are from the RTL and the final netlist. The sign-off figures
+are from the first full pass on the routed r07 layout.
 
 | target | limit | result | run |
 |---|---|---|---|
-| core clock at the slow corner | 8.695 ns (115 MHz) | core-clock WNS -0.37 ns after placement (estimate) | r05 |
+| core clock, setup at the slow corner | 8.695 ns (115 MHz) | -0.88 ns on 18 endpoints in `func` | r07 sign-off |
+| hold, every mode and corner | 0 | -0.19 ns in `func`, -0.67 ns in `shift` | r07 sign-off |
 | transform length | at most 5,300 cycles | 5,205 cycles | bench `workload` |
 | latency, last sample in to last byte out | at most 6,500 cycles | 6,095 cycles | bench `workload` |
 | latency spread | at most 1 cycle | 1 cycle | bench `workload` |
 | dropped sweeps at 20 kHz | 0 | 0 | bench `workload` |
 | BIST length | at most 6,000 cycles | 5,136 cycles | bench `bist` |
+| bench on the final netlist | every run | pass | r07 sign-off `gatesim` |
 | RTL coverage | 90% of lines and branches | 99.7% and 98.8% | `make bench` |
 | mutants caught | 85% of 30, 70% of 20 in control | 90% and 100% | `make bench` |
-| utilization of the final layout | 53% | 51.3% after placement, before the tree | r05 |
-| scan chains | 4, lengths within 5% | 4 chains of 1,386 to 1,387 flops | r05 |
-| die | west pad row by 53% utilization | 1,976 x 3,046 um | r05 |
-| static IR drop | at most 3% per rail | not run | |
-| DRC, LVS, sign-off timing in every mode | clean | not run | |
+| utilization of the final layout | 53% | 53.0% | r07 sign-off |
+| scan chains | 4, lengths within 5% | 1,387 to 1,388 flops, shift passes bit for bit | r07 placed netlist |
+| static IR drop | at most 3% per rail | 0.77% (9.2 mV) at 56.1 mW | r07 sign-off |
+| DC current density | technology LEF | worst 20% of the limit | r07, `make em` |
+| die | west pad row by 53% utilization | 1,976 x 3,046 um | r07 |
+| DRC, LVS | clean | not finished | |
 
 ## Using the repository
 
@@ -67,24 +70,30 @@ table of runs are in `runs/`.
 
 ## What is open
 
-- Clock tree, routing, GDS: the back-end stages (`make cts route finish gds`)
-  are drafts. On the r07 placement the tree met setup and hold with
-  estimated parasitics, global routing had no overflow, and detailed
-  routing did not finish within this pass. The macro-clock check of the
-  tree stage fails on `u_core.u_fft.u_buffer3_bank0.u_macro`, whose clock
-  arrives 46 ps after its read registers' (the plan allows only early).
-- The full `signoff run` (gate-level simulation, equivalence, timing in
-  every mode and corner, power, IR drop, DRC, LVS) has not run, so no
-  check beyond `lock`, `design`, `bench`, `coverage`, `mutants` and the
-  early checks has a result yet.
-- The project's own checks (`make scan-sim xcheck em`) ran only on
-  placed netlists, not on a final one. On r07 the unknown-output
-  simulation passed (no output unknown over 5 us after reset). The
-  current-density check read 106% on one Metal1 rail of the r05 layout,
-  with the tool's default activity at the typical corner (an estimate,
-  not the workload's power).
+Every miss of the sign-off command stands in `signoff/pending` with its
+figure. In short:
+
+- Setup misses by 0.88 ns on the ADC FIFO's sample-enable fanout in `func`
+  and `bist`, and hold misses by up to 0.19 ns into the sweep macros' data
+  pins. The flow repairs timing once, with its own constraints and both
+  corners in one session. An ECO round per mode on the routed database is
+  the next step.
+- Scan-shift hold misses by up to 0.67 ns along the chains, which the flow
+  does not repair yet.
+- Slew, capacitance and fanout misses, among them the `adc_clk` spine's
+  taps driving 16 sinks.
+- The locked routing limit counts the pad cells' own TopMetal2 links to
+  their bond pads.
+- The `rtl` comparison finds 338 registers that differ from the RTL where
+  synthesis merged select registers, though `equiv` passes. The cause is
+  not found yet.
+- DRC and LVS did not finish within this pass.
+- The scan shift and unknown-output simulations passed on the r07 placed
+  netlist and have not run on the final one.
+- The tree stage's macro-clock check allows 0.5 ps of rounding. A run of an
+  older tree script left one macro clock 46 ps late.
 - The core width is derived from the synthesized area and is not frozen.
   RTL freeze has not been declared.
-- The timing-driven mode of global placement aborts inside OpenROAD on
-  this netlist (run record r02), so placement is wire-driven with
-  timing repair after legalization.
+- The timing-driven mode of global placement aborts inside OpenROAD on this
+  netlist (run record r02), so placement is wire-driven, with timing repair
+  after legalization.
