@@ -78,8 +78,8 @@ Diagnosis so far:
 The project's own checks on this pass: the current-density check on the
 sign-off run's IR currents passed, with the worst item at 20% of the
 technology LEF's limit (VSS Metal1). The scan shift simulation (all four
-chains, bit for bit) and the unknown-output simulation passed on the r07
-placed netlist, not yet on the final one.
+chains, bit for bit, 248 s) and the unknown-output simulation (no output
+unknown over 5 us after reset) passed on the final netlist.
 
 Next: an ECO round on the routed database, as a scripted stage, for the
 setup and hold misses and the electrical ones, with each mode's own

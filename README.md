@@ -36,7 +36,8 @@ are from the first full pass on the routed r07 layout.
 | RTL coverage | 90% of lines and branches | 99.7% and 98.8% | `make bench` |
 | mutants caught | 85% of 30, 70% of 20 in control | 90% and 100% | `make bench` |
 | utilization of the final layout | 53% | 53.0% | r07 sign-off |
-| scan chains | 4, lengths within 5% | 1,387 to 1,388 flops, shift passes bit for bit | r07 placed netlist |
+| scan chains | 4, lengths within 5% | 1,387 to 1,388 flops, shift passes bit for bit | r07 final netlist, `scan_shift_sim.py` |
+| no output unknown after reset | four-state simulation | pass | r07 final netlist, `xcheck_sim.py` |
 | static IR drop | at most 3% per rail | 0.77% (9.2 mV) at 56.1 mW | r07 sign-off |
 | DC current density | technology LEF | worst 20% of the limit | r07, `make em` |
 | die | west pad row by 53% utilization | 1,976 x 3,046 um | r07 |
@@ -88,8 +89,6 @@ figure. In short:
   synthesis merged select registers, though `equiv` passes. The cause is
   not found yet.
 - DRC and LVS did not finish within this pass.
-- The scan shift and unknown-output simulations passed on the r07 placed
-  netlist and have not run on the final one.
 - The tree stage's macro-clock check allows 0.5 ps of rounding. A run of an
   older tree script left one macro clock 46 ps late.
 - The core width is derived from the synthesized area and is not frozen.
