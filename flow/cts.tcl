@@ -342,11 +342,11 @@ for {set round 0} {$round < 6} {incr round} {
 }
 move_late_macros $macros [array get readers] [array get macro_buffer]
 
-# Repeat the long wires of the forwarded clock
+# Buffer the forwarded clock
 # The result clock runs from its register through a buffer of its own to
 # the east pad. The tree builder leaves that path alone and repair skips
-# clock nets, so every load more than 250 um from its driver gets
-# repeaters.
+# clock nets, so a buf_8 goes in beside the register's output, and every
+# load more than 250 um from its driver gets repeaters.
 set repeaters 0
 foreach clock [all_clocks] {
   set sources [lmap source [get_property $clock sources] {get_full_name $source}]
@@ -361,19 +361,25 @@ foreach clock [all_clocks] {
   while {$chain_pin ne ""} {
     set net [[$block findITerm $chain_pin] getNet]
     set driver [$net getFirstOutput]
-    lassign [$driver getAvgXY] found x0 y0
+    set chain_pin ""
+    if {[regexp {^sg13g2_(buf|inv)_} [[[$driver getInst] getMaster] getName]]} {
+      set chain_pin [[$driver getInst] getName]/A
+    } else {
+      lassign [$driver getAvgXY] found x0 y0
+      insert_buffer -buffer_cell sg13g2_buf_8 -net [$net getName] \
+        -buffer_name clock_repeater -net_name clock_repeater_net \
+        -location [list [ord::dbu_to_microns $x0] [ord::dbu_to_microns $y0]]
+      incr repeaters
+    }
+    lassign [[$net getFirstOutput] getAvgXY] found x0 y0
     foreach load [$net getITerms] {
       lassign [$load getAvgXY] found x1 y1
       if {[$load isInputSignal] && abs($x1 - $x0) + abs($y1 - $y0) > $step} {
         incr repeaters [repeat_wire $block $net [[$load getInst] getName]/[[$load getMTerm] getName] $step]
       }
     }
-    set chain_pin ""
-    if {[regexp {^sg13g2_(buf|inv)_} [[[$driver getInst] getMaster] getName]]} {
-      set chain_pin [[$driver getInst] getName]/A
-    }
   }
-  puts "[get_name $clock]: $repeaters repeaters from its register to its pad"
+  puts "[get_name $clock]: $repeaters buffers from its register to its pad"
 }
 global_connect
 estimate_parasitics -placement

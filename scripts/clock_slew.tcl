@@ -111,11 +111,12 @@ set_propagated_clock [all_clocks]
 # Collect the clock network
 # It is traced from each clock's source through buffers, inverters,
 # muxes and gates to the clock pins of registers and macros. A clock on
-# a port starts at its pad's core pin, and a forwarded clock includes
-# the buffers ahead of its output pad. The pads' outer pins are left
-# out, since the board's load sets their slew.
+# a port starts at its pad's core pin, and a forwarded clock is the chain
+# of buffers from its register to its output pad. The pads' outer pins
+# are left out, since the board's load sets their slew.
 set block [ord::get_db_block]
 set nets {}
+set tree_pins {}
 foreach clock [all_clocks] {
   foreach source [get_property $clock sources] {
     set name [get_full_name $source]
@@ -126,24 +127,27 @@ foreach clock [all_clocks] {
     }
     foreach iterm [[$bterm getNet] getITerms] {
       set pad [$iterm getInst]
-      foreach core_pin {p2c c2p} {
-        set pad_pin [$pad findITerm $core_pin]
-        if {$pad_pin eq "NULL" || [$pad_pin getNet] eq "NULL"} {
-          continue
+      set pad_pin [$pad findITerm p2c]
+      if {$pad_pin ne "NULL" && [$pad_pin getNet] ne "NULL"} {
+        lappend nets [$pad_pin getNet]
+      }
+      set chain [$pad findITerm c2p]
+      while {$chain ne "NULL" && [$chain getNet] ne "NULL"} {
+        lappend tree_pins [[$chain getInst] getName]/[[$chain getMTerm] getName]
+        set driver [[$chain getNet] getFirstOutput]
+        if {$driver eq "NULL"} {
+          break
         }
-        set net [$pad_pin getNet]
-        lappend nets $net
-        while {$core_pin eq "c2p" && [set driver [$net getFirstOutput]] ne "NULL" &&
-               [regexp {^sg13g2_(buf|inv)_} [[[$driver getInst] getMaster] getName]]} {
-          set net [[[$driver getInst] findITerm A] getNet]
-          lappend nets $net
+        lappend tree_pins [[$driver getInst] getName]/[[$driver getMTerm] getName]
+        set chain NULL
+        if {[regexp {^sg13g2_(buf|inv)_} [[[$driver getInst] getMaster] getName]]} {
+          set chain [[$driver getInst] findITerm A]
         }
       }
     }
   }
 }
 
-set tree_pins {}
 set sink_pins {}
 set visited {}
 while {[llength $nets] > 0} {
@@ -237,19 +241,33 @@ foreach pin_name $tree_pins {
 }
 
 # Report latency and skew at the registers of each clock
+# A register clocked through an odd number of inverters takes the
+# falling edge, half a period after the rising one.
+proc inverted {iterm} {
+  set inverted 0
+  set driver [[$iterm getNet] getFirstOutput]
+  while {$driver ne "NULL" && [regexp {^sg13g2_(buf|inv)_} [[[$driver getInst] getMaster] getName]]} {
+    if {[string match sg13g2_inv_* [[[$driver getInst] getMaster] getName]]} {
+      set inverted [expr {!$inverted}]
+    }
+    set driver [[[[$driver getInst] findITerm A] getNet] getFirstOutput]
+  }
+  return $inverted
+}
 set arrivals {}
 foreach pin_name $sink_pins {
   set pin [get_pins $pin_name]
-  set clocks [lmap object [get_property $pin clocks] {get_name $object}]
-  if {[llength $clocks] == 1} {
-    dict lappend arrivals [lindex $clocks 0] [get_property $pin arrival_max_rise]
-  }
-}
-dict for {clock values} $arrivals {
-  set values [lsearch -all -inline -not -exact $values ""]
-  if {[llength $values] == 0} {
+  set clocks [get_clocks -quiet [get_property $pin clocks]]
+  set arrival [get_property $pin arrival_max_rise]
+  if {[llength $clocks] != 1 || $arrival eq ""} {
     continue
   }
+  if {[inverted [sta::sta_to_db_pin $pin]]} {
+    set arrival [expr {$arrival - [get_property $clocks period] / 2}]
+  }
+  dict lappend arrivals [get_name $clocks] $arrival
+}
+dict for {clock values} $arrivals {
   set earliest [tcl::mathfunc::min {*}$values]
   set latest [tcl::mathfunc::max {*}$values]
   puts [format "LATENCY %s %s %-16s %5d sinks  %.3f to %.3f ns  skew %.3f ns" $mode $corner $clock \
