@@ -15,8 +15,11 @@ DESIGN_FILES := $(shell python3 -c 'import json; print(" ".join(json.load(open("
 VERILOG_FILES ?= $(addprefix $(PROJECT)/,$(DESIGN_FILES))
 SDC_FILE ?= $(PROJECT)/constraints/coswig_flow.sdc
 
-# Core width, frozen once the first full layout has measured it
-CORE_WIDTH ?=
+# Core width, frozen at RTL freeze
+# Derived from the first routed layout, r07: its cells and macros covered
+# 1,464,981 um2, which fills a core 2,279.34 um tall to 53% at 1,212.7 um,
+# taken down to the 0.48 um site.
+CORE_WIDTH ?= 1212.48
 
 export BUILD_DIR := $(BUILD)
 export FLOW_DIR SDC_FILE CORE_WIDTH
@@ -112,10 +115,12 @@ bench:
 
 test: bench ci-flow early check
 
-# The full run rebuilds the finished database and its GDS first.
+# The full run rebuilds the finished database and its GDS first. The
+# project's own checks run after the sign-off command, which writes the
+# currents that one of them reads, and make fails if either failed.
 signoff: $(BUILD)/final.gds
-	signoff run $(SIGNOFF_CONFIG)
-	$(MAKE) own-checks
+	status=0; signoff run $(SIGNOFF_CONFIG) || status=1; \
+	  $(MAKE) own-checks || status=1; exit $$status
 
 .PHONY: clean
 clean:

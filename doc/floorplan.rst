@@ -45,22 +45,26 @@ edge and is 2,279.34 um (603 rows) tall.
 
 Utilization sets the width. It is measured on the final layout as the
 standard-cell area (scan flops, clock tree and repair buffers included, fill
-excluded) plus the macro area, over the core area. The floorplan stage takes
-the synthesized cell area without the synthesis buffers, adds 10% for scan
-and 15% for the clock tree and timing repair, and sizes the core for 53%:
+excluded) plus the macro area, over the core area. Before the first layout
+the floorplan stage estimated it from the synthesized cell area without the
+synthesis buffers, with 10% added for scan and 15% for the clock tree and
+timing repair.
+
+The width is now frozen. It was derived from the first routed layout, r07,
+whose standard cells covered 781,912 um2 and whose nine macros cover
+683,068 um2, 1,464,980 um2 in all:
 
 .. math::
 
-   W_{core} = \frac{1.10 \cdot 1.15 \cdot A_{cells} + A_{macros}}{0.53 \cdot H_{core}}
+   W_{core} = \frac{A_{cells} + A_{macros}}{0.53 \cdot H_{core}}
+            = \frac{1\,464\,980}{0.53 \cdot 2\,279.34} = 1\,212.7\ \mu m
 
-The current synthesis gives 612,736 um2 of cells (tie cells included) and
-683,068 um2 of macros, so the core is 1,206.72 um wide and the die 1,971 um.
-The placed design measures 51.4%, before the clock tree and hold repair.
-The core may never be narrower than two 512x32 macros and a 300 um gap
-between them (1,133.28 um), and the die never narrower than the longest pad
-row on the north or south side plus its corners. Once the first
-full layout has measured the real figure, the width is frozen by setting
-``CORE_WIDTH`` in the Makefile.
+Rounded down to the 0.48 um site, the core is 1,212.48 um wide
+(``CORE_WIDTH`` in the Makefile). With the 382.56 um ring on each side the
+die is 1,977 um wide and 3,046 um tall. The core may never be narrower than
+two 512x32 macros and a 300 um gap between them (1,133.28 um), and the die
+never narrower than the longest pad row on the north or south side plus its
+corners (1,680 um), so neither bound applies.
 
 Pads
 ----
@@ -196,6 +200,49 @@ the slow corner on legal locations before a last legalization. The stage
 writes ``7_1_global.odb``, ``7_2_repair.odb`` and ``7_place.odb`` with
 ``7_place.def``, the timing reports in ``build/coswig/reports``, and the
 picture ``build/coswig/placed.png``.
+
+Tree, routing and ECO
+---------------------
+
+The later stages each read the previous database and write their own:
+
+.. list-table::
+   :header-rows: 1
+
+   * - target
+     - database
+     - what the stage does
+   * - ``make cts``
+     - ``8_cts.odb``
+     - builds the ``clk`` trunk and trees, the ``adc_clk`` spine, hangs
+       each macro clock on its read registers' branch, splits tree nets
+       over the fanout limit of 8, and repairs setup and hold
+   * - ``make test_hold``
+     - ``8_test_hold.odb``
+     - repairs scan shift hold with the ``shift`` constraints, and the
+       ``scan_en`` setup of the ``capture`` constraints
+   * - ``make route``
+     - ``9_route.odb``
+     - routes globally, repairs on the global routes, repairs antennas,
+       and routes in detail
+   * - ``make finish``
+     - ``10_finish.odb``
+     - places fill cells and metal fill and extracts parasitics
+   * - ``make eco``
+     - ``final.odb``
+     - repairs the last setup, hold, slew and capacitance misses on the
+       extracted parasitics, routes the changed nets and fills again
+   * - ``make gds``
+     - ``final.gds``
+     - streams the layout with the kit's seal ring and Activ, GatPoly and
+       metal fill
+
+Every stage from the floorplan on estimates wires at the sign-off corners:
+the platform's capacitance per unit length is scaled by 1.12 at the slow
+corner and by 0.88 at the fast one, as sign-off scales its extraction. The
+flow's own constraints create the result port's launch clock on its
+multiplexer, so that ``clk`` never reaches those registers in the flow.
+Their scan paths are therefore first timed in the ``make test_hold`` stage.
 
 Checks
 ------

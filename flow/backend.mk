@@ -1,20 +1,25 @@
-# Coswig-DSP back end: clock tree, routing, finishing, GDS and ECO
+# Coswig-DSP back end: clock tree, routing, finishing, ECO and GDS
 # Included by the Makefile after its stage_key and stage_rule macros.
 
 # Stage keys
+FILL_RULES := $(wildcard $(FLOW_DIR)/fill.json)
 KEY_INPUTS_cts := place $(FLOW_DIR)/cts.tcl
-KEY_INPUTS_route := cts $(FLOW_DIR)/route.tcl
-KEY_INPUTS_finish := route $(FLOW_DIR)/finish.tcl
-KEY_INPUTS_gds := finish $(PROJECT)/scripts/seal_fill_gds.py
-KEY_INPUTS_eco := gds $(FLOW_DIR)/eco.tcl $(PROJECT)/scripts/seal_fill_gds.py
-BACKEND_STAGES := cts route finish gds eco
+KEY_INPUTS_test_hold := cts $(FLOW_DIR)/test_hold.tcl $(PROJECT)/constraints/coswig_shift.sdc
+KEY_INPUTS_route := test_hold $(FLOW_DIR)/route.tcl
+KEY_INPUTS_finish := route $(FLOW_DIR)/finish.tcl $(FILL_RULES)
+KEY_INPUTS_eco := finish $(FLOW_DIR)/eco.tcl $(FILL_RULES)
+KEY_INPUTS_gds := eco $(PROJECT)/scripts/seal_fill_gds.py
+BACKEND_STAGES := cts test_hold route finish eco gds
 STAGES += $(BACKEND_STAGES)
 $(foreach stage,$(BACKEND_STAGES),$(eval $(call stage_key,$(stage))))
 
-# Tree, routes and the finished database
+# Tree, scan hold, routes, the finished database and its timing ECO
+# The ECO's database is the final one that sign-off reads.
 $(eval $(call stage_rule,cts,8_cts.odb,7_place.odb))
-$(eval $(call stage_rule,route,9_route.odb,8_cts.odb))
-$(eval $(call stage_rule,finish,final.odb,9_route.odb))
+$(eval $(call stage_rule,test_hold,8_test_hold.odb,8_cts.odb))
+$(eval $(call stage_rule,route,9_route.odb,8_test_hold.odb))
+$(eval $(call stage_rule,finish,10_finish.odb,9_route.odb))
+$(eval $(call stage_rule,eco,final.odb,10_finish.odb))
 $(BUILD)/final.def $(BUILD)/final.v: $(BUILD)/final.odb
 
 # Views that the GDS is streamed from
@@ -37,24 +42,13 @@ $(BUILD)/final.gds: $(BUILD)/keys/gds.key | $(BUILD)/final.odb
 	/usr/bin/time -f "gds: %e s, %M kB" $(SEAL_FILL_GDS) --def $(BUILD)/final.def --out $@ \
 	  2>&1 | tee $(BUILD)/logs/final_gds.log
 
-# ECO on the finished database
-# It writes a database and GDS of its own, so the frozen build stays as
-# make made it.
-$(BUILD)/eco/final.odb: $(BUILD)/keys/eco.key | $(BUILD)/final.gds
-	@echo "== eco"
-	@mkdir -p $(BUILD)/eco $(BUILD)/logs
-	/usr/bin/time -f "eco: %e s, %M kB" $(OPENROAD) $(FLOW_DIR)/eco.tcl 2>&1 | tee $(BUILD)/logs/eco.log
-
-$(BUILD)/eco/final.gds: $(BUILD)/eco/final.odb
-	/usr/bin/time -f "eco gds: %e s, %M kB" $(SEAL_FILL_GDS) --def $(BUILD)/eco/final.def --out $@ \
-	  2>&1 | tee $(BUILD)/logs/eco_gds.log
-
-.PHONY: cts route finish gds eco clock-slew
+.PHONY: cts test_hold route finish eco gds clock-slew
 cts: $(BUILD)/8_cts.odb
+test_hold: $(BUILD)/8_test_hold.odb
 route: $(BUILD)/9_route.odb
-finish: $(BUILD)/final.odb
+finish: $(BUILD)/10_finish.odb
+eco: $(BUILD)/final.odb
 gds: $(BUILD)/final.gds
-eco: $(BUILD)/eco/final.gds
 
 # Clock slew on the final layout, every mode and corner
 clock-slew: $(BUILD)/final.odb

@@ -6,7 +6,8 @@ set sram_dir $::env(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram
 set sram_macros {RM_IHPSG13_1P_512x32_c2_bm_bist RM_IHPSG13_1P_512x16_c2_bm_bist}
 
 # Read a stage database with both corners and the flow constraints
-proc load_stage {odb} {
+# A stage that works in one test mode names that mode's constraints.
+proc load_stage {odb {sdc ""}} {
   global build_dir platform_dir sram_dir sram_macros
 
   define_corners slow fast
@@ -20,15 +21,47 @@ proc load_stage {odb} {
   }
 
   read_db $build_dir/$odb
-  read_flow_sdc
-  source $platform_dir/setRC.tcl
+  if {$sdc eq ""} {
+    read_flow_sdc
+  } else {
+    read_flow_sdc $sdc
+  }
+  set_corner_rc $platform_dir/setRC.tcl
   puts "loaded $odb: [llength [[ord::get_db_block] getInsts]] instances"
 }
 
+# Set wire parasitics for each corner
+# Sign-off extracts with the kit's rules and scales capacitance by 1.12
+# at the slow corner and by 0.88 at the fast one. The platform's
+# estimates are nominal, so each corner gets them scaled alike, and
+# repair sees the wire loads that sign-off will.
+proc set_corner_rc {file} {
+  set scale {slow 1.12 fast 0.88}
+  set handle [open $file]
+  set lines [split [read $handle] \n]
+  close $handle
+  foreach line $lines {
+    if {[regexp {^set_layer_rc -layer (\S+) -resistance (\S+) -capacitance (\S+)} $line -> layer resistance capacitance]} {
+      dict for {corner factor} $scale {
+        set_layer_rc -corner $corner -layer $layer -resistance $resistance -capacitance [expr {$capacitance * $factor}]
+      }
+    } elseif {[regexp {^set_wire_rc -(signal|clock) -resistance (\S+) -capacitance (\S+)} $line -> kind resistance capacitance]} {
+      dict for {corner factor} $scale {
+        set_wire_rc -corner $corner -$kind -resistance $resistance -capacitance [expr {$capacitance * $factor}]
+      }
+    } elseif {[regexp {^set_layer_rc -via} $line]} {
+      eval $line
+    }
+  }
+}
+
 # Read the constraints and stop on any name that matches nothing
-proc read_flow_sdc {} {
+proc read_flow_sdc {{file ""}} {
+  if {$file eq ""} {
+    set file $::env(SDC_FILE)
+  }
   utl::teeStringBegin
-  read_sdc $::env(SDC_FILE)
+  read_sdc $file
   set messages [utl::teeStringEnd]
   set misses [regexp -all -line -inline {^.*(?:not found|no valid objects).*$} $messages]
   if {[llength $misses] > 0} {

@@ -238,6 +238,46 @@ foreach macro $macros {
   set macro_buffer([$macro getName]) [$block findInst [get_full_name $buffer]]
 }
 
+# Split tree nets over the fanout limit
+# The root buffer of a small H-tree can drive up to 16 branches, twice
+# the kit's limit. Such a net gets one buf_8 for each group of up to 8
+# loads, in order along its longer side, so that every load sees the
+# same extra stage and the branches stay balanced.
+set split_nets 0
+foreach inst [$block getInsts] {
+  if {![string match clkbuf_* [$inst getName]]} {
+    continue
+  }
+  set net [[$inst findITerm X] getNet]
+  set loads {}
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal]} {
+      lassign [$iterm getAvgXY] found x y
+      lappend loads [list [[$iterm getInst] getName]/[[$iterm getMTerm] getName] $x $y]
+    }
+  }
+  if {[llength $loads] <= 8} {
+    continue
+  }
+  set xs [lmap load $loads {lindex $load 1}]
+  set ys [lmap load $loads {lindex $load 2}]
+  set axis [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] >
+                  [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys] ? 1 : 2}]
+  set loads [lsort -integer -index $axis $loads]
+  set groups [expr {([llength $loads] + 7) / 8}]
+  set size [expr {([llength $loads] + $groups - 1) / $groups}]
+  for {set first 0} {$first < [llength $loads]} {incr first $size} {
+    set group [lrange $loads $first [expr {$first + $size - 1}]]
+    set x [expr {[::tcl::mathop::+ {*}[lmap load $group {lindex $load 1}]] / [llength $group]}]
+    set y [expr {[::tcl::mathop::+ {*}[lmap load $group {lindex $load 2}]] / [llength $group]}]
+    insert_buffer -buffer_cell sg13g2_buf_8 -net [$net getName] -load_pins [lmap load $group {lindex $load 0}] \
+      -buffer_name clock_split -net_name clock_split_net \
+      -location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]]
+  }
+  incr split_nets
+}
+puts "tree nets split for fanout: $split_nets"
+
 # Legalize the tree around the fixed trunk
 # The trunk is connected to the supplies before it is made untouchable,
 # since global_connect skips untouchable cells.

@@ -1,27 +1,18 @@
 # Timing and routing ECO on the finished layout
 source $::env(FLOW_DIR)/common.tcl
 set ::clock_tree_built 1
-load_stage final.odb
+load_stage 10_finish.odb
 set block [ord::get_db_block]
 set_dont_use {sg13g2_IOPad* sg13g2_lgcp_1 sg13g2_sighold sg13g2_slgcp_1 sg13g2_dfrbp_2}
 set_propagated_clock [all_clocks]
-set eco_dir $build_dir/eco
-set reports $eco_dir/reports
+set reports $build_dir/reports
 file mkdir $reports
 
 # Read the parasitics of the finished layout
-# Sign-off's extraction is used where it exists, else the finishing
-# stage's. Extraction in this session would break the router's wires.
-set spef_dir [file normalize $build_dir/../signoff/coswig/parasitics]
-set slow_spef $spef_dir/slow_1p08V_125C.spef
-set fast_spef $spef_dir/fast_1p32V_m40C.spef
-if {![file exists $slow_spef] || ![file exists $fast_spef]} {
-  set slow_spef $build_dir/final.spef
-  set fast_spef $build_dir/final.spef
-}
-read_spef -corner slow $slow_spef
-read_spef -corner fast $fast_spef
-puts "parasitics from $slow_spef and $fast_spef"
+# They are scaled to the sign-off corners. Extraction in this session
+# would break the router's wires.
+read_spef -corner slow $build_dir/10_finish_slow.spef
+read_spef -corner fast $build_dir/10_finish_fast.spef
 puts "timing before the ECO"
 report_tns
 report_wns
@@ -143,21 +134,21 @@ dict for {net_name signature} $pins_after {
   }
 }
 puts "ECO changed $changed nets"
-global_route -end_incremental -congestion_report_file $reports/congestion.rpt
+global_route -end_incremental -congestion_report_file $reports/eco_congestion.rpt
 
 # Route the changed nets and repair antennas
-file delete -force $reports/route_drc.rpt
-detailed_route -output_drc $reports/route_drc.rpt -verbose 1
+file delete -force $reports/eco_route_drc.rpt
+detailed_route -output_drc $reports/eco_route_drc.rpt -verbose 1
 for {set round 1} {$round <= 3 && [check_antennas] > 0} {incr round} {
   puts "antenna repair round $round"
   repair_antennas sg13g2_antennanp
   global_connect
-  file delete -force $reports/route_drc.rpt
-  detailed_route -output_drc $reports/route_drc.rpt -verbose 1
+  file delete -force $reports/eco_route_drc.rpt
+  detailed_route -output_drc $reports/eco_route_drc.rpt -verbose 1
 }
 set violations 0
-if {[file exists $reports/route_drc.rpt]} {
-  set file [open $reports/route_drc.rpt]
+if {[file exists $reports/eco_route_drc.rpt]} {
+  set file [open $reports/eco_route_drc.rpt]
   set violations [regexp -all -line {^\s*violation type:} [read $file]]
   close $file
 }
@@ -170,20 +161,32 @@ global_connect
 check_supply_pins
 density_fill -rules $platform_dir/fill.json
 
-# Write the ECO views
-save_stage eco/final.odb
-write_def $eco_dir/final.def
-write_verilog $eco_dir/final.v
+# Write the final views
+# They go out before extraction, which drops the router's patches.
+save_stage final.odb
+write_def $build_dir/final.def
+write_verilog $build_dir/final.v
+puts "wrote $build_dir/final.def and $build_dir/final.v"
 
 # Report timing on extracted parasitics
-# The views are written, so extraction may now change the wires.
+# Sign-off's corner scaling is applied as in the finishing stage.
 define_process_corner -ext_model_index 0 X
 extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
-write_spef $eco_dir/final.spef
-read_spef $eco_dir/final.spef
+write_spef $build_dir/final.spef
+set handle [open $build_dir/final.spef]
+set spef [read $handle]
+close $handle
+foreach {corner factor} {slow 1.12 fast 0.88} {
+  regsub {\*C_UNIT 1 PF} $spef "*C_UNIT $factor PF" scaled
+  set handle [open $build_dir/final_$corner.spef w]
+  puts -nonewline $handle $scaled
+  close $handle
+  read_spef -corner $corner $build_dir/final_$corner.spef
+}
+unset spef scaled
 puts "timing after the ECO"
 report_tns
 report_wns
 report_worst_slack -min
-report_checks -path_delay max -scenes slow -group_path_count 20 -format end > $reports/setup.txt
-report_checks -path_delay min -scenes fast -group_path_count 20 -format end > $reports/hold.txt
+report_checks -path_delay max -scenes slow -group_path_count 20 -format end > $reports/final_setup.txt
+report_checks -path_delay min -scenes fast -group_path_count 20 -format end > $reports/final_hold.txt

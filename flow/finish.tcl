@@ -23,22 +23,36 @@ density_fill -rules $platform_dir/fill.json
 report_design_area
 check_antennas -report_file $reports/final_antennas.txt
 
-# Write the final views
-# They go out before extraction, which drops the router's patches.
-save_stage final.odb
-write_def $build_dir/final.def
-write_verilog $build_dir/final.v
-puts "wrote $build_dir/final.def and $build_dir/final.v"
+# Save the finished database
+# The views go out before extraction, which drops the router's patches.
+save_stage 10_finish.odb
+write_def $build_dir/10_finish.def
 
-# Report timing on extracted parasitics
+# Extract parasitics for the timing ECO
+# Sign-off scales the extracted capacitance by 1.12 at the slow corner
+# and by 0.88 at the fast one, so the ECO reads copies scaled alike.
 define_process_corner -ext_model_index 0 X
 extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
-write_spef $build_dir/final.spef
-read_spef $build_dir/final.spef
+write_spef $build_dir/10_finish.spef
+set handle [open $build_dir/10_finish.spef]
+set spef [read $handle]
+close $handle
+foreach {corner factor} {slow 1.12 fast 0.88} {
+  if {![regsub {\*C_UNIT 1 PF} $spef "*C_UNIT $factor PF" scaled]} {
+    utl::error FLW 50 "no capacitance unit line in 10_finish.spef"
+  }
+  set handle [open $build_dir/10_finish_$corner.spef w]
+  puts -nonewline $handle $scaled
+  close $handle
+  read_spef -corner $corner $build_dir/10_finish_$corner.spef
+}
+unset spef scaled
+
+# Report timing before the ECO
 report_tns
 report_wns
 report_worst_slack -min
-report_checks -path_delay max -scenes slow -group_path_count 20 -format end > $reports/final_setup.txt
-report_checks -path_delay min -scenes fast -group_path_count 20 -format end > $reports/final_hold.txt
+report_checks -path_delay max -scenes slow -group_path_count 20 -format end > $reports/10_finish_setup.txt
+report_checks -path_delay min -scenes fast -group_path_count 20 -format end > $reports/10_finish_hold.txt
 report_clock_skew -setup -scenes slow
 report_clock_skew -hold -scenes fast

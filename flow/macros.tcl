@@ -97,7 +97,7 @@ create_blockage -region [list $gap_left $core_bottom $gap_right [expr {$row_y(1)
 puts [format "band from %.1f to %.1f um, %.1f um tall" $band_bottom $band_top [expr {$band_top - $band_bottom}]]
 
 # Cut the rows under the macros
-cut_rows -halo_width_x 0 -halo_width_y 0
+cut_rows -halo_width_x 1 -halo_width_y 0
 
 check_macros
 save_stage 4_macros.odb

@@ -1,7 +1,7 @@
 # Routing
 source $::env(FLOW_DIR)/common.tcl
 set ::clock_tree_built 1
-load_stage 8_cts.odb
+load_stage 8_test_hold.odb
 set block [ord::get_db_block]
 set_dont_use {sg13g2_IOPad* sg13g2_lgcp_1 sg13g2_sighold sg13g2_slgcp_1 sg13g2_dfrbp_2}
 set_propagated_clock [all_clocks]
