@@ -39,7 +39,8 @@ ORFS := $(MAKE) --no-print-directory -C $(FLOW_HOME) -f $(FLOW_HOME)/Makefile \
 # when the hash changes, so make reruns a stage when the content of its
 # inputs changes, never for a new date alone.
 COMMON := $(FLOW_DIR)/common.tcl
-KEY_INPUTS_synth := $(VERILOG_FILES) $(SDC_FILE) $(wildcard $(dir $(SDC_FILE))*.tcl) $(FLOW_DIR)/config.mk
+KEY_INPUTS_synth := $(VERILOG_FILES) $(SDC_FILE) $(wildcard $(dir $(SDC_FILE))*.tcl) $(FLOW_DIR)/config.mk \
+  $(wildcard $(FLOW_DIR)/synth_*.tcl)
 KEY_INPUTS_floorplan := synth $(FLOW_DIR)/floorplan.tcl $(FLOW_DIR)/pinout.tcl $(COMMON)
 KEY_INPUTS_pads := floorplan $(FLOW_DIR)/pads.tcl $(FLOW_DIR)/pinout.tcl
 KEY_INPUTS_macros := pads $(FLOW_DIR)/macros.tcl

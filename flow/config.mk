@@ -47,6 +47,13 @@ export ABC_AREA = 1
 export SYNTH_MEMORY_MAX_BITS = 16384
 export SYNTH_HIERARCHICAL = 0
 
+# Register names
+# The logic check pairs each flip-flop with its RTL register. FSM recoding
+# would rename state registers, and the hook keeps each word of a register
+# array under its own name.
+export SYNTH_ARGS = -nofsm
+export SYNTH_CANONICALIZE_TCL = $(PROJECT_DIR)/flow/synth_registers.tcl
+
 # Stages after synthesis
 # The project's own scripts take over at the floorplan. ABC's buffers are
 # removed there, which is what REMOVE_ABC_BUFFERS did in the stock flow.

@@ -70,7 +70,6 @@ module fft_engine (
   logic        stage_end;
 
   logic        a1_valid_q;
-  logic        a1_first_q;
   logic        a1_odd_q;
   logic        a1_last_q;
   logic        a1_parity_q;
@@ -222,7 +221,6 @@ module fft_engine (
   end
 
   always_ff @(posedge clk) begin
-    a1_first_q <= stage_q == 4'd0;
     a1_odd_q <= stage_q[0];
     a1_parity_q <= ^butterfly;
     a1_index_q <= {butterfly & ~low_mask, 1'b0} | {1'b0, butterfly & low_mask};
@@ -251,10 +249,12 @@ module fft_engine (
     a2_address0_q <= a1_parity_q ? a1_partner[9:1] : a1_index_q[9:1];
     a2_address1_q <= a1_parity_q ? a1_index_q[9:1] : a1_partner[9:1];
     a2_exponent_q <= a1_exponent_q;
-    a2_zero_q[0] <= a1_first_q & ({1'b0, a1_index_q} >= transform_count_a);
-    a2_zero_q[1] <= a1_first_q & ({1'b0, a1_index_q} >= transform_count_b);
-    a2_zero_q[2] <= a1_first_q & ({1'b0, a1_partner} >= transform_count_a);
-    a2_zero_q[3] <= a1_first_q & ({1'b0, a1_partner} >= transform_count_b);
+
+    // Zero the words past each point count in stage 0, the only stage whose span is 512
+    a2_zero_q[0] <= a1_span_q[9] & ({1'b0, a1_index_q} >= transform_count_a);
+    a2_zero_q[1] <= a1_span_q[9] & ({1'b0, a1_index_q} >= transform_count_b);
+    a2_zero_q[2] <= a1_span_q[9] & ({1'b0, a1_partner} >= transform_count_a);
+    a2_zero_q[3] <= a1_span_q[9] & ({1'b0, a1_partner} >= transform_count_b);
   end
 
   // Carry each butterfly along the pipeline
