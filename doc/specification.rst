@@ -515,3 +515,13 @@ through the wrappers ``sram_512x32``, ``sram_512x16``, ``clock_mux``,
 one macro named ``u_macro``. The eight sweep macros are
 ``u_core.u_fft.u_buffer<b>_bank<k>.u_macro`` and the window macro is
 ``u_core.u_window.u_coefficients.u_macro``.
+
+RTL freeze
+----------
+
+The RTL is frozen at commit ``23bc802``, in which the register that
+duplicated the first-stage flag of the FFT engine was removed after the
+sign-off comparison of RTL and netlist pointed at it. From this commit on, a
+change to ``rtl/`` needs a reason from a report, a review or a failing
+test, and its commit names that reason. The core width was frozen at the
+same time, at 1,212.48 um, as the *Coswig-DSP floorplan* derives it.
