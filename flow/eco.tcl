@@ -159,7 +159,7 @@ filler_placement {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
 check_placement -verbose
 global_connect
 check_supply_pins
-density_fill -rules $platform_dir/fill.json
+density_fill -rules $::env(FLOW_DIR)/fill.json
 
 # Write the final views
 # They go out before extraction, which drops the router's patches.

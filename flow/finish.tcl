@@ -16,9 +16,10 @@ global_connect
 check_supply_pins
 
 # Fill the metals to the kit's density rules
-# Fill shapes keep the distances in the platform's fill rules to every
-# wire, pin and obstruction, and take no net.
-density_fill -rules $platform_dir/fill.json
+# The project's fill rules take shapes from 5 um down to 1 um, 0.5 um
+# from any wire, pin or obstruction, so the routed band reaches the
+# density that the platform's single 2 x 5 um shape left it short of.
+density_fill -rules $::env(FLOW_DIR)/fill.json
 
 report_design_area
 check_antennas -report_file $reports/final_antennas.txt

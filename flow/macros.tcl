@@ -97,7 +97,10 @@ create_blockage -region [list $gap_left $core_bottom $gap_right [expr {$row_y(1)
 puts [format "band from %.1f to %.1f um, %.1f um tall" $band_bottom $band_top [expr {$band_top - $band_bottom}]]
 
 # Cut the rows under the macros
-cut_rows -halo_width_x 1 -halo_width_y 0
+# Rows stop 1 um short of each macro. A row that ended at the macro's
+# edge put fill cells 0.06 um from its Metal1 (M1.b) and a supply rail
+# onto the window macro's own Metal1 (r07).
+cut_rows -halo_width_x 1 -halo_width_y 1
 
 check_macros
 save_stage 4_macros.odb

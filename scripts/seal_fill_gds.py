@@ -22,22 +22,38 @@ args = parser.parse_args()
 pdk_root = os.environ["PDK_ROOT"]
 klayout_dir = os.path.join(pdk_root, "ihp-sg13g2", "libs.tech", "klayout")
 
-# Fill patterns of the kit's fill rules, in um: shapes and the pitch box
-# that each is repeated in. GatPoly bars in alternate rows are shifted by
-# half a pitch, as in the kit's own fill.
-ACTIV_FILL = ((1, 22), [(0.0, 0.0, 3.4, 3.4)], (5.0, 5.0))
-GATPOLY_FILL = ((5, 22), [(0.0, 0.0, 5.0, 1.4), (5.0, 2.5, 10.0, 3.9)], (10.0, 5.0))
+# Fill patterns of the kit's fill rules, in um, largest first: shapes as
+# (layer, datatype, x1, y1, x2, y2) and the pitch box that each pattern
+# is repeated in. Every shape keeps at least half its spacing rule inside
+# the box, so patterns of different sizes may abut. Each Activ square lies
+# inside a GatPoly square with 0.25 um to spare on every side, which
+# keeps the GatPoly end cap over Activ fill (0.18 um) everywhere.
+ACTIV_GATPOLY_FILL = [
+    ([(1, 22, 0.65, 0.65, 5.05, 5.05), (5, 22, 0.4, 0.4, 5.3, 5.3)], (5.7, 5.7)),
+    ([(1, 22, 0.65, 0.65, 3.15, 3.15), (5, 22, 0.4, 0.4, 3.4, 3.4)], (3.8, 3.8)),
+    ([(1, 22, 0.65, 0.65, 1.65, 1.65), (5, 22, 0.4, 0.4, 1.9, 1.9)], (2.3, 2.3)),
+]
 METAL_FILL = [((8, 22), (8, 0)), ((10, 22), (10, 0))]
-METAL_SHAPE = [(0.0, 0.0, 5.0, 2.0)]
-METAL_PITCH = (6.2, 3.2)
+METAL_SHAPES = [
+    ([(0.25, 0.25, 5.25, 1.75)], (5.5, 2.0)),
+    ([(0.25, 0.25, 2.25, 1.25)], (2.5, 1.5)),
+    ([(0.25, 0.25, 1.25, 1.25)], (1.5, 1.5)),
+]
 
 # Keep fill this far from every cell, macro and pad outline. It covers
 # the rules' distances to Activ, GatPoly, Cont, NWell and PWell blocks
 # (1.5 um at most) without looking inside the cells.
 KEEP_OUT = 1.5
 
-# Keep metal fill this far from wires
-METAL_SPACE = 1.0
+# Keep metal fill this far from wires and from the outlines of cells,
+# macros and pads, whose metal stays inside them
+METAL_SPACE = 0.5
+
+# Let metal fill into the pad ring's filler and corner cells. They hold
+# no Metal2 and only supply rails on the other metals, and the ring's
+# pads leave Metal2 thin, so metal fill keeps its distance from their
+# own metal rather than from their outlines.
+RING_FILLERS = ("sg13g2_Filler", "sg13g2_Corner")
 
 # Keep fill this far inside the seal ring
 SEAL_MARGIN = 5.0
@@ -120,42 +136,67 @@ if len(seal_cells) != 1 or seal_cells[0].bbox() != die:
 seal = db.Region(top.begin_shapes_rec(layout.layer(39, 0)))
 
 # Mark where fill may go
-# Fill stays inside the seal ring and off every instance outline but the
-# seal ring's, grown by the keep-out distance.
+# Fill stays inside the seal ring and off every cell, macro and pad
+# outline, grown by the keep-out distance. Metal fill may come closer
+# and may enter the ring fillers. The seal ring, the vias and the metal
+# fill of the database are instances too, but no outlines.
 micron = int(1 / dbu)
 inside = seal.holes().sized(-int(SEAL_MARGIN * micron))
 outlines = db.Region()
+metal_outlines = db.Region()
+ring_cells = set()
 for instance in top.each_inst():
-    if instance.cell.name.startswith("sealring"):
+    name = instance.cell.name
+    if name.startswith(("sealring", "VIA_")) or name.endswith("_DEF_FILL"):
         continue
     outlines.insert(instance.bbox())
+    if name.startswith(RING_FILLERS):
+        ring_cells.add(instance.cell.cell_index())
+        ring_cells.update(instance.cell.called_cells())
+        continue
+    metal_outlines.insert(instance.bbox())
 outlines.merge()
+metal_outlines.merge()
 free = inside - outlines.sized(int(KEEP_OUT * micron))
-step(f"free area for fill {free.area() * dbu * dbu / 1e6:.3f} mm2")
+metal_free = inside - metal_outlines.sized(int(METAL_SPACE * micron))
+step(f"free area for fill {free.area() * dbu * dbu / 1e6:.3f} mm2, "
+     f"for metal fill {metal_free.area() * dbu * dbu / 1e6:.3f} mm2")
 
 
-# Fill a region with a pattern repeated on a grid
-def fill(region, layer, shapes, pitch, name):
-    cell = layout.create_cell(name)
-    for x1, y1, x2, y2 in shapes:
-        cell.shapes(layout.layer(*layer)).insert(
-            db.Box(int(x1 * micron), int(y1 * micron), int(x2 * micron), int(y2 * micron)))
-    pattern = db.Box(0, 0, int(pitch[0] * micron), int(pitch[1] * micron))
-    top.fill_region(region, cell.cell_index(), pattern, db.Point(inside.bbox().left, inside.bbox().bottom))
-    area = db.Region(top.begin_shapes_rec(layout.layer(*layer))).area() * dbu * dbu
-    step(f"{name}: {area / 1e6:.3f} mm2 of fill")
+# Fill a region with patterns repeated on a grid
+# The largest pattern goes over the whole region and each smaller one
+# takes what is left. Every pattern keeps the one origin, because grids
+# placed per polygon leave shapes off the 5 nm manufacturing grid.
+def fill(region, patterns, name):
+    origin = db.Point(inside.bbox().left, inside.bbox().bottom)
+    layers = set()
+    for size, (shapes, pitch) in enumerate(patterns):
+        cell = layout.create_cell(f"{name}_{size}")
+        for layer, datatype, x1, y1, x2, y2 in shapes:
+            layers.add((layer, datatype))
+            cell.shapes(layout.layer(layer, datatype)).insert(
+                db.Box(int(x1 * micron), int(y1 * micron), int(x2 * micron), int(y2 * micron)))
+        pattern = db.Box(0, 0, int(pitch[0] * micron), int(pitch[1] * micron))
+        remaining_parts = db.Region()
+        remaining_polygons = db.Region()
+        top.fill_region(region, cell.cell_index(), pattern, origin,
+                        remaining_parts, db.Vector(0, 0), remaining_polygons)
+        region = remaining_parts + remaining_polygons
+    for layer in sorted(layers):
+        area = db.Region(top.begin_shapes_rec(layout.layer(*layer))).area() * dbu * dbu
+        step(f"{name}: {area / 1e6:.3f} mm2 of fill on {layer[0]}/{layer[1]}")
 
 
 # Fill Activ and GatPoly
-fill(free, *ACTIV_FILL, "fill_activ")
-fill(free, *GATPOLY_FILL, "fill_gatpoly")
+fill(free, ACTIV_GATPOLY_FILL, "fill_activ_gatpoly")
 
 # Fill Metal1 and Metal2 where the routing and metal fill of the
-# database leave room. Their wires, vias and fill lie in the top cell,
-# its vias and its fill cell, away from the cells' own metal.
+# database and the ring fillers' own metal leave room. The wires, vias
+# and fill lie in the top cell, its vias and its fill cell.
 own_cells = [cell.cell_index() for cell in layout.each_cell()
              if cell.cell_index() == top.cell_index() or cell.name.startswith("VIA_")
              or cell.name.endswith("_DEF_FILL")]
+own_cells += sorted(ring_cells)
 for fill_layer, drawn_layer in METAL_FILL:
     wires = db.Region()
     for layer in (drawn_layer, fill_layer, (drawn_layer[0], 2)):
@@ -163,8 +204,9 @@ for fill_layer, drawn_layer in METAL_FILL:
         shapes.unselect_all_cells()
         shapes.select_cells(own_cells)
         wires.insert(shapes)
-    room = free - wires.sized(int(METAL_SPACE * micron))
-    fill(room, fill_layer, METAL_SHAPE, METAL_PITCH, f"fill_metal_{drawn_layer[0]}")
+    room = metal_free - wires.sized(int(METAL_SPACE * micron))
+    patterns = [([fill_layer + box for box in shapes], pitch) for shapes, pitch in METAL_SHAPES]
+    fill(room, patterns, f"fill_metal_{drawn_layer[0]}")
 
 # Write the final GDS
 options = db.SaveLayoutOptions()
