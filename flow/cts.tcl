@@ -505,8 +505,13 @@ repair_timing -hold_margin 0.03 -repair_tns 100 -verbose
 detailed_placement
 check_placement -verbose
 
-# Report timing after repair
+# Move macro clocks that repair made late
+# Resized read registers and their new neighbours shift the leaf
+# arrivals by a few picoseconds (r09: two macros 5 and 8 ps late).
 estimate_parasitics -placement
+move_late_macros $macros [array get readers] [array get macro_buffer]
+
+# Report timing after repair
 report_tns
 report_wns
 report_worst_slack -min

@@ -1,7 +1,9 @@
-# Timing and routing ECO on the finished layout
+# One round of timing and routing ECO
+# The round reads $eco_input and writes $eco_output, both set by the
+# stage script that sources this file.
 source $::env(FLOW_DIR)/common.tcl
 set ::clock_tree_built 1
-load_stage 10_finish.odb
+load_stage $eco_input.odb
 set block [ord::get_db_block]
 set_dont_use {sg13g2_IOPad* sg13g2_lgcp_1 sg13g2_sighold sg13g2_slgcp_1 sg13g2_dfrbp_2}
 set_propagated_clock [all_clocks]
@@ -11,8 +13,8 @@ file mkdir $reports
 # Read the parasitics of the finished layout
 # They are scaled to the sign-off corners. Extraction in this session
 # would break the router's wires.
-read_spef -corner slow $build_dir/10_finish_slow.spef
-read_spef -corner fast $build_dir/10_finish_fast.spef
+read_spef -corner slow $build_dir/${eco_input}_slow.spef
+read_spef -corner fast $build_dir/${eco_input}_fast.spef
 puts "timing before the ECO"
 report_tns
 report_wns
@@ -134,21 +136,21 @@ dict for {net_name signature} $pins_after {
   }
 }
 puts "ECO changed $changed nets"
-global_route -end_incremental -congestion_report_file $reports/eco_congestion.rpt
+global_route -end_incremental -congestion_report_file $reports/${eco_output}_congestion.rpt
 
 # Route the changed nets and repair antennas
-file delete -force $reports/eco_route_drc.rpt
-detailed_route -output_drc $reports/eco_route_drc.rpt -verbose 1
+file delete -force $reports/${eco_output}_route_drc.rpt
+detailed_route -output_drc $reports/${eco_output}_route_drc.rpt -verbose 1
 for {set round 1} {$round <= 3 && [check_antennas] > 0} {incr round} {
   puts "antenna repair round $round"
   repair_antennas sg13g2_antennanp
   global_connect
-  file delete -force $reports/eco_route_drc.rpt
-  detailed_route -output_drc $reports/eco_route_drc.rpt -verbose 1
+  file delete -force $reports/${eco_output}_route_drc.rpt
+  detailed_route -output_drc $reports/${eco_output}_route_drc.rpt -verbose 1
 }
 set violations 0
-if {[file exists $reports/eco_route_drc.rpt]} {
-  set file [open $reports/eco_route_drc.rpt]
+if {[file exists $reports/${eco_output}_route_drc.rpt]} {
+  set file [open $reports/${eco_output}_route_drc.rpt]
   set violations [regexp -all -line {^\s*violation type:} [read $file]]
   close $file
 }
@@ -161,32 +163,32 @@ global_connect
 check_supply_pins
 density_fill -rules $::env(FLOW_DIR)/fill.json
 
-# Write the final views
+# Write the round's views
 # They go out before extraction, which drops the router's patches.
-save_stage final.odb
-write_def $build_dir/final.def
-write_verilog $build_dir/final.v
-puts "wrote $build_dir/final.def and $build_dir/final.v"
+save_stage $eco_output.odb
+write_def $build_dir/$eco_output.def
+write_verilog $build_dir/$eco_output.v
+puts "wrote $build_dir/$eco_output.def and $build_dir/$eco_output.v"
 
 # Report timing on extracted parasitics
 # Sign-off's corner scaling is applied as in the finishing stage.
 define_process_corner -ext_model_index 0 X
 extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
-write_spef $build_dir/final.spef
-set handle [open $build_dir/final.spef]
+write_spef $build_dir/$eco_output.spef
+set handle [open $build_dir/$eco_output.spef]
 set spef [read $handle]
 close $handle
 foreach {corner factor} {slow 1.12 fast 0.88} {
   regsub {\*C_UNIT 1 PF} $spef "*C_UNIT $factor PF" scaled
-  set handle [open $build_dir/final_$corner.spef w]
+  set handle [open $build_dir/${eco_output}_$corner.spef w]
   puts -nonewline $handle $scaled
   close $handle
-  read_spef -corner $corner $build_dir/final_$corner.spef
+  read_spef -corner $corner $build_dir/${eco_output}_$corner.spef
 }
 unset spef scaled
 puts "timing after the ECO"
 report_tns
 report_wns
 report_worst_slack -min
-report_checks -path_delay max -scenes slow -group_path_count 20 -format end > $reports/final_setup.txt
-report_checks -path_delay min -scenes fast -group_path_count 20 -format end > $reports/final_hold.txt
+report_checks -path_delay max -scenes slow -group_path_count 20 -format end > $reports/${eco_output}_setup.txt
+report_checks -path_delay min -scenes fast -group_path_count 20 -format end > $reports/${eco_output}_hold.txt
