@@ -228,10 +228,15 @@ The later stages each read the previous database and write their own:
    * - ``make finish``
      - ``10_finish.odb``
      - places fill cells and metal fill and extracts parasitics
+   * - ``make eco_1``
+     - ``11_eco.odb``
+     - repairs the last setup, hold, slew and capacitance misses on the
+       extracted parasitics, routes the changed nets, fills again and
+       extracts
    * - ``make eco``
      - ``final.odb``
-     - repairs the last setup, hold, slew and capacitance misses on the
-       extracted parasitics, routes the changed nets and fills again
+     - repeats the round on the first round's extraction, because the
+       first round's new nets had no extracted wires when it repaired
    * - ``make gds``
      - ``final.gds``
      - streams the layout with the kit's seal ring and Activ, GatPoly and
