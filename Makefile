@@ -119,8 +119,11 @@ test: bench ci-flow early check
 # The full run rebuilds the finished database and its GDS first. The
 # project's own checks run after the sign-off command, which writes the
 # currents that one of them reads, and make fails if either failed.
+# SIGNOFF_ARGS=--record renews runs/signoff.csv after a change that moves
+# the figures.
+SIGNOFF_ARGS ?=
 signoff: $(BUILD)/final.gds
-	status=0; signoff run $(SIGNOFF_CONFIG) || status=1; \
+	status=0; signoff run $(SIGNOFF_CONFIG) $(SIGNOFF_ARGS) || status=1; \
 	  $(MAKE) own-checks || status=1; exit $$status
 
 .PHONY: clean
