@@ -137,3 +137,9 @@ max = 1
 [[goal]]
 figure = "bench_bist_cycles"
 max = 6000
+
+# outline frozen with the RTL: the west pad row sets the height (3,046 um)
+# and 53% utilization of the first routed layout the width (1,977 um)
+[[goal]]
+figure = "die_area_um2"
+max = 6022000
