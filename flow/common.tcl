@@ -152,3 +152,93 @@ proc save_stage {odb} {
   write_db $build_dir/$odb
   puts "wrote $build_dir/$odb"
 }
+
+# Fix each macro's read registers beside its pins
+# A register that takes an A_DOUT pin is put in the first rows outside
+# the macro's pin edge, under its pin, so that the read path keeps the
+# budget of 50 um. Global placement alone pulled some of them 800 um
+# towards the engine (r09). Registers are placed in pin order, each in
+# the nearest row that still has room under its pin.
+proc place_read_registers {{pin_gap 6} {levels 4}} {
+  set block [ord::get_db_block]
+  set site_width [ord::microns_to_dbu 0.48]
+  set gap [ord::microns_to_dbu $pin_gap]
+  set placed 0
+  set farthest 0
+  foreach macro [$block getInsts] {
+    if {[[$macro getMaster] getType] ne "BLOCK"} {
+      continue
+    }
+    set box [$macro getBBox]
+    set pins_up [expr {[$macro getOrient] eq "MX"}]
+
+    # Collect the registers in pin order
+    set registers {}
+    foreach iterm [$macro getITerms] {
+      if {![string match A_DOUT* [[$iterm getMTerm] getName]] || [$iterm getNet] eq "NULL"} {
+        continue
+      }
+      lassign [$iterm getAvgXY] found pin_x pin_y
+      foreach load [[$iterm getNet] getITerms] {
+        if {[$load isInputSignal] && [[[$load getInst] getMaster] isSequential]} {
+          lappend registers [list [$load getInst] $pin_x $pin_y]
+        }
+      }
+    }
+    if {[llength $registers] == 0} {
+      utl::error FLW 50 "[$macro getName] has no read registers"
+    }
+    set registers [lsort -integer -index 1 $registers]
+
+    # Find the nearest rows outside the pin edge
+    set rows {}
+    foreach row [$block getRows] {
+      set row_box [$row getBBox]
+      if {[$row_box xMax] <= [$box xMin] || [$row_box xMin] >= [$box xMax]} {
+        continue
+      }
+      if {$pins_up && [$row_box yMin] >= [$box yMax] + $gap} {
+        lappend rows [list $row [expr {[$row_box yMin] - [$box yMax]}]]
+      } elseif {!$pins_up && [$row_box yMax] <= [$box yMin] - $gap} {
+        lappend rows [list $row [expr {[$box yMin] - [$row_box yMax]}]]
+      }
+    }
+    set rows [lrange [lsort -integer -index 1 $rows] 0 [expr {$levels - 1}]]
+    set free {}
+    foreach row $rows {
+      lappend free [[[lindex $row 0] getBBox] xMin]
+    }
+
+    # Put each register in the nearest row with room
+    foreach entry $registers {
+      lassign $entry inst pin_x pin_y
+      set width [[$inst getMaster] getWidth]
+      set chosen -1
+      for {set level 0} {$level < [llength $rows]} {incr level} {
+        set row [lindex $rows $level 0]
+        set row_box [$row getBBox]
+        set x [expr {$pin_x - $width / 2}]
+        set x [expr {[$row_box xMin] + (($x - [$row_box xMin]) / $site_width) * $site_width}]
+        set x [expr {max($x, [lindex $free $level], [$row_box xMin])}]
+        if {$x + $width <= [$row_box xMax] && $x - $pin_x < $width} {
+          set chosen $level
+          break
+        }
+      }
+      if {$chosen < 0} {
+        utl::error FLW 51 "no room beside [$macro getName] for [$inst getName]"
+      }
+      set row [lindex $rows $chosen 0]
+      $inst setOrient [$row getOrient]
+      $inst setLocation $x [[$row getBBox] yMin]
+      $inst setPlacementStatus FIRM
+      lset free $chosen [expr {$x + $width}]
+      set distance [expr {abs($x + $width / 2 - $pin_x) + abs([[$row getBBox] yMin] - $pin_y)}]
+      set farthest [expr {max($farthest, $distance)}]
+      incr placed
+    }
+  }
+  puts [format "read registers: %d fixed beside their macros, at most %.1f um from their pins" \
+    $placed [ord::dbu_to_microns $farthest]]
+  return $placed
+}

@@ -293,6 +293,40 @@ read_flow_sdc
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 
+# Upsize tree buffers whose loads see a slow edge
+# Sign-off allows 150 ps at every clock pin, and the tree is built to
+# meet that at the slow corner, with 20 ps kept for the routed wires. A
+# buf_8 on a long branch (r09: leaf buffers that legalization put 250 um
+# from their sinks, beyond a macro) becomes a buf_16. Each pass times
+# the tree again, because the larger input loads the net above.
+set clock_slew_target 0.130
+for {set pass 0} {$pass < 3} {incr pass} {
+  set upsized 0
+  foreach inst [$block getInsts] {
+    if {![regexp {^(clkbuf_|clock_split|macro_clock)} [$inst getName]] ||
+        [[$inst getMaster] getName] eq "sg13g2_buf_16"} {
+      continue
+    }
+    set worst 0
+    foreach iterm [[[$inst findITerm X] getNet] getITerms] {
+      if {[$iterm isInputSignal]} {
+        set pin [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
+        set worst [expr {max($worst, [get_property $pin slew_max])}]
+      }
+    }
+    if {$worst > $clock_slew_target} {
+      replace_cell [$inst getName] sg13g2_buf_16
+      incr upsized
+    }
+  }
+  estimate_parasitics -placement
+  puts "tree buffers upsized for slew, pass $pass: $upsized"
+  if {$upsized == 0} {
+    break
+  }
+}
+detailed_placement
+
 # Compare each macro clock with its read registers'
 # Arrivals are the slow corner's, where the read path binds.
 proc macro_clock_lead {macro registers} {

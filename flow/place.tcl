@@ -14,8 +14,17 @@ set_global_routing_layer_adjustment Metal4-Metal5 0.15
 # placement is wire-driven and repair_timing follows. The partial
 # blockage over the gap between the macro columns keeps room for the
 # wiring into the band.
+place_read_registers
 global_placement -density 0.6
 save_stage 7_1_global.odb
+
+# Release the read registers
+# Legalization and repair may then move or size them like any cell.
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] isCore] && [$inst getPlacementStatus] eq "FIRM"} {
+    $inst setPlacementStatus PLACED
+  }
+}
 
 # Repair slew, capacitance and fanout
 estimate_parasitics -placement

@@ -16,7 +16,9 @@ foreach inst [$block getInsts] {
 puts "scan flops: [llength $flops]"
 
 # Place roughly to learn where the flops sit
-# Only the locations are used. The placement stage places again from scratch.
+# Only the locations are used. The placement stage places again from
+# scratch, around the read registers, which stay fixed from here on.
+place_read_registers
 global_placement -density 0.6 -overflow 0.3 -skip_io
 
 # Tell falling-edge flops from rising ones
