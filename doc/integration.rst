@@ -1,0 +1,327 @@
+Coswig-DSP integration notes
+============================
+
+``coswig`` is one flat chip in IHP SG13G2 on a die of 1,977 x 3,046 um,
+with a ring of 73 pads: 53 signal pads and 20 supply pads. The core runs
+from one 115 MHz clock pad, takes ADC data on a forwarded 50 MHz clock,
+is set up over SPI and sends one 16-byte result frame per sweep with a
+forwarded result clock. These notes give what you need to put the chip on
+a board or into a system, in the order in which you bring it up. The pad
+order is in the *Coswig-DSP pinout*, the ports, registers and board
+budgets are in the *Coswig-DSP interface*, and test is described in the
+*Coswig-DSP test description*.
+
+Supplies
+--------
+
+The chip has a core supply and an I/O supply, each on its own pads.
+
+.. list-table::
+   :header-rows: 1
+
+   * - net
+     - voltage, nominal (sign-off corners)
+     - pad cell
+     - pads
+   * - ``VDD``
+     - 1.2 V (1.08 to 1.32 V)
+     - ``sg13g2_IOPadVdd``
+     - 6 (east 3, north 2, south 1)
+   * - ``VSS``
+     - 0 V
+     - ``sg13g2_IOPadVss``
+     - 6 (east 3, north 2, south 1)
+   * - ``IOVDD``
+     - 3.3 V (3.0 to 3.6 V)
+     - ``sg13g2_IOPadIOVdd``
+     - 4 (west 2, east 1, north 1)
+   * - ``IOVSS``
+     - 0 V
+     - ``sg13g2_IOPadIOVss``
+     - 4 (west 2, east 1, north 1)
+
+The core power grid is fed from the twelve ``VDD`` and ``VSS`` pads alone,
+through links from the core ring into the pad ring's supply rails. The
+I/O supply feeds only the pad cells, whose rails join by abutment around
+the ring. Connect every supply pad, because the static drop figures
+assume all six pads of each core net at the supply. The voltages are
+those of the timing corners (``slow_1p08V_125C``, ``typ_1p20V_25C`` and
+``fast_1p32V_m40C``, with the pad views at 3.0, 3.3 and 3.6 V).
+
+On r09 the sign-off gave a static drop of 0.79% (9.4 mV) on ``VDD`` and
+0.50% on ``VSS`` against a limit of 3% per rail. These figures rest on the
+typical corner and the estimated power below, so they are estimates. The
+analysis leaves out the pads' own current and does not cover ``IOVDD``
+and ``IOVSS``.
+
+Power-up and reset
+------------------
+
+The chip has no power-on reset. Its registers are random until you reset
+it, and the SRAMs until they are written.
+
+.. list-table::
+   :header-rows: 1
+
+   * - reset
+     - what it clears
+     - minimum length
+     - release
+   * - ``rst_n`` low
+     - every register of every clock domain, at once and without a clock
+     - 100 ns
+     - the ``clk`` domain two ``clk`` cycles after ``rst_n`` rises, the ADC
+       domain two ``adc_clk`` cycles after it
+   * - ``spi_cs_n`` high
+     - the SPI frame logic, at any time
+     - none given, but keep 1 us between transfers
+     - at once
+
+Both are defined in the Resets section of the *Coswig-DSP interface*.
+``rst_n`` is asynchronous and can be applied without any clock, but the
+core leaves reset only on ``clk`` edges, and the ADC domain only on
+``adc_clk`` edges. A transfer counts only if ``spi_cs_n`` falls at least
+100 ns after ``rst_n`` rises. The macros keep their contents through a
+reset, so after power-up the window holds random values until you load it.
+
+Bring the chip up as follows:
+
+#. Hold ``rst_n`` low while the supplies ramp, with ``test_mode``,
+   ``scan_en`` and ``scan_in`` driven low. Every input pin must be driven.
+#. Start ``clk`` and release ``rst_n`` after the supplies are stable and
+   at least 100 ns after it fell.
+#. Wait 100 ns, then read ``ID`` over SPI (0xC05A). Optionally run memory
+   BIST, as the *Coswig-DSP test description* shows.
+#. Load the 512 window coefficients through ``WIN_ADDR`` and ``WIN_DATA``,
+   which takes about 410 us at 20 MHz, then set ``CTRL.window_valid``.
+#. Write the scales, ``MIN_SWEEP`` and ``IRQ_ENABLE`` as needed, start
+   ``adc_clk`` if it is not yet running, and set ``CTRL.enable``.
+
+Once ``CTRL.enable`` is set, the next rising edge of ``sweep_sync``
+starts a sweep. A ``sweep_sync`` that is high at the release starts
+nothing until it has been low.
+
+Clocks
+------
+
+.. list-table::
+   :header-rows: 1
+
+   * - clock
+     - period
+     - must run
+     - when it stops
+   * - ``clk``
+     - 8.695 ns (115 MHz)
+     - whenever the chip is used: register access, processing, BIST and
+       the result port all run on it
+     - the core and the result port freeze
+   * - ``adc_clk``
+     - 20 ns (50 MHz)
+     - for the ADC domain to leave reset, and for every sample set and
+       every ``sweep_sync`` edge
+     - no sets arrive, and a sweep in progress waits for them
+   * - ``spi_sck``
+     - 50 ns at the fastest
+     - only during transfers, mode 0, low while idle
+     - nothing happens between transfers
+   * - ``res_clk`` (output)
+     - 34.78 ns (``clk``/4)
+     - runs only during a frame, low between frames
+     -
+
+``adc_clk`` and ``spi_sck`` are asynchronous to ``clk`` and need no phase
+relation to it. You may keep ``adc_clk`` off after power-up until
+processing is enabled. The ADC domain then leaves reset two cycles after
+``adc_clk`` starts.
+
+A sweep ends only when both lasers have 1,024 points or at the next
+accepted start, so if ``adc_clk`` stops in mid-sweep the sweep stays open
+and its last points wait for the sets that follow. No flag is raised.
+``rst_n`` or a BIST command abandons it.
+
+Keep ``clk`` running while ``adc_clk`` runs. The sets cross into the
+``clk`` domain through an 8-deep FIFO, and when ``clk`` stops the FIFO
+fills and later sets are lost without a flag. Reset the chip after such
+a stop. An SPI word is handed to the ``clk`` domain after its last bit,
+so register writes and reads also need ``clk``.
+
+None of these stops is simulated except ``adc_clk`` held off from
+power-up until processing is enabled (bench run ``resets``).
+
+Result clock
+------------
+
+``res_clk`` is ``clk`` divided by four on a falling-edge register and
+forwarded to its pad. It runs only while a frame is sent. Byte 0 goes out
+on its first rising edge and each following byte on the next edge, so a
+frame spans eight ``res_clk`` periods (278 ns), while ``res_frame`` is
+high. Take ``res_data`` and ``res_frame`` on both edges of ``res_clk``.
+Each byte is launched 1.5 ``clk`` cycles ahead of its edge and is stable
+about 13.0 ns before and 4.3 ns after it at the chip.
+
+A frame that BIST or a reset cuts short has fewer than 16 bytes under
+``res_frame``, and you should discard it. The frame format is in the
+Result frame section of the *Coswig-DSP interface*.
+
+Every frame leaves at most 6,500 ``clk`` cycles after its sweep's last
+sample, with the same latency for every sweep within one cycle. The
+``workload`` run of the r09 sign-off measured 6,095 cycles and a spread of
+one cycle.
+
+Board timing
+------------
+
+Every budget is given at the pad pin, in the Board timing section of the
+*Coswig-DSP interface*, and the *Coswig-DSP timing constraints* give the
+same budgets by mode. The constraints assume that a ``sg13g2_buf_4``
+drives every input, clocks included, and that every output drives 10 pF.
+That load is above the output pad's Liberty limit of 2.1 pF but inside
+its delay tables, which reach 15 pF. A load above 10 pF is outside the
+signed-off budgets. ``sweep_sync``, ``rst_n``, ``spi_cs_n`` and ``irq``
+are asynchronous, so the board needs no timing relation for them.
+
+On r09 every port budget was met at the slow, typical and fast corners
+in every mode. At the slow corner the clock reaches the ADC capture
+registers within 0.189 ns of its mean arrival there.
+
+Pads
+----
+
+.. list-table::
+   :header-rows: 1
+
+   * - cell
+     - use
+     - count
+   * - ``sg13g2_IOPadIn``
+     - every input
+     - 37
+   * - ``sg13g2_IOPadOut16mA``
+     - every output
+     - 16
+   * - ``sg13g2_IOPadVdd``, ``sg13g2_IOPadVss``
+     - core supply
+     - 6 each
+   * - ``sg13g2_IOPadIOVdd``, ``sg13g2_IOPadIOVss``
+     - I/O supply
+     - 4 each
+   * - ``sg13g2_Corner``
+     - ring corners
+     - 4
+   * - ``bondpad_70x70``
+     - bond pad in front of every pad, on TopMetal2
+     - 73
+   * - ``sg13g2_Filler200`` to ``sg13g2_Filler10000``
+     - I/O fillers, in the gaps and beside each supply pad
+     -
+
+The pads are 80 um wide and end 320 um inside each die edge, with the
+bond pads outside them. How the rows are sized is in the Die size and
+Pads sections of the *Coswig-DSP floorplan*.
+
+Power
+-----
+
+The sign-off of r09 estimated 57.9 mW at the typical corner
+(``typ_1p20V_25C``) in mode ``func``, with the switching activity of the
+``workload`` run (ten sweeps at 20 kHz after a window load) and the
+parasitics of the typical extraction.
+
+.. list-table::
+   :header-rows: 1
+
+   * - part
+     - power (mW), estimate
+   * - clock network
+     - 17.9
+   * - registers
+     - 27.3
+   * - logic
+     - 7.6
+   * - SRAM macros
+     - 3.3
+   * - pad cells
+     - 1.7
+   * - total, of which 0.01 mW leakage
+     - 57.9
+
+These figures are estimates. They rest on the typical corner only, on the
+SRAMs' Liberty power, and on activity from a simulation without cell
+delays, so glitch power is left out.
+
+Hand-off views
+--------------
+
+``make views`` writes the views of the final layout into ``build/views/``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - view
+     - files
+     - contents
+   * - GDS
+     - ``coswig.gds``
+     - the streamed layout with metal fill and seal ring
+   * - LEF
+     - ``coswig.lef``
+     - abstract of the chip: outline, the bond pads as pins on TopMetal2,
+       and obstructions
+   * - Liberty
+     - ``coswig_slow_1p08V_125C.lib``, ``coswig_typ_1p20V_25C.lib``,
+       ``coswig_fast_1p32V_m40C.lib``
+     - timing models of the chip in mode ``func``, written by OpenROAD's
+       ``write_timing_model``
+   * - netlist
+     - ``coswig.v``, ``coswig_supplies.v``
+     - the final Verilog netlist, without and with supply pins
+   * - SPEF
+     - ``coswig_slow_1p08V_125C.spef``, ``coswig_typ_1p20V_25C.spef``,
+       ``coswig_fast_1p32V_m40C.spef``
+     - parasitics of the sign-off extraction at each corner
+   * - SDC
+     - ``coswig_func.sdc``, ``coswig_bist.sdc``, ``coswig_shift.sdc``,
+       ``coswig_capture.sdc``, and each as ``coswig_<mode>_final.sdc``
+     - the constraints of each mode as committed, and as the timing tool
+       writes them on the final netlist
+
+The committed SDC files source the shared pieces in ``constraints/`` by
+paths from the project's root. The written ones are flat and stand alone.
+The Liberty models cover only the functional mode. Time the test modes
+with their SDC on the netlist and SPEF.
+
+What is not signed off
+----------------------
+
+The full sign-off of r09 passed 28 checks in all four modes and left one
+item open, so the chip is not signed off.
+
+.. list-table::
+   :header-rows: 1
+
+   * - item
+     - state
+     - reason
+   * - ``routing``, item ``top_layer``
+     - open
+     - The limit counts ports, so the 53 signal ports, which the kit's I/O
+       cells join to their bond pads on TopMetal2, fail it by construction
+       on any chip with a pad ring.
+   * - stricter antenna deck of the kit
+     - not run
+     - Only sign-off's ``antenna`` check ran, and it passed on the routed
+       wires.
+
+For ``top_layer`` the project's own layer check stands in. It requires
+every signal and clock net on Metal1 to Metal5, except the links from the
+I/O cells to the bond pads. In the r09 sign-off all 2,909,799 um of signal
+wire lies on Metal2 to Metal5.
+
+Two figures pass by little. Setup at the slow corner passes by 6 ps in
+``func`` and ``bist``, on an SRAM read into the read registers of
+``u_buffer3_bank0``, and the clock slew at typical is 149.5 ps against a
+limit of 150 ps. The flow has not been rebuilt from an empty ``build/``
+in one run since the ECO scripts were split, and the power and drop
+figures are estimates. No ATPG pattern set exists, as the *Coswig-DSP
+test description* explains.

@@ -1,0 +1,305 @@
+Coswig-DSP test description
+===========================
+
+``coswig`` is tested in two ways. Every one of its 5,546 flip-flops is a
+scan flop on one of four chains, which you shift and capture from the
+south pads at 20 MHz. The nine SRAM macros are not on the chains. They
+are tested by a March C- memory BIST that you start over SPI and that
+runs at 115 MHz on all nine at once. This document tells you how to use
+both, what the gate-level simulations behind them show, and what no run
+covers. The pins are listed in the Ports section of the *Coswig-DSP
+interface* and placed in the *Coswig-DSP pinout*.
+
+Test mode
+---------
+
+``test_mode`` is a static pin. With ``test_mode`` at 1, ``clk`` clocks
+every register and ``rst_n`` reaches every reset pin directly:
+
+.. list-table::
+   :header-rows: 1
+
+   * - part
+     - normal use
+     - ``test_mode`` = 1
+   * - ``adc_clk`` tree
+     - pad ``adc_clk``
+     - ``clk``
+   * - ``spi_sck`` tree
+     - pad ``spi_sck``
+     - ``clk``
+   * - result output registers
+     - ``clk``/2 from the result port's divider
+     - ``clk``
+   * - core, ADC and result port resets
+     - ``rst_n`` through a two-stage reset synchronizer
+     - ``rst_n``
+   * - SPI frame logic clear
+     - ``spi_cs_n`` high or ``rst_n`` low
+     - ``rst_n``
+
+``scan_en`` at 1 shifts the chains, and at 0 every scan flop takes its
+functional input. It drives the scan enable of every flop whatever
+``test_mode`` is, so for normal use tie ``test_mode``, ``scan_en`` and
+``scan_in`` low.
+
+Scan chains
+-----------
+
+.. list-table::
+   :header-rows: 1
+
+   * - chain
+     - input
+     - output
+     - flops (r09)
+     - falling-edge flops at its head
+   * - 0
+     - ``scan_in[0]``
+     - ``scan_out[0]``
+     - 1,386
+     - 6
+   * - 1
+     - ``scan_in[1]``
+     - ``scan_out[1]``
+     - 1,387
+     - 6
+   * - 2
+     - ``scan_in[2]``
+     - ``scan_out[2]``
+     - 1,386
+     - 6
+   * - 3
+     - ``scan_in[3]``
+     - ``scan_out[3]``
+     - 1,387
+     - 7
+
+The chains are built by ``make scan`` (``flow/scan.tcl``) before the power
+grid. ``scan_replace`` swaps every flop for its scan twin, and a rough
+global placement gives each flop a location, which is used only to order
+the chains. The 25 falling-edge flops (the 24 ADC beat capture registers
+and the register that toggles ``res_clk``) are shared among the chains by
+height and go first in each. The rising-edge flops are sorted by x into
+four vertical strips, one for each chain, and each strip is walked up its
+west half and down its east half in 20 um rows of alternating direction,
+so both ends of every chain lie towards the scan pads on the south side.
+
+The falling-edge flops lead the chains because a falling-edge flop behind
+a rising-edge one would take each bit in the same cycle, and the chain
+would hold one bit fewer than its flops. Each chain ends on a flop that
+``rst_n`` clears, so that ``scan_out`` is known after reset in normal use,
+and never on the first stage of a synchronizer. The stage stops if the
+chains differ by more than 5% in length.
+
+The order is written to ``build/coswig/scan_chains.txt``, one line per
+flop with the chain, its position from ``scan_in``, the instance name and
+its clock edge (``rise`` or ``fall``). Position 0 is the flop next to
+``scan_in``.
+
+Shift and capture
+-----------------
+
+You shift and capture at the tester's 20 MHz, with ``clk`` at 50 ns, in
+the ``shift`` and ``capture`` modes of the *Coswig-DSP timing
+constraints*. Every clocked pin is timed against the rising edge of
+``clk`` at its pad, at 40% of the period.
+
+.. list-table::
+   :header-rows: 1
+
+   * - pin
+     - ``shift``
+     - ``capture``
+   * - ``test_mode``
+     - 1
+     - 1
+   * - ``scan_en``
+     - 1
+     - changes 0 to 20 ns after a rising ``clk`` edge
+   * - ``scan_in``
+     - changes 0 to 20 ns after a rising ``clk`` edge
+     - the same
+   * - ``scan_out``
+     - valid from 30 ns after a rising edge until the next one
+     - the same
+   * - ``rst_n``
+     - high
+     - high
+   * - other inputs and outputs
+     - as in the Port budgets section of the *Coswig-DSP timing constraints*
+     - the same
+
+The inputs are driven as by a ``sg13g2_buf_4`` and the outputs load
+10 pF, as in normal use. The first flop of every chain takes ``scan_in``
+on the falling edge, 25 ns after the rising edge that the input timing
+refers to. Loading every chain once takes 1,387 cycles, 69.4 us.
+
+The r09 sign-off passed both modes at the slow, typical and fast
+corners. The worst setup slack was +1.03 ns in ``shift``, on the recovery
+of a reset pin from ``rst_n``, and +0.46 ns in ``capture``, from
+``scan_en`` to an ADC capture flop. The worst hold slack was +0.055 ns,
+from ``scan_en`` in ``capture`` at the fast corner.
+
+Clocks and resets in test
+-------------------------
+
+``adc_clk`` and ``spi_sck`` reach no register in test, so hold them
+steady. ``rst_n`` clears every flop that has a reset, at once, so hold it
+high while you shift and capture, and pulse it only where a pattern asks
+for reset. ``spi_cs_n`` then has no effect on the SPI frame logic.
+
+``res_clk`` comes from a falling-edge flop on chain 2, so it toggles with
+the chain's data while you shift. The registers that drive the macros'
+functional and BIST pins are scan flops too, so the macros see random
+enables, writes and ``A_BIST_EN`` changes while you shift. Their contents
+are undefined after scan. To return to normal use, set ``test_mode`` to
+0, pulse ``rst_n``, and load the window again.
+
+Chain flush test
+----------------
+
+The scan shift simulation (``make scan-sim``, ``scripts/scan_shift_sim.py``)
+shifts patterns through all four chains of the final netlist at once and
+compares every bit that comes out. It holds ``test_mode``, ``scan_en`` and
+``rst_n`` at 1, ``spi_cs_n`` at 1 and every other input at 0, and runs
+``clk`` at 50 ns. Each chain gets three segments of 1,403 bits (the
+longest chain plus 16):
+
+.. list-table::
+   :header-rows: 1
+
+   * - segment
+     - bits into chain *c*
+   * - walking one
+     - 1 at bit *c*, 0 elsewhere
+   * - walking zero
+     - 0 at bit *c* + 1, 1 elsewhere
+   * - pseudo-random
+     - a 32-bit xorshift sequence seeded for each chain
+
+A bit driven into a chain must come out of it exactly as many ``clk``
+cycles later as the chain has flops. The simulation shifts 4,209 bits into
+each chain over 5,596 cycles and compares all 4,209 at each output. It
+prints ``SCAN PASS`` when no bit differs. It uses cell models made from
+the Liberty functions without delays, drives each input 5 ns after a
+falling edge and samples each output 5 ns before one.
+
+On r09 the simulation compared each chain's length and the bits that come
+out, not the order of the flops in the chain file. It therefore shows
+that every chain shifts intact, but not that the file lists each flop at
+its position.
+
+Memory BIST
+-----------
+
+BIST runs in normal use, with ``test_mode`` at 0 and ``clk`` at 115 MHz.
+Write 0xB157 to ``BIST_CMD`` over SPI to start it. Any other value is
+ignored. The command stops accepting sweeps, drops all work in flight and
+cuts a frame being sent, as the Requests that meet section of the
+*Coswig-DSP interface* gives. BIST starts two cycles after the macros have
+gone idle.
+
+``mbist`` runs March C- on all nine macros at once through their BIST
+ports, one operation per cycle:
+
+``up(w0); up(r0,w1); up(r1,w0); down(r0,w1); down(r1,w0); up(r0)``
+
+That is ten operations for each of the 512 words, with all-zero and
+all-one words and the whole word written. Every read is compared at the
+output of the read register beside its macro. Each word is reduced to two
+bits there (any bit 1, all bits 1) before the compare, so one wrong bit
+fails its macro, but the address and bit are not reported.
+
+The march takes 5,120 cycles. The units' drain and the two idle cycles on
+each side of each ``A_BIST_EN`` change add a few more. In the ``bist``
+bench run of the r09 sign-off, BIST took 5,136 cycles (44.7 us) from
+``spi_cs_n`` rising after the command to ``irq`` rising, against a limit
+of 6,000.
+
+While BIST runs, ``STATUS`` bit 2 is set. At the end ``BIST_STATUS`` shows
+done (bit 15), fail (bit 14) and one fail bit for each macro (bits 8:0),
+and ``IRQ_FLAGS`` bit 2 is set, which raises ``irq`` if its enable is
+set. A run without a fault reads ``BIST_STATUS`` as 0x8000. The fail bits
+are cleared when the next BIST starts and by ``rst_n``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - ``BIST_STATUS`` bit
+     - macro
+   * - 0
+     - ``u_core.u_fft.u_buffer0_bank0.u_macro``
+   * - 1
+     - ``u_core.u_fft.u_buffer0_bank1.u_macro``
+   * - 2
+     - ``u_core.u_fft.u_buffer1_bank0.u_macro``
+   * - 3
+     - ``u_core.u_fft.u_buffer1_bank1.u_macro``
+   * - 4
+     - ``u_core.u_fft.u_buffer2_bank0.u_macro``
+   * - 5
+     - ``u_core.u_fft.u_buffer2_bank1.u_macro``
+   * - 6
+     - ``u_core.u_fft.u_buffer3_bank0.u_macro``
+   * - 7
+     - ``u_core.u_fft.u_buffer3_bank1.u_macro``
+   * - 8
+     - ``u_core.u_window.u_coefficients.u_macro``
+
+March C- leaves every word at zero, so ``CTRL.window_valid`` is cleared
+and frames are flagged window-invalid until you load the window again.
+The phase references are cleared, and processing restarts at the next
+accepted sweep start.
+
+March C- finds stuck-at and transition faults of each cell, address
+decoder faults, and inversion, idempotent and state coupling faults
+between cells of different words. Because every word is written with one
+value in all bits, it does not find coupling between bits of one word. It
+does not test data retention or the macros' write mask, and it reaches
+the macros through their BIST pins, so the functional address, data,
+mask and enable pins and the bank registers that drive them are not
+tested.
+
+Simulations and runs
+--------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - part
+     - simulation
+     - result on the final netlist of r09
+   * - scan shift through every chain
+     - ``make scan-sim``
+     - 4 chains of 1,386 and 1,387 flops, 4,209 bits each, shifted bit for
+       bit
+   * - memory BIST
+     - the sign-off command's ``gatesim`` check, which repeats the bench's
+       ``bist`` and ``bist_case`` runs on the final netlist from three
+       random start states and an all-ones one
+     - pass, done without fail
+   * - no output unknown after reset
+     - ``make xcheck``, a four-state simulation (Icarus) in normal use
+     - 5,039 samples of 16 output bits, ``scan_out`` included, none unknown
+   * - shift and capture timing
+     - sign-off in modes ``shift`` and ``capture``
+     - pass at the slow, typical and fast corners
+
+The ``registers`` bench run also checks that ``BIST_CMD`` ignores wrong
+values, and the gate-level runs of every bench run passed, 22 of 22. The
+runs are described in the *Coswig-DSP verification*.
+
+What no run covers
+------------------
+
+No ATPG tool is installed, so there is no pattern set and no fault
+coverage figure for the logic. The ``capture`` mode is timed, but no
+capture pattern has been simulated, and the scan shift simulation holds
+``scan_en`` at 1 throughout. A pattern generator must also treat the read
+registers beside the macros as capturing unknown values, since the macros
+are not on the chains and their contents are undefined in test. Capture
+runs at 20 MHz, so scan does not test delay faults at 115 MHz.
+
+No run injects a fault into a macro, so the BIST fail bits have been seen
+only clear.

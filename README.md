@@ -76,8 +76,10 @@ The documents in `doc/` are the *Coswig-DSP specification* (processing,
 clocks, buffers, BIST, structure), the *Coswig-DSP interface* (ports, board
 timing, SPI, registers, frame, resets), *Unit interfaces*, *Design review*,
 *Coswig-DSP verification* (the bench runs), *Coswig-DSP timing constraints*
-(by mode) and *Coswig-DSP floorplan* (pad ring, power grid, clocks). Run records and the
-table of runs are in `runs/`.
+(by mode), *Coswig-DSP floorplan* (pad ring, power grid, clocks),
+*Coswig-DSP integration notes* (supplies, bring-up, power, hand-off views)
+and *Coswig-DSP test description* (scan and memory BIST). Run records and
+the table of runs are in `runs/`.
 
 ## What is open
 
