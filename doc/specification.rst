@@ -80,6 +80,44 @@ bypassed so that ``rst_n`` controls every register. The ``capture`` mode
 exists so that paths between the functional clock domains, which become
 same-clock paths under test, are timed for hold.
 
+Resets
+------
+
+Every register is cleared asynchronously, so no reset needs a clock edge
+while it is asserted. Each domain leaves reset on its own clock through
+a two-stage synchronizer, and in test mode ``rst_n`` reaches every register
+directly.
+
+.. list-table::
+   :header-rows: 1
+
+   * - reset
+     - clears
+     - minimum length
+   * - ``rst_n`` low
+     - every register of the ``clk``, ``adc_clk`` and SPI domains, the FIFO
+       pointers on both sides and the SPI frame logic
+     - 100 ns
+   * - ``spi_cs_n`` high
+     - the SPI frame logic only
+     - 50 ns (one ``spi_sck`` period)
+
+The 100 ns cover the pad and the reset networks many times over. In the
+sign-off timing of r09 at the slow corner, a synchronizer's output reaches
+its farthest register within 5.5 ns and the pad reaches the SPI registers
+within 3.3 ns. No handshake has to drain first, because both sides of
+every crossing are cleared together. After the release, the ``clk``
+domain runs after two ``clk`` edges and the ADC domain after two
+``adc_clk`` edges, and the first SPI transfer may start 100 ns after
+``rst_n`` rises.
+
+``spi_cs_n`` high clears only the frame logic, which runs on ``spi_sck``
+and holds no state between transfers. A word that is complete is held
+apart from it until the ``clk`` domain has taken the word, within four
+``clk`` cycles, so the 1 us gap that the interface asks between transfers
+covers that handshake and leaves the 50 ns minimum to the frame logic's
+clear.
+
 Data path
 ---------
 
