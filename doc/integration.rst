@@ -74,10 +74,11 @@ it, and the SRAMs until they are written.
        domain two ``adc_clk`` cycles after it
    * - ``spi_cs_n`` high
      - the SPI frame logic, at any time
-     - none given, but keep 1 us between transfers
+     - 50 ns, with 1 us between transfers
      - at once
 
-Both are defined in the Resets section of the *Coswig-DSP interface*.
+The Resets section of the *Coswig-DSP specification* derives both
+lengths, and the interface gives the first access after each.
 ``rst_n`` is asynchronous and can be applied without any clock, but the
 core leaves reset only on ``clk`` edges, and the ADC domain only on
 ``adc_clk`` edges. A transfer counts only if ``spi_cs_n`` falls at least
