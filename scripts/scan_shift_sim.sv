@@ -58,6 +58,14 @@ module scan_shift_sim;
   int compared [CHAINS];
   int mismatches [CHAINS];
   int reported;
+  int position_bits;
+  int position_start;
+  int position_read [CHAINS][];
+  int inverse_read [CHAINS][];
+  int misplaced [CHAINS];
+
+  // Listed flops, read by instance name
+  `include "scan_shift_taps.svh"
 
   // Build walking one, walking zero and pseudo-random segments
   // Each segment is the longest chain plus a margin, so every chain
@@ -81,6 +89,38 @@ module scan_shift_sim;
     end
   endtask
 
+  // Add one load per bit of the flop index, then its inverse
+  // After a load of the longest chain's length, the flop at index i
+  // holds bit k of i, so each flop reads back its own index.
+  task automatic build_position_loads();
+    position_start = stream[0].size();
+    for (int load = 0; load < 2 * position_bits; load++) begin
+      for (int chain = 0; chain < CHAINS; chain++) begin
+        for (int offset = 0; offset < longest; offset++) begin
+          int index;
+          index = longest - 1 - offset;
+          stream[chain].push_back(index[load / 2] ^ load[0]);
+        end
+      end
+    end
+  endtask
+
+  // Read every listed flop at the end of a position load
+  // Chains start with their falling-edge flops, so after a falling edge
+  // every flop holds the bit of its own index.
+  task automatic read_position(int load);
+    read_taps();
+    for (int chain = 0; chain < CHAINS; chain++) begin
+      for (int index = 0; index < length[chain]; index++) begin
+        if (load[0]) begin
+          inverse_read[chain][index] |= int'(!tap[chain][index]) << (load / 2);
+        end else begin
+          position_read[chain][index] |= int'(tap[chain][index]) << (load / 2);
+        end
+      end
+    end
+  endtask
+
   initial begin
     longest = 0;
     for (int chain = 0; chain < CHAINS; chain++) begin
@@ -95,11 +135,22 @@ module scan_shift_sim;
     if (!$value$plusargs("margin=%d", margin)) begin
       margin = 16;
     end
+    if (longest > TAPPED) begin
+      $display("SCAN FAIL: chains of up to %0d flops, %0d read back by name", longest, TAPPED);
+      $finish;
+    end
     segment = longest + margin;
+    position_bits = $clog2(longest);
+    for (int chain = 0; chain < CHAINS; chain++) begin
+      position_read[chain] = new[length[chain]];
+      inverse_read[chain] = new[length[chain]];
+    end
     build_stream();
+    build_position_loads();
     total = stream[0].size();
     $display("scan: %0d chains of %0d %0d %0d %0d flops, %0d bits each, clk at %0d ns",
              CHAINS, length[0], length[1], length[2], length[3], total, PERIOD_NS);
+    $display("scan: %0d loads from bit %0d read back every flop's index", 2 * position_bits, position_start);
 
     // Enter shift mode
     test_mode = 1'b1;
@@ -129,6 +180,9 @@ module scan_shift_sim;
         end
       end
       #10;
+      if (cycle > position_start && (cycle - position_start) % longest == 0) begin
+        read_position((cycle - position_start) / longest - 1);
+      end
       for (int chain = 0; chain < CHAINS; chain++) begin
         scan_in[chain] = cycle < total ? stream[chain][cycle] : 1'b0;
       end
@@ -138,12 +192,27 @@ module scan_shift_sim;
       end
     end
 
+    // Compare each flop's index with its place in the chain file
+    reported = 0;
+    for (int chain = 0; chain < CHAINS; chain++) begin
+      for (int index = 0; index < length[chain]; index++) begin
+        if (position_read[chain][index] != index || inverse_read[chain][index] != index) begin
+          misplaced[chain]++;
+          if (reported < 20) begin
+            $display("scan: chain %0d index %0d reads as index %0d (inverse loads: %0d)",
+                     chain, index, position_read[chain][index], inverse_read[chain][index]);
+            reported++;
+          end
+        end
+      end
+    end
+
     // Report each chain
     for (int chain = 0; chain < CHAINS; chain++) begin
-      $display("scan: chain %0d, %0d flops: %0d bits compared, %0d mismatches",
-               chain, length[chain], compared[chain], mismatches[chain]);
+      $display("scan: chain %0d, %0d flops: %0d bits compared, %0d mismatches, %0d flops not at their listed index",
+               chain, length[chain], compared[chain], mismatches[chain], misplaced[chain]);
     end
-    if (mismatches[0] + mismatches[1] + mismatches[2] + mismatches[3] == 0) begin
+    if (mismatches.sum() + misplaced.sum() == 0) begin
       $display("SCAN PASS");
     end else begin
       $display("SCAN FAIL");
