@@ -30,7 +30,14 @@ EM_LEFS ?= $(PLATFORM_LEF)/sg13g2_stdcell.lef $(PLATFORM_LEF)/sg13g2_io.lef $(PL
 UTIL_DEF ?= $(BUILD)/final.def
 UTIL_RANGE ?= 52 54
 
-.PHONY: scan-sim xcheck em utilization own-checks bad-inputs
+# Signal routing layers of the final layout
+# The specification's signal layers, and the pinout that gives the
+# number of bond pad links above them.
+LAYERS_ODB ?= $(BUILD)/final.odb
+LAYERS_TOP ?= Metal5
+LAYERS_PINOUT ?= $(FLOW_DIR)/pinout.tcl
+
+.PHONY: scan-sim xcheck em utilization signal-layers own-checks bad-inputs
 
 scan-sim: $(SCAN_NETLIST) $(SCAN_CHAINS)
 	@mkdir -p $(CHECKS_DIR) $(BUILD)/logs
@@ -53,11 +60,17 @@ utilization: $(UTIL_DEF) $(SCAN_CHAINS)
 	  --config $(FLOW_DIR)/config.mk --interface doc/interface.rst --utilization $(UTIL_RANGE) \
 	  2>&1 | tee $(BUILD)/logs/utilization.log
 
-# Run all four, after the sign-off command has written the IR files
-own-checks: scan-sim xcheck em utilization
+signal-layers: $(LAYERS_ODB)
+	@mkdir -p $(BUILD)/logs
+	set -o pipefail; LAYERS_ODB=$(LAYERS_ODB) LAYERS_TOP=$(LAYERS_TOP) LAYERS_PINOUT=$(LAYERS_PINOUT) \
+	  /usr/bin/time -f "signal-layers: %e s, %M kB" openroad -exit -no_init -threads 1 scripts/signal_layers.tcl \
+	  2>&1 | tee $(BUILD)/logs/signal_layers.log
 
-# Run each of the four on a bad input, which it must fail
-bad-inputs: $(SCAN_NETLIST) $(SCAN_CHAINS) $(EM_DEF)
+# Run all five, after the sign-off command has written the IR files
+own-checks: scan-sim xcheck em utilization signal-layers
+
+# Run each of the five on a bad input, which it must fail
+bad-inputs: $(SCAN_NETLIST) $(SCAN_CHAINS) $(EM_DEF) $(LAYERS_ODB)
 	@mkdir -p $(CHECKS_DIR) $(BUILD)/logs
 	set -o pipefail; python3 tests/cases/bad_inputs.py --build $(BUILD) --ir $(EM_IR) \
 	  --work $(CHECKS_DIR)/bad --threads $(THREADS) 2>&1 | tee $(BUILD)/logs/bad_inputs.log

@@ -7,20 +7,26 @@ import re
 import shutil
 import subprocess
 import sys
+import time
 
 
-def run(name, command):
-    """Run one check on a bad input; it must fail."""
+def run(name, command, env=None, expect=None):
+    """Run one check on a bad input; it must fail, and print the expected line where one is given."""
     print(f"bad-inputs: {name}: {' '.join(command)}", flush=True)
-    result = subprocess.run(command, capture_output=True, text=True)
+    start = time.time()
+    result = subprocess.run(command, capture_output=True, text=True, env=env)
+    seconds = time.time() - start
     output = result.stdout + result.stderr
-    last = [line for line in output.splitlines() if "FAIL" in line or "fault" in line][-3:]
+    last = [line for line in output.splitlines() if "FAIL" in line or "fault" in line or (expect and expect in line)][-4:]
     for line in last:
         print(f"  {line}")
     if result.returncode == 0:
         print(f"bad-inputs: {name}: MISS, the check passed on a bad input", flush=True)
         return False
-    print(f"bad-inputs: {name}: failed as it must (exit {result.returncode})", flush=True)
+    if expect and expect not in output:
+        print(f"bad-inputs: {name}: MISS, the check failed without '{expect}'", flush=True)
+        return False
+    print(f"bad-inputs: {name}: failed as it must (exit {result.returncode}, {seconds:.0f} s)", flush=True)
     return True
 
 
@@ -32,6 +38,17 @@ def moved_flop(chains, path):
     index = sum(1 for row in rows if row[0] == "1")
     rows.append(["1", str(index), moved[2], moved[3]])
     open(path, "w").write("\n".join(" ".join(row) for row in rows) + "\n")
+
+
+def swapped_flops(chains, path, chain, first, second):
+    """Swap two flops of one chain, so lengths and shifted bits stay as they were."""
+    rows = [line.split() for line in open(chains).read().splitlines() if line.strip()]
+    places = {int(row[1]): number for number, row in enumerate(rows) if row[0] == str(chain)}
+    a, b = places[first], places[second]
+    rows[a][2], rows[b][2] = rows[b][2], rows[a][2]
+    rows[a][3], rows[b][3] = rows[b][3], rows[a][3]
+    open(path, "w").write("\n".join(" ".join(row) for row in rows) + "\n")
+    print(f"bad-inputs: chain {chain} with {rows[b][2]} at index {first} and {rows[a][2]} at index {second}", flush=True)
 
 
 def scaled_currents(ir, path, factor):
@@ -83,6 +100,13 @@ def main():
                                     "--chains", bad_chains, "--work", os.path.join(args.work, "scan"),
                                     "--threads", str(args.threads)]))
 
+    # Shift through a chain file that lists two flops of one chain swapped
+    swapped_chains = os.path.join(args.work, "scan_chains_swapped.txt")
+    swapped_flops(chains, swapped_chains, 1, 100, 700)
+    results.append(run("scan-sim order", [sys.executable, "scripts/scan_shift_sim.py", "--netlist", netlist,
+                                          "--chains", swapped_chains, "--work", os.path.join(args.work, "scan_order"),
+                                          "--threads", str(args.threads)], expect="reads as index"))
+
     # Simulate without a reset, so the outputs stay unknown
     results.append(run("xcheck", [sys.executable, "scripts/xcheck_sim.py", "--netlist", netlist,
                                   "--work", os.path.join(args.work, "xcheck"), "--reset-ns", "0"]))
@@ -105,6 +129,18 @@ def main():
     results.append(run("utilization", [sys.executable, "scripts/check_floorplan.py", "--def", bad_def,
                                        "--chains", chains, "--config", "flow/config.mk",
                                        "--interface", "doc/interface.rst", "--utilization", "52", "54"]))
+
+    # Check a layout with a TopMetal1 segment on one core net
+    bad_odb = os.path.join(args.work, "final_top_metal.odb")
+    environment = dict(os.environ, BAD_ODB_IN=os.path.join(args.build, "final.odb"), BAD_ODB_OUT=bad_odb)
+    made = subprocess.run(["openroad", "-exit", "-no_init", "-threads", "1", "tests/cases/top_metal_segment.tcl"],
+                          capture_output=True, text=True, env=environment)
+    print("\n".join(line for line in made.stdout.splitlines() if line.startswith("top-metal-segment")), flush=True)
+    if made.returncode != 0 or not os.path.isfile(bad_odb):
+        sys.exit(f"bad-inputs: could not write {bad_odb}:\n{made.stdout[-2000:]}{made.stderr[-2000:]}")
+    environment = dict(os.environ, LAYERS_ODB=bad_odb, LAYERS_PINOUT="flow/pinout.tcl", LAYERS_TOP="Metal5")
+    results.append(run("signal-layers", ["openroad", "-exit", "-no_init", "-threads", "1", "scripts/signal_layers.tcl"],
+                       environment, expect="on TopMetal1"))
 
     missed = results.count(False)
     print(f"bad-inputs: {len(results) - missed} of {len(results)} checks failed on their bad input")
