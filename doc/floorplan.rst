@@ -278,15 +278,61 @@ and an unconnected supply pin.
 
 ``make utilization`` runs the same script on the final DEF, where the
 utilization must lie within one point of the 53% that froze the width
-(52% to 54%). ``make signoff`` runs it after the sign-off command, with the
-scan shift simulation (``make scan-sim``), the four-state simulation in
-which no output may be unknown after reset (``make xcheck``) and the check
-of supply current density against the technology LEF (``make em``).
-``make bad-inputs`` runs each of the four on an input that it must reject:
-a chain file with one flop on the wrong chain, a simulation without reset,
-currents ten times the measured ones, and a DEF whose first row is twice
-as long as the core is wide.
+(52% to 54%). ``make signoff`` runs it after the sign-off command, with
+four more checks of the final netlist and layout. ``make bad-inputs`` runs
+each of them on an input that it must reject.
 
-The scan shift simulation compares each chain's length and the bits that
-come out, not the order of the flops in the chain file, so a chain file
-that lists two flops of one chain in the wrong order still passes.
+.. list-table::
+   :header-rows: 1
+
+   * - target
+     - what it checks
+     - bad input
+   * - ``make scan-sim``
+     - shifts walking-one, walking-zero and random patterns through the
+       four chains at 20 MHz (Verilator) and compares every bit at
+       ``scan_out``, then shifts 22 loads that put bit k of each flop's
+       index, and its inverse, into every flop, and reads each flop of
+       the chain file by its instance name in the netlist; each flop must
+       read back its own index
+     - one flop moved to another chain; two flops of chain 1 swapped
+       (indices 100 and 700), which leaves the lengths and the bits at
+       ``scan_out`` unchanged
+   * - ``make xcheck``
+     - four-state simulation (Icarus) in which no output may be unknown
+       after reset
+     - no reset
+   * - ``make em``
+     - supply current density against the technology LEF
+     - ten times the measured currents
+   * - ``make utilization``
+     - utilization of the final DEF
+     - one row lengthened by the core's width
+   * - ``make signal-layers``
+     - every wire, via, special wire and port pin of each signal and
+       clock net in ``final.odb`` lies on Metal1 to Metal5, except on the
+       link from an I/O cell's pad pin to its own bond pad; it prints each
+       link and fails unless their number equals the signal pads in
+       ``flow/pinout.tcl`` (53)
+     - the final database with a 20 um TopMetal1 segment on one core net,
+       written by ``tests/cases/top_metal_segment.tcl``
+
+``make signal-layers`` stands in for the sign-off command's ``routing``
+check at its ``top_layer`` item. That item counts port pins, and the
+chip's signal ports are its bond pads, which the kit's I/O cells join on
+TopMetal2, so it fails on every bonded signal port whatever the routing.
+On r09 the own check allowed 53 links, each a TopMetal2 port pin on its
+bond pad, and found no other shape above Metal5.
+
+On r09's final layout, at three threads, ``make scan-sim`` took 184 s, of
+which the Verilator build took 178 s and the shift 6 s, and
+``make signal-layers`` took 16 to 26 s on one thread. The model's C++ is
+compiled at ``-Og``, because Verilator's default ``-Os`` took the build to
+433 s. ``make bad-inputs`` took about 11 minutes, most of it in the two
+scan builds (202 s and 209 s) and the current check (215 s).
+
+Both new checks have known limits. The order check relies on each chain
+starting with its falling-edge flops, as the scan stage writes them, and
+samples every flop after a falling edge. The layer check places a wire
+patch at its wire point, since the Tcl interface can't read a patch's
+offsets.

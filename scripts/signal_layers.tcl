@@ -242,15 +242,15 @@ foreach net [$block getNets] {
     }
   }
 }
-puts "signal-layers: $checked signal and clock nets, $links pad links allowed, $faults shapes above\
-  $::env(LAYERS_TOP) elsewhere"
+puts "signal-layers: $checked signal and clock nets, $links pad links allowed, shapes above\
+  $::env(LAYERS_TOP) elsewhere: $faults"
 
 # Compare the links with the pinout
 if {$checked == 0} {
   fail "no signal net in $::env(LAYERS_ODB)"
 }
 if {$faults > 0} {
-  fail "$faults shapes above $::env(LAYERS_TOP) outside the pad links"
+  fail "shapes above $::env(LAYERS_TOP) outside the pad links: $faults"
 }
 set missing {}
 foreach port $signal_pads {

@@ -19,7 +19,9 @@ run on that layout passes every check in all four modes but one item of
 `routing`: the limit puts every signal net on Metal1 to Metal5 and counts
 ports too, so the 53 bonded signal ports, which the kit's I/O cells join
 to their bond pads on TopMetal2, fail it by construction. That item
-stands in `signoff/pending`. See *What is open* below.
+stands in `signoff/pending` as a fault of the command, and the project's
+own `make signal-layers` checks the signal layers in its place. See *What
+is open* below.
 
 ## Targets and results
 
@@ -42,12 +44,12 @@ figures are from the full sign-off run on the final r09 layout
 | RTL coverage | 90% of lines and branches | 99.7% and 98.8% | `make bench` |
 | mutants caught | 85% of 30, 70% of 20 in control | 90% and 100% | `make bench` |
 | utilization of the final layout | 53% | 53.5% | r09, `make utilization` |
-| scan chains | 4, lengths within 5% | 1,386 to 1,387 flops, shift passes bit for bit | r09 final netlist, `make scan-sim` |
+| scan chains | 4, lengths within 5% | 1,386 to 1,387 flops, shift passes bit for bit, every flop at its listed position | r09 final netlist, `make scan-sim` |
 | no output unknown after reset | four-state simulation | pass | r09 final netlist, `make xcheck` |
 | static IR drop | at most 3% per rail | 0.79% on VDD (9.4 mV), 0.50% on VSS, at 57.9 mW (typical corner, `workload` run) | r09 sign-off |
 | DC current density | technology LEF | worst 37% of the limit (VDD, Metal1) | r09, `make em` |
 | DRC, LVS | clean | DRC clean with density and extra rules; LVS 25 of 25 items | r09 sign-off |
-| signal routing layers | Metal1 to Metal5 | core signals on Metal2 to Metal5; bond-pad links on TopMetal2 | r09 sign-off |
+| signal routing layers | Metal1 to Metal5 | every signal and clock net on Metal5 and below, but the 53 bond pad links on TopMetal2 | r09 final layout, `make signal-layers` |
 | die | west pad row by 53% utilization | 1,977 x 3,046 um | frozen at r07 |
 
 ## Using the repository
@@ -62,7 +64,7 @@ command `signoff`, which the project needs and does not contain.
 | `make test` | what CI runs: the bench through `signoff`, synthesis through placement, the early sign-off checks and the floorplan check |
 | `make place` | synthesis and the project's stages up to the placed database |
 | `make signoff` | every stage from a clean checkout to the GDS, the full sign-off run, then the project's own checks; `SIGNOFF_ARGS=--record` renews `runs/signoff.csv` |
-| `make own-checks` | the project's own checks on the final layout: scan shift (`scan-sim`), unknown outputs after reset (`xcheck`), supply current density (`em`) and utilization (`utilization`) |
+| `make own-checks` | the project's own checks on the final layout: scan shift and chain order (`scan-sim`), unknown outputs after reset (`xcheck`), supply current density (`em`), utilization (`utilization`) and signal routing layers (`signal-layers`) |
 | `make bad-inputs` | runs each own check on an input that it must reject |
 | `make pictures` | the routed layout and a congestion map of the final database |
 | `python3 tests/cases/gen_cases.py` | regenerates the test cases from the model |
@@ -84,16 +86,18 @@ table of runs are in `runs/`.
 Every miss of the sign-off command stands in `signoff/pending` with its
 figure. In short:
 
-- The `routing` check's `top_layer` item counts the 53 bonded signal
-  ports, whose links from the kit's I/O cells to the bond pads are drawn on
-  TopMetal2. The sign-off limit reads "signals on Metal1 to Metal5" as
-  covering the bond pads too, which no chip with a pad ring can meet. Core
-  signals route on Metal2 to Metal5.
+- The signal layer target rests on the project's own check, not on the
+  sign-off command. The `routing` check's `top_layer` item counts port
+  pins, and a padded chip's signal ports are its bond pads, which the kit's
+  I/O cells join on TopMetal2, so its 53 bonded signal ports fail it on
+  any layout. The row in `signoff/pending` is therefore marked as a fault
+  of the command. `make signal-layers` reads every wire, via and port pin
+  of the final database and allows only the link from each I/O cell's pad
+  pin to its own bond pad, one for each signal pad of the pinout (53 on
+  r09).
 - Setup at the slow corner passes by only 6 ps, on an SRAM read into the
   read registers of `u_buffer3_bank0`. The clock slew at typical is 149.5 ps
   against 150 ps.
-- The scan shift simulation compares each chain's length and the bits that
-  come out, not the order of the flops in the chain file.
 - The hand-off views (LEF, Liberty, SDC and SPEF exports) have no make
   target yet. The GDS, the final netlist and the SPEF are in `build/coswig`.
 - The timing-driven mode of global placement aborts inside OpenROAD on this
