@@ -88,6 +88,7 @@ $(eval $(call stage_rule,place,7_place.odb,6_pdn.odb))
 # Clock tree, routing, finishing and the hand-off views
 include $(FLOW_DIR)/backend.mk
 include $(FLOW_DIR)/checks.mk
+include $(FLOW_DIR)/views.mk
 
 .PHONY: synth floorplan pads macros scan pdn place
 synth: $(BUILD)/1_synth.odb
@@ -117,15 +118,17 @@ bench:
 test: bench ci-flow early check
 
 # The full run rebuilds the finished database and its GDS first. The
-# project's own checks run after the sign-off command, which writes the
-# currents that one of them reads, and make fails if either failed.
+# project's own checks and the hand-off views follow the sign-off command,
+# which writes the currents that one check reads and the parasitics that
+# the views copy, and make fails if any of them failed.
 # SIGNOFF_ARGS=--record renews runs/signoff.csv after a change that moves
 # the figures.
 SIGNOFF_ARGS ?=
 signoff: $(BUILD)/final.gds
 	status=0; signoff run $(SIGNOFF_CONFIG) $(SIGNOFF_ARGS) || status=1; \
-	  $(MAKE) own-checks || status=1; exit $$status
+	  $(MAKE) own-checks || status=1; \
+	  $(MAKE) views || status=1; exit $$status
 
 .PHONY: clean
 clean:
-	rm -rf $(BUILD)
+	rm -rf $(BUILD) $(VIEWS_DIR)

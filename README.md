@@ -61,10 +61,11 @@ command `signoff`, which the project needs and does not contain.
 |---|---|
 | `make test` | what CI runs: the bench through `signoff`, synthesis through placement, the early sign-off checks and the floorplan check |
 | `make place` | synthesis and the project's stages up to the placed database |
-| `make signoff` | every stage from a clean checkout to the GDS, the full sign-off run, then the project's own checks; `SIGNOFF_ARGS=--record` renews `runs/signoff.csv` |
+| `make signoff` | every stage from a clean checkout to the GDS, the full sign-off run, then the project's own checks and the hand-off views; `SIGNOFF_ARGS=--record` renews `runs/signoff.csv` |
 | `make own-checks` | the project's own checks on the final layout: scan shift (`scan-sim`), unknown outputs after reset (`xcheck`), supply current density (`em`) and utilization (`utilization`) |
 | `make bad-inputs` | runs each own check on an input that it must reject |
 | `make pictures` | the routed layout and a congestion map of the final database |
+| `make views` | the hand-off views in `build/views`: GDS, LEF, netlists, SPEF, Liberty and SDC |
 | `python3 tests/cases/gen_cases.py` | regenerates the test cases from the model |
 | `python3 model/test_model.py` | the model's self-test |
 
@@ -94,8 +95,11 @@ figure. In short:
   against 150 ps.
 - The scan shift simulation compares each chain's length and the bits that
   come out, not the order of the flops in the chain file.
-- The hand-off views (LEF, Liberty, SDC and SPEF exports) have no make
-  target yet. The GDS, the final netlist and the SPEF are in `build/coswig`.
+- The chip's timing models (`make views`) relate the result port to `clk`,
+  not to the forwarded `res_clk`. Their clock-to-output arcs hold the
+  latest delay only, as OpenROAD writes them, so they do not serve a hold
+  check at the board. Read them with propagated clocks, since with ideal
+  clocks the timer takes their clock tree delays off those arcs.
 - The timing-driven mode of global placement aborts inside OpenROAD on this
   netlist (run record r02), so placement is wire-driven, with timing repair
   after legalization.
