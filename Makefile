@@ -111,6 +111,7 @@ early: $(BUILD)/7_place.odb
 check: $(BUILD)/7_place.odb
 	python3 scripts/check_floorplan.py --def $(BUILD)/7_place.def --chains $(BUILD)/scan_chains.txt \
 	  --config $(FLOW_DIR)/config.mk --interface doc/interface.rst
+	$(MAKE) --no-print-directory pinout-check PINOUT_DEF=$(BUILD)/7_place.def
 
 bench:
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants --out build/signoff-bench

@@ -53,10 +53,10 @@ utilization: $(UTIL_DEF) $(SCAN_CHAINS)
 	  --config $(FLOW_DIR)/config.mk --interface doc/interface.rst --utilization $(UTIL_RANGE) \
 	  2>&1 | tee $(BUILD)/logs/utilization.log
 
-# Run all four, after the sign-off command has written the IR files
-own-checks: scan-sim xcheck em utilization
+# Run all five, after the sign-off command has written the IR files
+own-checks: scan-sim xcheck em utilization pinout-check
 
-# Run each of the four on a bad input, which it must fail
+# Run each of the five on a bad input, which it must fail
 bad-inputs: $(SCAN_NETLIST) $(SCAN_CHAINS) $(EM_DEF)
 	@mkdir -p $(CHECKS_DIR) $(BUILD)/logs
 	set -o pipefail; python3 tests/cases/bad_inputs.py --build $(BUILD) --ir $(EM_IR) \

@@ -1,4 +1,4 @@
-# Coswig-DSP hand-off views
+# Coswig-DSP hand-off views and pinout
 # Included by the Makefile after backend.mk. The views are made from the
 # final database, its GDS and the parasitics of the sign-off run, and each
 # is read back once before the rule ends.
@@ -106,3 +106,17 @@ views: $(VIEW_FILES) $(VIEW_MODEL_CHECK)
 	@test -n "$(VIEWS_CORNERS)" -a -n "$(VIEWS_MODES)" || { echo "views: no corner or mode in $(VIEWS_CONFIG)"; exit 1; }
 	@cd $(VIEWS_DIR) && ls -l $(patsubst $(VIEWS_DIR)/%,%,$(VIEW_FILES)) | awk '{ print $$5, $$9 }' | tee $(VIEW_LOGS)/views.txt
 	@echo "views: $(words $(VIEW_FILES)) files in $(VIEWS_DIR)"
+
+# Pinout table from the layout
+# The placed layout has the final pad ring too, so the check can also run
+# on $(BUILD)/7_place.def.
+PINOUT_DEF ?= $(BUILD)/final.def
+PINOUT_RUN ?=
+
+.PHONY: pinout pinout-check
+pinout: $(PINOUT_DEF)
+	@test -n "$(PINOUT_RUN)" || { echo "pinout: name the run that made the layout, as in PINOUT_RUN=r09"; exit 1; }
+	python3 scripts/pinout.py --def $(PINOUT_DEF) --interface doc/interface.rst --run $(PINOUT_RUN) --out doc/pinout.rst
+
+pinout-check: $(PINOUT_DEF)
+	python3 scripts/pinout.py --def $(PINOUT_DEF) --interface doc/interface.rst --check doc/pinout.rst

@@ -64,6 +64,15 @@ def wide_row(def_file, path):
     open(path, "w").write(text)
 
 
+def swapped_pads(table, path):
+    """Swap the signals of two ADC data pads in the pinout table."""
+    text = open(table).read()
+    if "``adc_data[23]``" not in text or "``adc_data[22]``" not in text:
+        sys.exit(f"bad-inputs: no adc_data[22] and adc_data[23] in {table}")
+    text = text.replace("``adc_data[23]``", "``swap``").replace("``adc_data[22]``", "``adc_data[23]``")
+    open(path, "w").write(text.replace("``swap``", "``adc_data[22]``"))
+
+
 def main():
     parser = argparse.ArgumentParser(description="Run each of the project's own checks on a bad input.")
     parser.add_argument("--build", required=True, help="the build folder of the final layout")
@@ -105,6 +114,12 @@ def main():
     results.append(run("utilization", [sys.executable, "scripts/check_floorplan.py", "--def", bad_def,
                                        "--chains", chains, "--config", "flow/config.mk",
                                        "--interface", "doc/interface.rst", "--utilization", "52", "54"]))
+
+    # Compare a pinout table with two pads swapped
+    bad_table = os.path.join(args.work, "pinout_swapped.rst")
+    swapped_pads("doc/pinout.rst", bad_table)
+    results.append(run("pinout-check", [sys.executable, "scripts/pinout.py", "--def", os.path.join(args.build, "final.def"),
+                                        "--interface", "doc/interface.rst", "--check", bad_table]))
 
     missed = results.count(False)
     print(f"bad-inputs: {len(results) - missed} of {len(results)} checks failed on their bad input")

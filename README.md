@@ -59,13 +59,14 @@ command `signoff`, which the project needs and does not contain.
 
 | command | what it does |
 |---|---|
-| `make test` | what CI runs: the bench through `signoff`, synthesis through placement, the early sign-off checks and the floorplan check |
+| `make test` | what CI runs: the bench through `signoff`, synthesis through placement, the early sign-off checks and the floorplan and pinout checks |
 | `make place` | synthesis and the project's stages up to the placed database |
 | `make signoff` | every stage from a clean checkout to the GDS, the full sign-off run, then the project's own checks and the hand-off views; `SIGNOFF_ARGS=--record` renews `runs/signoff.csv` |
-| `make own-checks` | the project's own checks on the final layout: scan shift (`scan-sim`), unknown outputs after reset (`xcheck`), supply current density (`em`) and utilization (`utilization`) |
+| `make own-checks` | the project's own checks on the final layout: scan shift (`scan-sim`), unknown outputs after reset (`xcheck`), supply current density (`em`), utilization (`utilization`) and the pinout table (`pinout-check`) |
 | `make bad-inputs` | runs each own check on an input that it must reject |
 | `make pictures` | the routed layout and a congestion map of the final database |
 | `make views` | the hand-off views in `build/views`: GDS, LEF, netlists, SPEF, Liberty and SDC |
+| `make pinout PINOUT_RUN=r09` | `doc/pinout.rst` from the final layout; `make pinout-check` compares them |
 | `python3 tests/cases/gen_cases.py` | regenerates the test cases from the model |
 | `python3 model/test_model.py` | the model's self-test |
 
@@ -77,7 +78,8 @@ The documents in `doc/` are the *Coswig-DSP specification* (processing,
 clocks, buffers, BIST, structure), the *Coswig-DSP interface* (ports, board
 timing, SPI, registers, frame, resets), *Unit interfaces*, *Design review*,
 *Coswig-DSP verification* (the bench runs), *Coswig-DSP timing constraints*
-(by mode) and *Coswig-DSP floorplan* (pad ring, power grid, clocks). Run records and the
+(by mode), *Coswig-DSP floorplan* (pad ring, power grid, clocks) and
+*Coswig-DSP pinout* (every pad in ring order, generated from the layout). Run records and the
 table of runs are in `runs/`.
 
 ## What is open
@@ -100,6 +102,8 @@ figure. In short:
   latest delay only, as OpenROAD writes them, so they do not serve a hold
   check at the board. Read them with propagated clocks, since with ideal
   clocks the timer takes their clock tree delays off those arcs.
+- The specification gives no lead of the 128-lead package for any pad, so
+  the pinout lists pads only.
 - The timing-driven mode of global placement aborts inside OpenROAD on this
   netlist (run record r02), so placement is wire-driven, with timing repair
   after legalization.
