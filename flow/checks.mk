@@ -66,10 +66,10 @@ signal-layers: $(LAYERS_ODB)
 	  /usr/bin/time -f "signal-layers: %e s, %M kB" openroad -exit -no_init -threads 1 scripts/signal_layers.tcl \
 	  2>&1 | tee $(BUILD)/logs/signal_layers.log
 
-# Run all five, after the sign-off command has written the IR files
-own-checks: scan-sim xcheck em utilization signal-layers
+# Run all six, after the sign-off command has written the IR files
+own-checks: scan-sim xcheck em utilization signal-layers pinout-check
 
-# Run each of the five on a bad input, which it must fail
+# Run each of them on a bad input, which it must fail
 bad-inputs: $(SCAN_NETLIST) $(SCAN_CHAINS) $(EM_DEF) $(LAYERS_ODB)
 	@mkdir -p $(CHECKS_DIR) $(BUILD)/logs
 	set -o pipefail; python3 tests/cases/bad_inputs.py --build $(BUILD) --ir $(EM_IR) \

@@ -61,12 +61,14 @@ command `signoff`, which the project needs and does not contain.
 
 | command | what it does |
 |---|---|
-| `make test` | what CI runs: the bench through `signoff`, synthesis through placement, the early sign-off checks and the floorplan check |
+| `make test` | what CI runs: the bench through `signoff`, synthesis through placement, the early sign-off checks and the floorplan and pinout checks |
 | `make place` | synthesis and the project's stages up to the placed database |
-| `make signoff` | every stage from a clean checkout to the GDS, the full sign-off run, then the project's own checks; `SIGNOFF_ARGS=--record` renews `runs/signoff.csv` |
-| `make own-checks` | the project's own checks on the final layout: scan shift and chain order (`scan-sim`), unknown outputs after reset (`xcheck`), supply current density (`em`), utilization (`utilization`) and signal routing layers (`signal-layers`) |
+| `make signoff` | every stage from a clean checkout to the GDS, the full sign-off run, then the project's own checks and the hand-off views; `SIGNOFF_ARGS=--record` renews `runs/signoff.csv` |
+| `make own-checks` | the project's own checks on the final layout: scan shift and chain order (`scan-sim`), unknown outputs after reset (`xcheck`), supply current density (`em`), utilization (`utilization`), signal routing layers (`signal-layers`) and the pinout table (`pinout-check`) |
 | `make bad-inputs` | runs each own check on an input that it must reject |
 | `make pictures` | the routed layout and a congestion map of the final database |
+| `make views` | the hand-off views in `build/views`: GDS, LEF, netlists, SPEF, Liberty and SDC |
+| `make pinout PINOUT_RUN=r09` | `doc/pinout.rst` from the final layout; `make pinout-check` compares them |
 | `python3 tests/cases/gen_cases.py` | regenerates the test cases from the model |
 | `python3 model/test_model.py` | the model's self-test |
 
@@ -79,6 +81,7 @@ clocks, buffers, BIST, structure), the *Coswig-DSP interface* (ports, board
 timing, SPI, registers, frame, resets), *Unit interfaces*, *Design review*,
 *Coswig-DSP verification* (the bench runs), *Coswig-DSP timing constraints*
 (by mode), *Coswig-DSP floorplan* (pad ring, power grid, clocks),
+*Coswig-DSP pinout* (every pad in ring order, generated from the layout),
 *Coswig-DSP integration notes* (supplies, bring-up, power, hand-off views)
 and *Coswig-DSP test description* (scan and memory BIST). Run records and
 the table of runs are in `runs/`.
@@ -100,8 +103,13 @@ figure. In short:
 - Setup at the slow corner passes by only 6 ps, on an SRAM read into the
   read registers of `u_buffer3_bank0`. The clock slew at typical is 149.5 ps
   against 150 ps.
-- The hand-off views (LEF, Liberty, SDC and SPEF exports) have no make
-  target yet. The GDS, the final netlist and the SPEF are in `build/coswig`.
+- The chip's timing models (`make views`) relate the result port to `clk`,
+  not to the forwarded `res_clk`. Their clock-to-output arcs hold the
+  latest delay only, as OpenROAD writes them, so they do not serve a hold
+  check at the board. Read them with propagated clocks, since with ideal
+  clocks the timer takes their clock tree delays off those arcs.
+- The specification gives no lead of the 128-lead package for any pad, so
+  the pinout lists pads only.
 - The timing-driven mode of global placement aborts inside OpenROAD on this
   netlist (run record r02), so placement is wire-driven, with timing repair
   after legalization.
