@@ -38,7 +38,7 @@
   "reset": {"port": "rst_n", "active": "low", "sync": false},
   "bench": {
     "top": "coswig_tb",
-    "files": ["tb/coswig_tb.sv"],
+    "files": ["tb/sram_check.sv", "tb/coswig_tb.sv"],
     "inc": [],
     "data": ["tests/cases"],
     "timescale": "1ns/1ps",

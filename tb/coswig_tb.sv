@@ -55,6 +55,7 @@ module coswig_tb;
   localparam int BIST_LIMIT      = 6000;
   localparam int FFT_LIMIT       = 5300;
   localparam int FFT_BUTTERFLIES = 5120;
+  localparam int MACRO_COUNT     = 9;
 
   // Case storage
   localparam int MAX_SETS   = 1 << 19;
@@ -117,6 +118,7 @@ module coswig_tb;
   // Reporting
 
   task automatic finish_run();
+    check_macro_rules_ran();
     if (errors == 0) begin
       $display("BENCH PASS");
     end else begin
@@ -128,6 +130,27 @@ module coswig_tb;
   function automatic void report_error(string message);
     errors++;
     $display("ERROR at %0.3f ns: %s", $realtime, message);
+  endfunction
+
+  // SRAM pin rules
+  // The macro models check their pins and count each broken rule as an
+  // error here.
+  int sram_violations_counted = 0;
+
+  always @(negedge rst_n) begin
+    sram_check::armed = 1'b1;
+  end
+
+  always @(sram_check::violations) begin
+    errors += sram_check::violations - sram_violations_counted;
+    sram_violations_counted = sram_check::violations;
+  end
+
+  function automatic void check_macro_rules_ran();
+    $display("SRAM pin rules checked on %0d macros", sram_check::macros);
+    if (sram_check::macros != MACRO_COUNT) begin
+      report_error($sformatf("SRAM pin rules checked on %0d macros, expected %0d", sram_check::macros, MACRO_COUNT));
+    end
   endfunction
 
   function automatic void check_value(string what, logic [15:0] seen, logic [15:0] expected);
