@@ -54,7 +54,8 @@
       "+test=jitter",
       "+test=reload",
       "+test=bist_case",
-      "+test=reset_case"
+      "+test=reset_case",
+      "+test=test_mode +period_ns=50"
     ]
   },
   "spec": "doc/specification.rst",

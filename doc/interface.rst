@@ -349,3 +349,66 @@ Requests that meet
 * A sweep start while a transform is running or waiting: the sweep that
   ends is dropped, ``DROPPED`` and ``IRQ_FLAGS`` bit 1 count it, and the
   next accepted sweep carries the previous-sweep-lost flag.
+
+Test mode
+---------
+
+``test_mode`` = 1 selects scan test. Set it before ``rst_n`` rises and keep
+it until the next reset. In test mode ``clk`` clocks every register, so
+the clock multiplexers in front of the ``adc_clk`` and ``spi_sck`` trees
+select ``clk``, the result clock dividers are bypassed, clock gates are
+forced open and the reset synchronizers are bypassed. The tester runs
+``clk`` at 50 ns.
+
+.. list-table::
+   :header-rows: 1
+
+   * - pins
+     - in test mode
+   * - ``adc_clk``, ``spi_sck``
+     - not used
+   * - ``adc_data``
+     - sampled on ``clk``, one sample set per cycle: beats at the falling
+       edge, references at the rising edge
+   * - ``sweep_sync``
+     - sampled at the rising edge of ``clk``
+   * - ``rst_n``
+     - resets every register while low. Every register leaves reset at its
+       rising edge, without the two-cycle delay of functional mode.
+   * - ``spi_cs_n``, ``spi_mosi``, ``spi_miso``
+     - SPI with ``clk`` as its clock, as described below
+   * - ``res_data``, ``res_frame``
+     - launched at every rising edge of ``clk`` instead of every second
+       one. A frame carries the same bytes on the same ``res_clk`` edges
+       as in functional mode.
+   * - ``res_clk``
+     - as in functional mode, ``clk``/4 during a frame and low between frames
+   * - ``scan_en``
+     - 1 shifts each chain by one flop at every rising edge of ``clk``, from
+       ``scan_in`` to ``scan_out``. 0 lets every register take its
+       functional input (capture).
+   * - ``scan_in``, ``scan_out``
+     - chain inputs and outputs. The chains are inserted after synthesis,
+       so the RTL has none and drives ``scan_out`` low.
+
+With ``scan_en`` = 0 the chip works as in functional mode, but a sample set
+now arrives in every ``clk`` cycle. The resampler interpolates one point
+per cycle, enough for two points per 50 MHz sample period but not for a
+crossing on both lasers in every cycle, so frames in test mode are defined
+only for samples that give no crossings, for example ``adc_data`` held
+at 0. Such a sweep has no points on either laser and ends
+at the next accepted start. Its frame has flags 0x0E (both lasers short,
+window invalid), range 128 and both peak positions 64 at the reset scales,
+since every bin of an all-zero spectrum ties and bin 1 is not
+interpolated.
+
+The SPI port samples ``spi_mosi`` at each rising edge of ``clk`` and
+launches each ``spi_miso`` bit at the edge that samples the MOSI bit
+before it. ``spi_cs_n`` no longer clears the frame logic, so only ``rst_n``
+starts and ends a transfer. The first rising edge of ``clk`` after
+``rst_n`` rises samples bit 7 of the command, and a write takes every
+following 16 bits as a word for the same address, up to the next reset.
+To keep a register as written, repeat its word. The transfer counts only
+if ``spi_cs_n`` is high when ``rst_n`` rises, stays high for at least two
+rising edges of ``clk``, and falls before the command byte ends. One
+transfer, and so one register, is reached per reset.

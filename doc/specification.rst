@@ -415,24 +415,30 @@ registers sit beside the engine. Read data is registered in a row of flops
 beside each macro's pin edge, and the next register is at the engine. A
 read requested in cycle *t* is in the engine's input register in cycle
 *t+3*. Nothing but wire and buffers lies between a macro's functional pins
-and these registers. Each macro's ``A_CLK`` and ``A_BIST_CLK`` come from
-one clock net, because the kit's Liberty times ``A_DOUT`` from ``A_CLK``
-alone. ``A_DLY`` is tied to 1.
+and these registers. A bank is never read and written in one cycle, so
+``A_REN`` and ``A_WEN`` are never high together while ``A_MEN`` is, and the
+macros' write-through is not used. Each macro's ``A_CLK`` and
+``A_BIST_CLK`` come from one clock net, because the kit's Liberty times
+``A_DOUT`` from ``A_CLK`` alone. ``A_DLY`` is tied to 1.
 
 Memory BIST
 -----------
 
 BIST starts only on an SPI command. It stops accepting sweeps, aborts the
 transform, peak, range and result units (a frame being sent is cut short),
-and holds every macro's ``A_MEN`` low for two cycles on each side of each
-``A_BIST_EN`` change, as the macro's datasheet requires. ``mbist`` then
-runs March C- on all nine macros at once through their BIST ports:
+and holds every macro's ``A_MEN`` low while ``A_BIST_EN`` is high and for
+two cycles on each side of each ``A_BIST_EN`` change, as the macro's
+datasheet requires. The BIST port is idle (``A_BIST_MEN``, ``A_BIST_REN``
+and ``A_BIST_WEN`` low) whenever ``A_BIST_EN`` is low, and in the first
+and the last cycle in which it is high. ``mbist`` then runs March C- on all nine macros at once through
+their BIST ports:
 
 ``up(w0); up(r0,w1); up(r1,w0); down(r0,w1); down(r1,w0); up(r0)``
 
 with all-zero and all-one words, ten operations per word, one operation
-per cycle. Read data is compared at the outputs of the read registers
-beside each macro. A run takes at most 6,000 cycles. March C- leaves every
+per cycle, so ``A_BIST_REN`` and ``A_BIST_WEN`` are never high together.
+Read data is compared at the outputs of the read registers beside each
+macro. A run takes at most 6,000 cycles. March C- leaves every
 word at zero, so ``CTRL.window_valid`` is cleared and frames say so until
 the window is reloaded. The phase references are cleared, and processing
 restarts at the next accepted sweep start.

@@ -1650,6 +1650,92 @@ module coswig_tb;
   endtask
 
   // ------------------------------------------------------------------
+  // Test mode with scan_en low
+
+  localparam int TEST_SWEEP_CYCLES = 8000;
+  localparam int TEST_SELECT_EDGES = 4;
+
+  // Shift a write from the release of rst_n. In test mode clk is the SPI
+  // clock and only rst_n ends a transfer, so the word is sent again and
+  // again to keep the register as written.
+  task automatic drive_test_transfer(input logic [6:0] address, input logic [15:0] data);
+    bit bits[$];
+    int edges;
+    append_bits(bits, {9'd0, 1'b1, address}, 8);
+    append_bits(bits, data, 16);
+    spi_mosi = bits[0];
+    edges = 0;
+    forever begin
+      @(posedge clk);
+      edges++;
+      #(SPI_MOSI_LAUNCH);
+      if (edges == TEST_SELECT_EDGES) begin
+        spi_cs_n = 1'b0;
+      end
+      spi_mosi = bits[edges < 24 ? edges : 8 + (edges - 8) % 16];
+    end
+  endtask
+
+  // A sweep with no crossings has no points on either laser, so the
+  // transform reads only zeros. Every bin ties, bin 1 wins without
+  // interpolation, and the range is 256 * (64 + 64) / 256.
+  function automatic logic [127:0] empty_sweep_frame(int sequence_number);
+    logic [127:0] frame;
+    frame = '0;
+    frame[0 +: 8] = 8'hA5;
+    frame[8 +: 8] = 8'(sequence_number);
+    frame[16 +: 8] = (8'd1 << FLAG_SHORT_A) | (8'd1 << FLAG_SHORT_B) | (8'd1 << FLAG_WINDOW_INVALID);
+    frame[32 +: 24] = 24'd128;
+    frame[56 +: 16] = 16'd64;
+    frame[72 +: 16] = 16'd64;
+    frame[120 +: 8] = checksum(frame);
+    return frame;
+  endfunction
+
+  task automatic test_in_test_mode();
+    logic [127:0] frame;
+    realtime      reset_start;
+
+    // Release rst_n just after a rising edge, so the next edge takes the
+    // first command bit
+    $display("test_mode: enable processing over SPI on clk");
+    @(posedge clk);
+    rst_n = 1'b0;
+    reset_start = $realtime;
+    while ($realtime - reset_start < RESET_LOW) begin
+      @(posedge clk);
+    end
+    #(SPI_MOSI_LAUNCH);
+    rst_n = 1'b1;
+    reset_release_time = $realtime;
+    fork
+      drive_test_transfer(REG_CTRL, 16'h0001);
+    join_none
+
+    // Each sweep ends at the next start, long after the transform of the
+    // one before
+    $display("test_mode: empty sweeps every %0d cycles", TEST_SWEEP_CYCLES);
+    frames_allowed = 1'b1;
+    fork
+      forever begin
+        wait_cycles(TEST_SWEEP_CYCLES - 4);
+        sweep_sync = 1'b1;
+        wait_cycles(4);
+        sweep_sync = 1'b0;
+      end
+    join_none
+    for (int n = 0; n < 2; n++) begin
+      wait_frame(frame, 6 * TEST_SWEEP_CYCLES);
+      if (frame !== empty_sweep_frame(n)) begin
+        report_error($sformatf("test mode frame %032h, expected %032h", frame, empty_sweep_frame(n)));
+      end
+    end
+    if (irq !== 1'b0) begin
+      report_error("irq high with every interrupt disabled");
+    end
+  endtask
+
+  // ------------------------------------------------------------------
   // Watchdog
 
   task automatic run_watchdog();
@@ -1695,6 +1781,11 @@ module coswig_tb;
       adc_jitter = 0.4;
       latency_spread_limit = 2;
     end
+    if (test_name == "test_mode") begin
+      test_mode = 1'b1;
+      adc_running = 1'b0;
+      watchdog_ns = 1.5e5 * clk_period;
+    end
     if (test_name == "resets") begin
       sync_level = 1'b1;
       sweep_sync = 1'b1;
@@ -1721,6 +1812,7 @@ module coswig_tb;
         "spi":       test_spi();
         "resets":    test_resets();
         "bist":      test_bist();
+        "test_mode": test_in_test_mode();
         default:     report_error($sformatf("unknown run %s", test_name));
       endcase
       wait_cycles(100);
