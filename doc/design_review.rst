@@ -84,7 +84,8 @@ A run or check that has not passed yet is listed in ``tb/pending`` or
      - BIST only from idle: sweeps stopped, work in flight aborted,
        ``A_MEN`` low two cycles around each ``A_BIST_EN`` change, window
        marked invalid until reloaded.
-     - bench runs ``bist`` and ``bist_case``
+     - bench runs ``bist`` and ``bist_case``, with the SRAM pin rules in
+       the macro models
    * - R9
      - A ringing ``sweep_sync`` started an empty sweep, two transforms
        queued and the buffers ran out.

@@ -21,8 +21,10 @@ You run all of it through the sign-off command:
 The runs are listed in the ``bench`` entry of ``design.json``. The
 sign-off command's ``gatesim`` check repeats every run, the ``bist`` runs
 included, on the synthesized and on the final netlist, so the BIST run on
-the final netlist has no script of its own. On the final r09 netlist it
-passed all 22 items.
+the final netlist has no script of its own. With the SRAM pin rules and
+the ``test_mode`` run it passed all 24 items (12 runs on each netlist, each
+from three random starts and from all ones) on the r09 netlists, in a run
+of ``signoff run signoff/coswig.toml --only design,bench,gatesim``.
 
 What the testbench drives
 -------------------------
@@ -33,12 +35,13 @@ What the testbench drives
    * - pin
      - how it is driven
    * - ``clk``
-     - 8.695 ns, or the ``+period_ns`` value
+     - 8.695 ns, or the ``+period_ns`` value (50 ns in the ``test_mode``
+       run)
    * - ``adc_clk``
      - 20 ns, starting at a random phase against ``clk`` (seeded). In the
        ``jitter`` run every half period moves by up to 0.4 ns. The
        ``resets`` run holds it low after power-up until processing is
-       enabled.
+       enabled, and the ``test_mode`` run holds it low throughout.
    * - ``adc_data``
      - beat word of set *n* 1.5 ns after the rising edge that starts period
        *n*, reference word of set *n* 1.5 ns after the falling edge in its
@@ -56,7 +59,9 @@ What the testbench drives
        simulation that starts from a random state then sees every reset
        net and the clear of the SPI frame logic fall, instead of starting
        low with no edge.
-   * - ``test_mode``, ``scan_en``, ``scan_in``
+   * - ``test_mode``
+     - 0, and 1 from the start in the ``test_mode`` run
+   * - ``scan_en``, ``scan_in``
      - 0
 
 What the testbench checks at every output
@@ -70,6 +75,75 @@ a frame and never rises outside one, and that each frame has the marker
 0xA5 and the XOR checksum. A frame shorter than 16 bytes is an error
 except where a run cuts it on purpose with BIST or reset. ``spi_miso`` must
 be 0 whenever ``spi_cs_n`` has been high for 20 ns.
+
+SRAM pin rules
+--------------
+
+The macro pins are inside the chip, and the sign-off counts a ``bind``
+from the bench into the design as reaching inside it, so the rules sit in
+the macro models instead. ``signoff/coswig.toml`` names
+``tb/sram_models.sv``, with the kit's behavioural core, as the model of
+both macros. It keeps the kit's behaviour and adds a checker on the
+control pins, so the bench, the gate-level runs and the mutant runs all
+check the rules at all nine macros. The checker samples the pins in the
+middle of every ``A_CLK`` cycle, from the first fall of ``rst_n`` on,
+because a gate-level run starts from random contents. A broken rule
+prints ``ERROR`` with the macro's instance and is counted into
+``BENCH FAIL`` through the package ``sram_check`` (``tb/sram_check.sv``).
+A run also fails unless all nine macros were checked, so a build with the
+kit's models in their place fails every run with ``SRAM pin rules checked
+on 0 macros``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - rule
+     - from
+   * - ``A_REN`` and ``A_WEN`` never high together while ``A_MEN`` is high
+     - specification, Buffers and their rotation
+   * - ``A_BIST_REN`` and ``A_BIST_WEN`` never high together while
+       ``A_BIST_MEN`` is high
+     - specification, Memory BIST
+   * - ``A_BIST_MEN``, ``A_BIST_REN`` and ``A_BIST_WEN`` low while
+       ``A_BIST_EN`` is low
+     - specification, Memory BIST
+   * - ``A_MEN`` low while ``A_BIST_EN`` is high
+     - specification, Memory BIST
+   * - ``A_MEN`` low in the two cycles before ``A_BIST_EN`` rises and the
+       two cycles after it falls
+     - specification, Memory BIST (the datasheet asks for one)
+   * - ``A_BIST_MEN`` low in the first and the last cycle with
+       ``A_BIST_EN`` high
+     - the macro's datasheet, operation tables
+
+Each rule was seen failing once. A copy of ``sram_512x32`` in a work
+folder, outside ``rtl/``, changed one pin of all eight sweep macros at a
+time, selected by a plusarg, and replaced the wrapper in a build of the
+bench that used the sign-off's own Verilator command. The ``bist`` run,
+which has sweeps, BIST and sweeps again, then failed as follows, and
+passed with the pins unchanged.
+
+.. list-table::
+   :header-rows: 1
+
+   * - pin in the broken copy
+     - first error
+   * - ``A_REN`` = ``read | write``
+     - ``A_REN and A_WEN high together with A_MEN`` at 22,644 ns
+   * - ``A_BIST_REN`` = ``bist_ren | bist_wen``
+     - ``A_BIST_REN and A_BIST_WEN high together with A_BIST_MEN``
+   * - ``A_BIST_REN`` = 1
+     - ``BIST port active while A_BIST_EN is low`` at 60.9 ns, in reset
+   * - ``A_MEN`` = ``enable | bist_enable``
+     - ``A_MEN high while A_BIST_EN is high``
+   * - ``A_MEN`` held for six cycles after each access
+     - ``A_MEN high in the two cycles before A_BIST_EN rose`` (one error:
+       in this run the last access before BIST comes eight cycles ahead
+       of the rise)
+   * - ``A_MEN`` also high in the first cycle after ``A_BIST_EN`` falls
+     - ``A_MEN high in the two cycles after A_BIST_EN fell``
+   * - ``A_BIST_MEN`` = ``bist_men | bist_enable``
+     - ``A_BIST_MEN high in the cycle in which A_BIST_EN rose``
 
 Runs against the model
 ----------------------
@@ -185,6 +259,15 @@ Runs
        then the setup written again without a window load, since the
        window macro keeps its contents.
      - R10, R11
+   * - ``test_mode``
+     - Test mode with ``scan_en`` = 0 and ``clk`` at 50 ns, with ``adc_clk``
+       and ``spi_sck`` still and ``adc_data`` at 0. One SPI write of
+       ``CTRL.enable`` with ``clk`` as the SPI clock, from the release of
+       ``rst_n``, then a ``sweep_sync`` pulse every 8,000 cycles. The first
+       two frames must be the fixed frame of a sweep without points, with
+       sequence numbers 0 and 1, and must pass every check of the result
+       receiver. ``irq`` stays low.
+     - interface, Test mode
 
 Resets
 ------
@@ -255,9 +338,10 @@ Design review findings
        ADC phases.
    * - R8
      - ``bist``, ``bist_case``
-     - BIST started mid-sweep. The rule on ``A_BIST_EN`` is inside the chip
-       and cannot be seen at the pins, so the outcome is checked instead:
-       ``BIST_STATUS`` reads done without fail, no frame during BIST,
+     - BIST started mid-sweep. The macro models check the rules around
+       ``A_BIST_EN`` at every macro (see SRAM pin rules), and the outcome
+       is checked at the pins: ``BIST_STATUS`` reads done without fail,
+       no frame during BIST,
        frames flagged window-invalid until the window is loaded again,
        ``bist_cycles`` within 6,000.
    * - R9
@@ -329,39 +413,35 @@ Mutants
 -------
 
 The sign-off's mutant check repeats these runs on mutants drawn from the
-RTL, and a surviving mutant is answered with a better test. Three
-survivors of the standard draw change nothing at the pins while the chip
-is used as the interface describes, so no run can catch them.
+RTL, and a surviving mutant is answered with a better test. In a run of
+``signoff run signoff/coswig.toml --only mutants`` (standard draw), with
+the SRAM pin rules and the ``test_mode`` run in place, the runs caught
+30 of the 30 mutants drawn over all modules and 20 of the 20 in control
+logic, after two control mutants were proved equivalent and replaced.
+In the r09 sign-off run, before them, mutants 5, 21 and 22 survived
+(27 of 30). They are caught now as follows.
 
 .. list-table::
    :header-rows: 1
 
    * - mutant
      - change
-     - why the pins cannot show it
+     - caught by
    * - 5
      - In ``fft_engine``, the read enable of the banks of buffer 1 stuck
-       high.
-     - ``A_REN`` is then also high on every write to buffer 1, and the
-       macro's output shows the written word. The memory contents are the
-       same. The engine and the peak unit use read data only in the cycle
-       that belongs to their own read, and a buffer is never written while
-       its data is being read.
-   * - 22
-     - ``A_BIST_REN`` of ``u_buffer0_bank1`` stuck high.
-     - The macro's output shows the written word after each BIST write.
-       The read register takes a read's word on the edge that brings the
-       next operation into the macro, before a write can change the
-       output, and March C- ends with a read of every word, so the output
-       after BIST is the same. Outside BIST the pin is not used.
+       high, so ``A_REN`` is also high on every write to buffer 1.
+     - The SRAM pin rules: ``A_REN and A_WEN high together with A_MEN`` at
+       ``u_buffer1_bank1`` (run ``bist``).
    * - 21
      - In ``result_port``, the ``clk`` input of the launch clock
        multiplexer stuck high.
-     - The input is selected only when ``test_mode`` is 1. In test mode
-       the ADC domain runs on ``clk`` and writes a set every cycle, twice
-       as fast as the FIFO is read, so processing and frames are not
-       defined there. The path serves scan only and is left to the scan
-       shift simulation on the netlist.
+     - The ``test_mode`` run: the output registers of ``res_data`` and
+       ``res_frame`` never take a clock edge, so ``res_clk`` rises outside
+       a frame.
+   * - 22
+     - ``A_BIST_REN`` of ``u_buffer0_bank1`` stuck high.
+     - The SRAM pin rules: ``BIST port active while A_BIST_EN is low``,
+       from the first reset on (run ``spi``).
 
 Readings of the interface
 -------------------------
@@ -386,10 +466,14 @@ reading and checks it as follows.
 Not checked
 -----------
 
-* The ``A_BIST_EN`` rule and every other rule at the macro pins, which are
-  inside the chip.
+* The macro pins beyond the rules above: address, data and mask are
+  left to timing and to the outcome at the pins.
 * Requests that meet in one ``clk`` cycle (a flag set and its clear, a
   register read and its update), since the SPI timing cannot place them
   in one cycle. A coefficient write meeting a window read is covered only
   by the ``reload`` case.
-* Scan and test mode, which have their own shift simulation.
+* Scan shift, which the scan shift simulation checks on the netlist. In
+  RTL there are no chains, and in the gate-level runs ``scan_en`` stays 0.
+* Test mode with samples that give crossings, which the interface leaves
+  undefined, and more than one SPI transfer in test mode, which needs a
+  reset each.

@@ -38,9 +38,9 @@ figures are from the full sign-off run on the final r09 layout
 | latency spread | at most 1 cycle | 1 cycle | bench `workload` |
 | dropped sweeps at 20 kHz | 0 | 0 | bench `workload` |
 | BIST length | at most 6,000 cycles | 5,136 cycles | bench `bist` |
-| bench on the final netlist | every run | pass, 22 of 22 | r09 sign-off `gatesim` |
+| bench on the final netlist | every run | pass, 12 runs on each netlist, with the `test_mode` run and the SRAM pin rules | r09 netlists, `signoff --only gatesim` |
 | RTL coverage | 90% of lines and branches | 99.7% and 98.8% | `make bench` |
-| mutants caught | 85% of 30, 70% of 20 in control | 90% and 100% | `make bench` |
+| mutants caught | 85% of 30, 70% of 20 in control | 100% and 100% | `signoff --only mutants` |
 | utilization of the final layout | 53% | 53.5% | r09, `make utilization` |
 | scan chains | 4, lengths within 5% | 1,386 to 1,387 flops, shift passes bit for bit | r09 final netlist, `make scan-sim` |
 | no output unknown after reset | four-state simulation | pass | r09 final netlist, `make xcheck` |
