@@ -666,6 +666,10 @@ class Chip:
 
     def start_bist(self, time):
         self.log.append((time, "bist", None, None))
+        # Work that BIST stops is no drop. A sweep that BIST stops never
+        # ends, so the drop flag goes on to the first sweep after BIST.
+        if self.active:
+            self.pending_lost = self.active.previous_lost
         self.active = None
         self.scheduled = []
         self.busy_until = -math.inf

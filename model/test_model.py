@@ -242,6 +242,46 @@ def test_chip():
     check("chip: edge inside MIN_SWEEP ignored", len(chip.run()) == 3)
 
 
+# Register writes
+
+def test_register_writes():
+    chip = model.Chip(synthetic_stream(16, [], 150.0), [], [0] * 512)
+    chip.write_register(model.CTRL, 0xFFFF, 0)
+    check("CTRL keeps its two listed bits", chip.registers[model.CTRL] == 0x3, hex(chip.registers[model.CTRL]))
+    chip.write_register(model.WIN_ADDR, 0xFFFE, 0)
+    check("WIN_ADDR keeps bits 8:0", chip.registers[model.WIN_ADDR] == 0x1FE, hex(chip.registers[model.WIN_ADDR]))
+    for value in (0x1111, 0x2222, 0x3333, 0x4444):
+        chip.write_register(model.WIN_DATA, value, 0)
+    check("WIN_ADDR counts modulo 512",
+          chip.memory[510:512] == [0x1111, 0x2222] and chip.memory[0:2] == [0x3333, 0x4444]
+          and chip.registers[model.WIN_ADDR] == 2, str((chip.memory[510:512], chip.memory[0:2])))
+    check("WIN_DATA clears window_valid", chip.registers[model.CTRL] == 0x1)
+
+
+# BIST against drops
+
+def test_bist_drops():
+    """X is accepted, Y is dropped, and BIST stops X's transform and sweep Z."""
+    starts = [1000, 5800, 8400, 9000, 12500]
+    stream = synthetic_stream(18200, starts, 150.0)
+    events = [(model.EVENT_WRITE, 400, model.MIN_SWEEP, 64),
+              (model.EVENT_WRITE, 500, model.CTRL, 0x3),
+              (model.EVENT_BIST, 9500, model.BIST_CMD, model.BIST_KEY)]
+    chip = model.Chip(stream, events, model_window())
+    chip.memory = model_window()
+    frames = chip.run()
+    check("BIST: frames of W and of the first sweep after BIST only", len(frames) == 2, str(len(frames)))
+    if len(frames) != 2:
+        return
+    check("BIST: sequence numbers count the stopped sweep", [frame.data[1] for frame in frames] == [0, 4],
+          str([frame.data[1] for frame in frames]))
+    after = frames[1].data
+    check("BIST: the stopped transform and sweep are no drops, the drop before BIST is in byte 3",
+          frames[0].data[3] == 0 and after[3] == 1, str((frames[0].data[3], after[3])))
+    check("BIST: the first frame after BIST has the previous-sweep-lost flag",
+          after[2] & model.FLAG_PREVIOUS_LOST != 0 and after[2] & model.FLAG_WINDOW_INVALID != 0, hex(after[2]))
+
+
 # Generated cases
 
 def test_cases():
@@ -255,7 +295,7 @@ def test_cases():
 
 def main():
     for test in (test_tables, test_resampler, test_window, test_fft, test_peak, test_cordic,
-                 test_tracker, test_chip, test_cases):
+                 test_tracker, test_chip, test_register_writes, test_bist_drops, test_cases):
         print("running %s" % test.__name__)
         test()
     print("%d passed, %d failed" % (results["passed"], results["failed"]))
