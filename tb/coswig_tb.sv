@@ -587,11 +587,16 @@ module coswig_tb;
     end
   end
 
+  // A cut may end a high phase of res_clk after one clk period
+  function automatic bit cut_edge();
+    return cut_allowed && !res_clk && $realtime - res_edge_time > clk_period - 0.01 && $realtime - res_edge_time < clk_period + 0.01;
+  endfunction
+
   function automatic void receive_edge();
     if ($realtime - res_change_time < RES_SETUP_MIN && res_frame) begin
       report_error($sformatf("res_data or res_frame moved %0.2f ns before a res_clk edge", $realtime - res_change_time));
     end
-    if (frame_byte_count > 0 && ($realtime - res_edge_time > 2.0 * clk_period + 0.01 || $realtime - res_edge_time < 2.0 * clk_period - 0.01)) begin
+    if (frame_byte_count > 0 && !cut_edge() && ($realtime - res_edge_time > 2.0 * clk_period + 0.01 || $realtime - res_edge_time < 2.0 * clk_period - 0.01)) begin
       report_error($sformatf("res_clk half period %0.3f ns inside a frame, expected two clk periods", $realtime - res_edge_time));
     end
     res_edge_time = $realtime;
@@ -1618,12 +1623,604 @@ module coswig_tb;
     wait_until_period(start1 + 2400);
     pulse_sync(4);
     wait_frame(frame, 40000);
-    check_frame_fields(frame, 3, 8'h08, 8'hEF, -1, "first frame after BIST");
+    check_frame_fields(frame, 3, 8'h08, 8'hFF, 0, "first frame after BIST");
     wait_frame(frame, 40000);
     check_frame_fields(frame, 4, 8'h00, 8'hFF, 0, "frame after the window reload");
     if (bist_cycles_max >= 0) begin
       $display("FIGURE bist_cycles %0d", bist_cycles_max);
     end
+  endtask
+
+  // ------------------------------------------------------------------
+  // Requests that meet in one clk cycle
+
+  // A request lands a fixed number of clk edges after the last clk edge
+  // before its final spi_sck edge, and a flag that it or the hardware
+  // changes shows on irq. Both lags are measured here at the pins, so the
+  // runs see the coincidence on a netlist as well as on the RTL.
+  localparam int      MEET_FRAME_STEPS = 13;
+  localparam int      MEET_DROP_STEPS  = 80;
+  localparam realtime MEET_STEP        = 1.37;
+  localparam realtime EDGE_MARGIN      = 0.25;
+
+  int      clk_edges = 0;
+  realtime clk_rise_time = 0.0;
+  realtime clk_edge_period = 8.695;
+  int      irq_change_edge[$];
+  realtime irq_change_time[$];
+  logic    irq_change_level[$];
+  logic    irq_sampled = 1'b0;
+  int      frame_start_edge = 0;
+  realtime frame_start_time = 0.0;
+  int      frame_starts = 0;
+  logic    frame_sampled = 1'b0;
+  realtime sync_rise_time = 0.0;
+  int      request_lag = -1;
+
+  // Count clk edges
+  always @(posedge clk) begin
+    if (clk_edges > 0) begin
+      clk_edge_period = $realtime - clk_rise_time;
+    end
+    clk_edges++;
+    clk_rise_time = $realtime;
+  end
+
+  // Note the clk edge on which irq and res_frame change
+  always @(negedge clk) begin
+    if (irq !== irq_sampled) begin
+      irq_change_edge.push_back(clk_edges);
+      irq_change_time.push_back(clk_rise_time);
+      irq_change_level.push_back(irq);
+      irq_sampled = irq;
+    end
+    if (res_frame !== frame_sampled) begin
+      if (res_frame === 1'b1) begin
+        frame_start_edge = clk_edges;
+        frame_start_time = clk_rise_time;
+        frame_starts++;
+      end
+      frame_sampled = res_frame;
+    end
+  end
+
+  always @(posedge sweep_sync) begin
+    sync_rise_time = $realtime;
+  end
+
+  function automatic void clear_irq_changes();
+    irq_change_edge.delete();
+    irq_change_time.delete();
+    irq_change_level.delete();
+  endfunction
+
+  function automatic string irq_changes_text();
+    string text;
+    text = "";
+    foreach (irq_change_edge[i]) begin
+      text = {text, $sformatf(" %s@%0d", irq_change_level[i] ? "rise" : "fall", irq_change_edge[i])};
+    end
+    return text.len() > 0 ? text : " none";
+  endfunction
+
+  task automatic wait_edge(int edge_index);
+    while (clk_edges <= edge_index) begin
+      @(negedge clk);
+    end
+  endtask
+
+  // Held transfer
+  bit held_bits[$];
+  bit held_miso[$];
+  int held_next = 0;
+
+  task automatic held_clock_bit(int index);
+    held_miso.push_back(spi_miso);
+    spi_sck = 1'b1;
+    spi_last_edge_time = $realtime;
+    #(SPI_MOSI_LAUNCH);
+    spi_mosi = (index + 1 < held_bits.size()) ? held_bits[index + 1] : 1'b0;
+    #(spi_period / 2.0 - SPI_MOSI_LAUNCH);
+    spi_sck = 1'b0;
+  endtask
+
+  // Shift the bits before hold_index and stop with spi_sck low
+  task automatic spi_hold(input bit mosi_bits[$], input int hold_index);
+    spi_lock.get(1);
+    spi_wait_allowed();
+    held_bits = mosi_bits;
+    held_miso = {};
+    spi_start_time = $realtime;
+    spi_cs_n = 1'b0;
+    spi_mosi = held_bits[0];
+    #(spi_period / 2.0);
+    for (int i = 0; i < hold_index; i++) begin
+      held_clock_bit(i);
+      #(spi_period / 2.0);
+    end
+    held_next = hold_index;
+  endtask
+
+  // Raise the held edge at target, moved off any clk edge so that no
+  // simulator can order the two either way, then finish the transfer.
+  // Gives the number of clk edges before the held edge.
+  task automatic spi_release(input realtime target, output int edges_before);
+    realtime rise;
+    if (target < $realtime) begin
+      report_error($sformatf("held spi_sck edge due %0.3f ns before it could be placed", $realtime - target));
+      target = $realtime;
+    end
+    if (target - 2.0 > $realtime) begin
+      #(target - 2.0 - $realtime);
+    end
+    for (int k = 0; k < 3; k++) begin
+      rise = clk_rise_time + real'(k) * clk_edge_period;
+      if (rise > target - EDGE_MARGIN && rise < target + EDGE_MARGIN) begin
+        target = rise + 1.6 * EDGE_MARGIN;
+      end
+    end
+    if (target > $realtime) begin
+      #(target - $realtime);
+    end
+    if ($realtime - clk_rise_time < 0.5 * EDGE_MARGIN) begin
+      report_error("held spi_sck edge too close to a clk edge");
+    end
+    edges_before = clk_edges;
+    for (int i = held_next; i < held_bits.size(); i++) begin
+      held_clock_bit(i);
+      if (i + 1 < held_bits.size()) begin
+        #(spi_period / 2.0);
+      end
+    end
+    if (spi_tail > spi_period / 2.0) begin
+      #(spi_tail - spi_period / 2.0);
+    end
+    spi_cs_n = 1'b1;
+    spi_mosi = 1'b0;
+    spi_end_time = $realtime;
+    spi_lock.put(1);
+  endtask
+
+  function automatic logic [15:0] held_read_value();
+    logic [15:0] value;
+    for (int i = 0; i < 16; i++) begin
+      value[15 - i] = held_miso[16 + i];
+    end
+    return value;
+  endfunction
+
+  task automatic wait_until_idle(string where);
+    logic [15:0] status;
+    int          polls;
+    polls = 0;
+    do begin
+      wait_cycles(200);
+      spi_read(REG_STATUS, status);
+      polls++;
+    end while ((status & 16'h0003) != 16'h0000 && polls < 100);
+    if ((status & 16'h0003) != 16'h0000) begin
+      report_error($sformatf("%s: STATUS 0x%04h, no idle", where, status));
+    end
+  endtask
+
+  // Start a sweep every spacing sets, each ending with 1,024 points
+  task automatic run_sweep_train(int count, int spacing);
+    longint start;
+    start = adc_period;
+    for (int s = 0; s < count; s++) begin
+      pulse_sync(4);
+      wait_until_period(start + longint'(spacing) * longint'(s + 1));
+    end
+  endtask
+
+  function automatic int step_class(int distance);
+    return distance < 0 ? 0 : (distance == 0 ? 1 : 2);
+  endfunction
+
+  // A W1C clear of the frame-sent flag against the frame that sets it.
+  // res_frame and the flag are both on clk, so the clear moves against the
+  // set exactly with the held spi_sck edge.
+  task automatic meet_flag_clear();
+    bit          bits[$];
+    int          frame_lag;
+    int          edges_before;
+    int          starts;
+    int          limit;
+    int          clear_edge;
+    int          set_edge;
+    int          distance;
+    int          counts[3];
+    int          expected_edge[$];
+    logic        expected_level[$];
+    logic        level_before;
+    logic [15:0] value;
+    realtime     offset;
+    bit          match;
+
+    $display("meet: frame-sent flag set against its W1C clear");
+    watchdog_ns = $realtime + 2.0e6;
+    spi_write(REG_MIN_SWEEP, 16'd64);
+    spi_write(REG_IRQ_ENABLE, 16'h0001);
+    spi_write(REG_CTRL, 16'h0001);
+    spi_write(REG_IRQ_FLAGS, 16'h000F);
+    frames_allowed = 1'b1;
+    append_bits(bits, {9'd0, 1'b1, REG_IRQ_FLAGS}, 8);
+    append_bits(bits, 16'h0001, 16);
+    fork
+      run_sweep_train(MEET_FRAME_STEPS + 1, 2400);
+    join_none
+
+    // Measure the set alone: the flag is clear before the first frame
+    clear_irq_changes();
+    starts = frame_starts;
+    limit = clk_edges + 20000;
+    while (frame_starts == starts && clk_edges < limit) begin
+      wait_cycles(16);
+    end
+    wait_cycles(80);
+    if (frame_starts == starts || irq_change_edge.size() != 1 || irq_change_level[0] !== 1'b1) begin
+      report_error($sformatf("meet: no single irq rise after the first frame (irq:%s)", irq_changes_text()));
+      return;
+    end
+    frame_lag = irq_change_edge[0] - frame_start_edge;
+
+    // Measure the clear alone, far from any frame
+    clear_irq_changes();
+    spi_hold(bits, 23);
+    spi_release($realtime + 5.0, edges_before);
+    wait_cycles(20);
+    if (irq_change_edge.size() != 1 || irq_change_level[0] !== 1'b0) begin
+      report_error($sformatf("meet: no single irq fall after a W1C clear (irq:%s)", irq_changes_text()));
+      return;
+    end
+    request_lag = irq_change_edge[0] - edges_before;
+    $display("meet: irq shows the frame-sent set %0d clk edges after res_frame rises, and a request %0d edges after the last clk edge before its final spi_sck edge",
+             frame_lag, request_lag);
+
+    // Move the clear across the set
+    counts = '{0, 0, 0};
+    for (int k = 0; k < MEET_FRAME_STEPS; k++) begin
+      offset = -0.4 * clk_period + real'(k) * MEET_STEP;
+      clear_irq_changes();
+      spi_hold(bits, 23);
+      level_before = irq;
+      starts = frame_starts;
+      limit = clk_edges + 12000;
+      while (frame_starts == starts && clk_edges < limit) begin
+        wait_cycles(1);
+      end
+      if (frame_starts == starts) begin
+        report_error($sformatf("meet: no frame for step %0d", k));
+        spi_release($realtime, edges_before);
+        break;
+      end
+      set_edge = frame_start_edge + frame_lag;
+      spi_release(frame_start_time + real'(frame_lag - request_lag) * clk_edge_period + offset, edges_before);
+      clear_edge = edges_before + request_lag;
+      distance = clear_edge - set_edge;
+      wait_edge((clear_edge > set_edge ? clear_edge : set_edge) + 4);
+
+      // Expect irq to follow the flag: a set wins over a clear of the same edge
+      expected_edge = {};
+      expected_level = {};
+      if (level_before && distance < 0) begin
+        expected_edge = {clear_edge, set_edge};
+        expected_level = {1'b0, 1'b1};
+      end else if (level_before && distance > 0) begin
+        expected_edge = {clear_edge};
+        expected_level = {1'b0};
+      end else if (!level_before && distance > 0) begin
+        expected_edge = {set_edge, clear_edge};
+        expected_level = {1'b1, 1'b0};
+      end else if (!level_before) begin
+        expected_edge = {set_edge};
+        expected_level = {1'b1};
+      end
+      match = irq_change_edge.size() == expected_edge.size();
+      foreach (expected_edge[i]) begin
+        if (match && (irq_change_edge[i] != expected_edge[i] || irq_change_level[i] !== expected_level[i])) begin
+          match = 1'b0;
+        end
+      end
+      spi_read(REG_IRQ_FLAGS, value);
+      $display("meet: step %0d, clear %0d edges from the set, irq %b before, irq:%s, IRQ_FLAGS 0x%04h",
+               k, distance, level_before, irq_changes_text(), value);
+      if (!match) begin
+        report_error($sformatf("meet: clear %0d edges from the frame-sent set, irq:%s", distance, irq_changes_text()));
+      end
+      check_value($sformatf("IRQ_FLAGS after a clear %0d edges from the frame-sent set", distance), value & 16'h0001,
+                  distance <= 0 ? 16'h0001 : 16'h0000);
+      counts[step_class(distance)]++;
+    end
+    $display("meet: frame-sent clears before, on and after the set: %0d, %0d, %0d", counts[0], counts[1], counts[2]);
+    if (counts[0] == 0 || counts[1] == 0 || counts[2] == 0) begin
+      report_error("meet: the W1C clear never landed before, on and after the frame-sent set");
+    end
+    wait_until_idle("after the frame-sent steps");
+    wait_cycles(1500);
+    frame_queue.delete();
+    frame_time_queue.delete();
+  endtask
+
+  // A DROPPED clear and a DROPPED read against the drop that counts.
+  // The drop shows on irq through IRQ_FLAGS bit 1, which counts in the same
+  // edge. Its delay from sweep_sync moves with the ADC phase, so each step
+  // aims at the delay of the step before and the run goes on until every
+  // order has been seen.
+  task automatic meet_dropped();
+    bit          clear_bits[$];
+    bit          read_bits[$];
+    int          counts[2][3];
+    int          expected_count;
+    int          edges_before;
+    int          request_edge;
+    int          drop_edge;
+    int          distance;
+    int          kind;
+    int          sweeps_since_accept;
+    bit          dropped;
+    bit          covered;
+    logic [15:0] value;
+    logic [15:0] expected;
+    realtime     drop_delay;
+    realtime     offset;
+    string       what;
+
+    $display("meet: drops against DROPPED clears and reads");
+    if (request_lag < 0) begin
+      report_error("meet: request lag not measured");
+      return;
+    end
+    wait_until_idle("before the drop steps");
+    spi_write(REG_MIN_SWEEP, 16'd64);
+    spi_write(REG_CTRL, 16'h0001);
+    spi_write(REG_IRQ_ENABLE, 16'h0002);
+    spi_write(REG_IRQ_FLAGS, 16'h000F);
+    spi_write(REG_DROPPED, 16'hFFFF);
+    frames_allowed = 1'b1;
+    append_bits(clear_bits, {9'd0, 1'b1, REG_DROPPED}, 8);
+    append_bits(clear_bits, 16'hFFFF, 16);
+    append_bits(read_bits, {9'd0, 1'b0, REG_DROPPED}, 8);
+    append_bits(read_bits, 16'h0000, 8);
+    append_bits(read_bits, 16'h0000, 16);
+
+    // A short sweep is accepted and keeps the transform busy
+    pulse_sync(4);
+    wait_sets(300);
+    clear_irq_changes();
+    pulse_sync(4);
+    wait_sets(200);
+    if (irq_change_edge.size() != 0) begin
+      report_error($sformatf("meet: irq moved when a sweep was accepted (irq:%s)", irq_changes_text()));
+    end
+
+    // A short sweep that is dropped sets the drop and short-sweep flags
+    spi_write(REG_IRQ_FLAGS, 16'h000F);
+    wait_cycles(8);
+    clear_irq_changes();
+    pulse_sync(4);
+    wait_sets(100);
+    if (irq_change_edge.size() != 1 || irq_change_level[0] !== 1'b1) begin
+      report_error($sformatf("meet: no single irq rise for a dropped sweep (irq:%s)", irq_changes_text()));
+      return;
+    end
+    drop_delay = irq_change_time[0] - sync_rise_time;
+    expect_register_bits(REG_IRQ_FLAGS, 16'h000E, 16'h000A, "IRQ_FLAGS after a short sweep is dropped");
+    expect_register(REG_DROPPED, 16'd1, "DROPPED after a short sweep is dropped");
+    expected_count = 1;
+    $display("meet: irq shows a drop %0.1f ns after sweep_sync rises", drop_delay);
+
+    // Move the request across the drop
+    counts = '{'{0, 0, 0}, '{0, 0, 0}};
+    covered = 1'b0;
+    for (int step = 0; step < MEET_DROP_STEPS && !covered; step++) begin
+      kind = step % 2;
+      what = kind ? "read" : "clear";
+      offset = -0.5 * clk_period + real'((step / 2) % 18) * MEET_STEP;
+      spi_write(REG_IRQ_FLAGS, 16'h0002);
+      wait_cycles(8);
+      clear_irq_changes();
+      spi_hold(kind ? read_bits : clear_bits, kind ? 7 : 23);
+      fork
+        pulse_sync(4);
+      join_none
+      @(posedge sweep_sync);
+      sync_rise_time = $realtime;
+      spi_release(sync_rise_time + drop_delay - real'(request_lag) * clk_edge_period + offset, edges_before);
+      request_edge = edges_before + request_lag;
+      wait_edge(request_edge + 4);
+      while (irq_change_edge.size() == 0 && clk_edges < request_edge + 400) begin
+        @(negedge clk);
+      end
+      dropped = irq_change_edge.size() > 0;
+      if (dropped && (irq_change_edge.size() != 1 || irq_change_level[0] !== 1'b1)) begin
+        report_error($sformatf("meet: irq for one drop:%s", irq_changes_text()));
+      end
+      drop_edge = dropped ? irq_change_edge[0] : 0;
+      distance = request_edge - drop_edge;
+      if (dropped) begin
+        drop_delay = irq_change_time[0] - sync_rise_time;
+      end
+
+      // Expect a count to win over a clear of the same edge, and a read of
+      // that edge to give the value from before the count
+      if (kind == 0) begin
+        expected = (dropped && distance <= 0) ? 16'd1 : 16'd0;
+        spi_read(REG_DROPPED, value);
+      end else begin
+        expected = 16'(expected_count + ((dropped && distance > 0) ? 1 : 0));
+        value = held_read_value();
+      end
+      if (dropped) begin
+        $display("meet: step %0d, DROPPED %s %0d edges from the drop reads %0d", step, what, distance, value);
+        check_value($sformatf("DROPPED %s %0d edges from the drop", what, distance), value, expected);
+        counts[kind][step_class(distance)]++;
+      end else begin
+        $display("meet: step %0d, DROPPED %s with no drop reads %0d", step, what, value);
+        check_value($sformatf("DROPPED %s with no drop", what), value, expected);
+      end
+      expected_count = kind ? expected_count + int'(dropped) : int'(expected);
+      covered = 1'b1;
+      foreach (counts[i, j]) begin
+        if (counts[i][j] == 0) begin
+          covered = 1'b0;
+        end
+      end
+    end
+    $display("meet: DROPPED clears before, on and after the drop: %0d, %0d, %0d; reads: %0d, %0d, %0d",
+             counts[0][0], counts[0][1], counts[0][2], counts[1][0], counts[1][1], counts[1][2]);
+    if (!covered) begin
+      report_error($sformatf("meet: in %0d steps a DROPPED clear and read did not each land before, on and after a drop", MEET_DROP_STEPS));
+    end
+    wait_until_idle("after the drop steps");
+    wait_cycles(1500);
+    frame_queue.delete();
+    frame_time_queue.delete();
+    spi_write(REG_IRQ_ENABLE, 16'h0000);
+    spi_write(REG_IRQ_FLAGS, 16'h000F);
+  endtask
+
+  // ------------------------------------------------------------------
+  // Interface points that the register table leaves to the text
+
+  task automatic check_write_only_reads();
+    $display("registers: reads of write-only registers");
+    spi_write(REG_CTRL, 16'h0002);
+    spi_write(REG_WIN_ADDR, 16'h0123);
+    expect_register(REG_WIN_DATA, 16'h0000, "WIN_DATA read");
+    expect_register(REG_BIST_CMD, 16'h0000, "BIST_CMD read");
+    expect_register(REG_WIN_ADDR, 16'h0123, "WIN_ADDR after a WIN_DATA read");
+    expect_register(REG_CTRL, 16'h0002, "CTRL after a WIN_DATA read");
+    expect_register(REG_STATUS, 16'h0008, "STATUS after a BIST_CMD read");
+    expect_register(REG_BIST_STATUS, 16'h0000, "BIST_STATUS after a BIST_CMD read");
+    spi_write(REG_WIN_ADDR, 16'h0000);
+    spi_write(REG_CTRL, 16'h0000);
+  endtask
+
+  // A DROPPED write clears the bits that are 1 in the word
+  task automatic check_dropped_clear_bits();
+    logic [15:0] count;
+    $display("fast: DROPPED clears bit by bit");
+    spi_read(REG_DROPPED, count);
+    if (count == 16'd0) begin
+      report_error("DROPPED is 0, so its clear cannot be checked");
+    end
+    spi_write(REG_DROPPED, 16'hAAAA);
+    expect_register(REG_DROPPED, count & 16'h5555, "DROPPED after writing 0xAAAA");
+    spi_write(REG_DROPPED, 16'h5555);
+    expect_register(REG_DROPPED, 16'h0000, "DROPPED after writing 0x5555");
+  endtask
+
+  // Drops before BIST, and BIST stopping work, as the first frame after it
+  // reports them. Sweeps of the tone source end by themselves after about
+  // 1,250 sets, and a transform takes about 2,270 sets.
+  task automatic test_bist_drops();
+    logic [127:0] frame;
+    logic [15:0]  dropped_before;
+    logic [15:0]  sweeps_before;
+    logic [15:0]  value;
+    realtime      command_end;
+    longint       edge_set;
+    int           cut_before;
+    int           starts;
+    int           edges_before;
+    bit           bits[$];
+
+    wait_until_idle("before the BIST drop steps");
+    wait_cycles(1500);
+    frame_queue.delete();
+    frame_time_queue.delete();
+    frames_allowed = 1'b1;
+    spi_write(REG_MIN_SWEEP, 16'd64);
+    spi_write(REG_CTRL, 16'h0001);
+    spi_write(REG_IRQ_ENABLE, 16'h0004);
+    spi_write(REG_IRQ_FLAGS, 16'h000F);
+    spi_read(REG_DROPPED, dropped_before);
+
+    // Accept W, drop V before W's frame, accept X and drop Y after W's
+    // frame. BIST then stops X's transform and sweep Z.
+    $display("bist: a drop after the last frame, then BIST with no frame in flight");
+    spi_read(REG_SWEEPS, sweeps_before);
+    pulse_sync(4);
+    wait_sets(300);
+    edge_set = adc_period;
+    pulse_sync(4);
+    wait_until_period(edge_set + 1300);
+    pulse_sync(4);
+    wait_until_period(edge_set + 2420);
+    pulse_sync(4);
+    wait_frame(frame, 4000);
+    check_frame_fields(frame, int'(sweeps_before), 8'h0E, 8'h1F, 1, "frame of a short sweep before BIST");
+    wait_until_period(edge_set + 2820);
+    pulse_sync(4);
+    wait_sets(20);
+    expect_register(REG_DROPPED, dropped_before + 16'd2, "DROPPED before BIST");
+    expect_register_bits(REG_IRQ_FLAGS, 16'h0002, 16'h0002, "drop flag before BIST");
+    spi_write(REG_IRQ_FLAGS, 16'h000F);
+    start_bist(command_end);
+    finish_bist(command_end);
+    if (frame_queue.size() != 0) begin
+      report_error("frame sent while BIST stopped the work");
+      frame_queue.delete();
+      frame_time_queue.delete();
+    end
+    expect_register(REG_DROPPED, dropped_before + 16'd2, "DROPPED after BIST stopped a transform and a sweep");
+    expect_register_bits(REG_IRQ_FLAGS, 16'h0002, 16'h0000, "drop flag after BIST stopped a transform and a sweep");
+    spi_read(REG_SWEEPS, sweeps_before);
+    pulse_sync(4);
+    wait_frame(frame, 40000);
+    check_frame_fields(frame, int'(sweeps_before), 8'h18, 8'hFF, 1, "first frame after BIST, one drop before it");
+
+    // Drop V2 and X2 before W2's frame, which BIST cuts
+    $display("bist: drops before a frame that BIST cuts");
+    wait_until_idle("before the cut frame");
+    spi_write(REG_IRQ_FLAGS, 16'h000F);
+    spi_read(REG_DROPPED, dropped_before);
+    pulse_sync(4);
+    wait_sets(300);
+    edge_set = adc_period;
+    pulse_sync(4);
+    wait_until_period(edge_set + 1000);
+    pulse_sync(4);
+    wait_until_period(edge_set + 1900);
+    pulse_sync(4);
+    wait_until_period(edge_set + 2300);
+    if (irq !== 1'b0) begin
+      report_error("irq high before the BIST command");
+    end
+    append_bits(bits, {9'd0, 1'b1, REG_BIST_CMD}, 8);
+    append_bits(bits, BIST_START, 16);
+    spi_hold(bits, 23);
+    starts = frame_starts;
+    while (frame_starts == starts && $realtime - spi_start_time < 20000.0) begin
+      wait_cycles(1);
+    end
+    if (frame_starts == starts) begin
+      report_error("no frame to cut with BIST");
+    end
+    cut_before = frames_cut;
+    cut_allowed = 1'b1;
+    spi_release(frame_start_time + 8.0 * clk_edge_period, edges_before);
+    command_end = spi_end_time;
+    bist_running = 1'b1;
+    spi_write(REG_WIN_ADDR, 16'h0005);
+    spi_write(REG_WIN_DATA, 16'h1234);
+    expect_register(REG_WIN_ADDR, 16'h0005, "WIN_ADDR after a WIN_DATA write during BIST");
+    finish_bist(command_end);
+    cut_allowed = 1'b0;
+    if (frames_cut != cut_before + 1) begin
+      report_error("BIST did not cut the frame that reports the drops");
+    end
+    if (frame_queue.size() != 0) begin
+      report_error("frame completed although BIST was started inside it");
+      frame_queue.delete();
+      frame_time_queue.delete();
+    end
+    expect_register(REG_DROPPED, dropped_before + 16'd2, "DROPPED after BIST cut the frame");
+    spi_read(REG_SWEEPS, sweeps_before);
+    pulse_sync(4);
+    wait_frame(frame, 40000);
+    check_frame_fields(frame, int'(sweeps_before), 8'h18, 8'hFF, 0, "first frame after BIST cut the frame that held the drops");
   endtask
 
   // ------------------------------------------------------------------
@@ -1688,16 +2285,27 @@ module coswig_tb;
     if (case_mode) begin
       case (test_name)
         "workload": test_workload();
-        "fast":     test_case_with_drops(1'b1);
+        "fast": begin
+          test_case_with_drops(1'b1);
+          check_dropped_clear_bits();
+        end
         default:    test_case_with_drops(1'b0);
       endcase
     end else begin
       power_up();
       case (test_name)
-        "registers": test_registers();
+        "registers": begin
+          test_registers();
+          check_write_only_reads();
+          meet_flag_clear();
+          meet_dropped();
+        end
         "spi":       test_spi();
         "resets":    test_resets();
-        "bist":      test_bist();
+        "bist": begin
+          test_bist();
+          test_bist_drops();
+        end
         default:     report_error($sformatf("unknown run %s", test_name));
       endcase
       wait_cycles(100);
