@@ -163,7 +163,7 @@ fields are little-endian.
      - flags: bit 0 refined, bit 1 laser A short, bit 2 laser B short, bit 3 window invalid,
        bit 4 previous sweep lost, bit 5 reseeded, bit 6 slip corrected, bit 7 slip ambiguous
    * - 3
-     - sweeps dropped since the last frame, saturating at 255
+     - sweeps dropped since the previous frame was formed, saturating at 255
    * - 4 to 6
      - range, 24 bits
    * - 7, 8
@@ -177,9 +177,13 @@ fields are little-endian.
    * - 15
      - XOR of bytes 0 to 14
 
-A phase change that is not usable is sent as 0. A frame that is cut by
-BIST has fewer than 16 bytes under ``res_frame``, and you should discard
-it.
+A frame is formed a few ``clk`` cycles before its first byte is sent.
+The previous-sweep-lost flag is set when the last sweep to end before this
+one was dropped. A phase change that is not usable is sent as 0.
+
+A frame that is cut by BIST has fewer than 16 bytes under ``res_frame``,
+and you should discard it. ``res_clk`` then returns low at once, so its
+last high phase can be one ``clk`` period long.
 
 SPI protocol
 ------------
@@ -308,9 +312,23 @@ Registers
      -
      - coefficient for ``WIN_ADDR``, which then counts up
 
-A read of an unused address returns 0 and a write to one is ignored. A
-write to ``WIN_DATA`` clears ``CTRL.window_valid``. After loading all 512
-coefficients, set it again.
+Bits that the table does not list read as 0, and writes to them are
+ignored. A read of an unused address or of a write-only register
+(``BIST_CMD``, ``WIN_DATA``) returns 0 and changes nothing, and a write to
+an unused address is ignored.
+
+A write to ``IRQ_FLAGS`` or ``DROPPED`` clears the bits that are 1 in the
+written word and keeps the others. Writing 0xFFFF clears ``DROPPED``, and
+writing 0 changes nothing.
+
+``WIN_ADDR`` counts modulo 512, so the coefficient after address 511 goes
+to address 0. A write to ``WIN_DATA`` clears ``CTRL.window_valid``. After
+loading all 512 coefficients, set it again. While BIST runs, a write to
+``WIN_DATA`` is ignored and leaves ``WIN_ADDR`` as it is.
+
+``IRQ_FLAGS`` bit 1 is set for each dropped sweep. Bit 3 is set for each
+sweep that ends with fewer than 1,024 points on either laser, whether the
+sweep is accepted or dropped.
 
 ``irq`` is high while any flag in ``IRQ_FLAGS`` is set with its enable. It
 stays high until you clear the flag.
@@ -336,14 +354,21 @@ Requests that meet
 * A coefficient write and a window read in one cycle: the read goes first,
   the write waits. The sweep being windowed is marked window-invalid.
 * A hardware flag set and a W1C clear of ``IRQ_FLAGS`` or ``DROPPED`` in
-  one cycle: the flag stays set, and the counter counts.
+  one cycle: the flag stays set, and ``DROPPED`` takes the cleared value
+  plus one.
 * A write to ``CTRL``, ``MIN_SWEEP`` or a scale register while sweeps run:
   ``CTRL.enable`` and ``MIN_SWEEP`` act on the next sweep start, the scales
   on the next range step.
 * ``BIST_CMD`` while sweeps run: the sweep in progress and all work in
   flight are dropped without frames, a frame being sent is cut, and BIST
   starts two cycles after the macros have gone idle. The next frame is
-  that of the first sweep after BIST.
+  that of the first sweep after BIST. Work that BIST stops is not counted
+  as dropped, so ``DROPPED``, ``IRQ_FLAGS`` bit 1 and byte 3 leave it out.
+  Sweeps dropped before BIST are counted as usual: byte 3 of the first
+  frame after BIST counts those dropped since the last frame was formed,
+  and that frame carries the previous-sweep-lost flag if the last sweep to
+  end before BIST was dropped. A frame that BIST cuts takes its own count
+  with it, and you then see those drops only in ``DROPPED``.
 * A register read and a hardware update in one cycle: you read the value
   from before the update.
 * A sweep start while a transform is running or waiting: the sweep that

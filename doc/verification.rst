@@ -66,7 +66,8 @@ The result receiver takes a byte on every edge of ``res_clk`` while
 ``res_frame`` is high. It checks that byte 0 comes on a rising edge, that
 ``res_data`` and ``res_frame`` are stable at least 10 ns before and 3 ns
 after each edge, that ``res_clk`` changes every two ``clk`` periods inside
-a frame and never rises outside one, and that each frame has the marker
+a frame (the last high phase of a frame cut by BIST may be one period) and
+never rises outside one, and that each frame has the marker
 0xA5 and the XOR checksum. A frame shorter than 16 bytes is an error
 except where a run cuts it on purpose with BIST or reset. ``spi_miso`` must
 be 0 whenever ``spi_cs_n`` has been high for 20 ns.
@@ -137,7 +138,9 @@ Runs
        ``STATUS``, ``SWEEPS``, ``DROPPED``, ``IRQ_FLAGS``, write-one-to-clear,
        ``irq`` against each enable, ``FFT_CYCLES``, ``RANGE_LOW`` and
        ``RANGE_HIGH`` against the frame, and the previous-sweep-lost flag.
-     - R9, interface case 4
+       Reads of ``BIST_CMD`` and ``WIN_DATA``. Then requests that meet in
+       one ``clk`` cycle (see below), and a dropped short sweep.
+     - R9, interface case 4, requests that meet
    * - ``spi``
      - Writes whose ``spi_cs_n`` rises half a period after the last bit,
        read back at eight phases against ``clk``. Bursts, transfers one
@@ -154,12 +157,17 @@ Runs
        during BIST, ``BIST_STATUS``, an edge of ``sweep_sync`` ignored during
        BIST, no frame during BIST, the next frame from the first sweep
        after BIST flagged window-invalid, and the flag gone after the
-       window is loaded again.
+       window is loaded again. Then two more BIST runs with drops before
+       them: one with no frame in flight, whose drop must reach the first
+       frame after BIST, and one that cuts the frame holding two drops.
+       ``DROPPED`` and ``IRQ_FLAGS`` bit 1 must not count the stopped work,
+       and a ``WIN_DATA`` write during BIST must leave ``WIN_ADDR`` as it is.
      - R8
    * - ``fast``
      - Model case with sweeps faster than 20 kHz and a ringing
        ``sweep_sync``. Overruns, previous-sweep-lost flags and dropped
        counts are in the expected frames, and ``DROPPED`` must cover them.
+       At the end ``DROPPED`` is cleared with 0xAAAA, then 0x5555.
      - R9, interface case 4
    * - ``short``
      - Model case with short sweeps (0, 100 and 600 points on one laser).
@@ -363,33 +371,128 @@ is used as the interface describes, so no run can catch them.
        defined there. The path serves scan only and is left to the scan
        shift simulation on the netlist.
 
-Readings of the interface
--------------------------
+Requests that meet
+------------------
 
-Where the interface leaves a point open, the testbench takes the simplest
-reading and checks it as follows.
+The ``registers`` run makes an SPI request land in the same ``clk`` cycle
+as the hardware update that it meets, and checks the outcome that the
+*Coswig-DSP interface* gives. The testbench looks only at the pins, since
+the sign-off's ``design`` check lets no bench reach inside the design, so
+the ``gatesim`` runs on the netlists repeat it unchanged. No define marks a
+gate-level run, and none is needed.
 
-* Bits that the register table does not list read as 0.
-* A read of a write-only register (``BIST_CMD``, ``WIN_DATA``) is not checked.
-* ``WIN_ADDR`` counts modulo 512.
-* ``DROPPED`` is cleared by writing all ones and kept by writing zeros.
-  Other patterns are not checked.
-* A reset voids the 1 us gap between transfers, so the first access after
-  ``rst_n`` starts 100 ns after the release. After a cut transfer with no
-  complete word, a new transfer follows 50 ns after ``spi_cs_n`` rises.
-* Whether work aborted by BIST counts as dropped is not checked. Byte 3
-  and the previous-sweep-lost flag of the first frame after BIST are left
-  out.
-* Whether a short sweep that is dropped sets the short-sweep flag is not
-  checked.
+A flag that the request or the hardware changes shows on ``irq``. The
+testbench counts ``clk`` edges and notes the edge on which ``irq`` and
+``res_frame`` change. It holds ``spi_sck`` low before the bit that makes
+the request (the last data bit of a write, the last command bit of a read)
+and raises it at a chosen time, at least 0.25 ns from any ``clk`` edge.
+Two lags are measured first in the same run. A W1C clear alone shows on
+``irq`` 5 edges after the last ``clk`` edge before its ``spi_sck`` edge, and
+the frame-sent flag shows 35 edges after ``res_frame`` rises (``registers``
+run on the RTL, seed 1).
+The held edge then moves in 1.37 ns steps, and each step gives the number
+of edges between the request and the update.
+
+.. list-table::
+   :header-rows: 1
+
+   * - meeting
+     - update seen as
+     - steps
+     - outcome before, on and after the update
+   * - W1C clear of the ``IRQ_FLAGS`` frame-sent flag and a frame
+     - ``irq`` rise with only that flag enabled. ``res_frame`` locks the
+       set to ``clk``, so the steps cross it exactly.
+     - 13, from 0.4 periods before to 1.5 periods after
+     - ``irq`` dips, holds, or falls. The flag reads 1, 1, 0.
+   * - ``DROPPED`` cleared with 0xFFFF and a drop
+     - ``irq`` rise with only the drop flag enabled, which is set in the
+       edge that counts
+     - alternating with reads until every order is seen, 80 at most
+     - ``DROPPED`` reads 1, 1, 0
+   * - ``DROPPED`` read and a drop
+     - as above
+     - as above
+     - the read gives *n*, *n*, *n* + 1
+
+A drop reaches ``irq`` about 240 ns after ``sweep_sync`` rises (RTL, seed
+1), and the delay moves by a cycle with the phase of ``adc_clk``, so each
+drop step aims at the delay of the step before. Every step must show
+``irq`` exactly as the lags predict, and a run in which a meeting does not
+land before, on and after its update at least once fails. With seed 1 on
+the RTL the frame-sent steps fell 3 before, 6 on and 4 after the set, and
+24 drop steps gave 2, 9, 1 for the clear and 2, 6, 1 for the read.
+
+These steps and the BIST drop steps were also run by hand on the r09
+final netlist (``registers`` and ``bist`` from random starts, ``fast``
+from all ones), and passed with the same counts. The sign-off's
+``gatesim`` check has not been repeated with them.
+
+The landing edge of a read is not visible at the pins. The testbench takes
+it from the measured lag of a write, since both requests cross into ``clk``
+through the same synchronizer, and the value read then shows on which side
+of the update the read fell.
+
+Interface points settled from the RTL
+-------------------------------------
+
+These points were open in the interface. Each is now stated in the
+*Coswig-DSP interface* as the RTL behaves, and checked as follows.
+
+.. list-table::
+   :header-rows: 1
+
+   * - point
+     - outcome
+     - checked by
+   * - bits that the register table does not list
+     - read as 0, writes ignored
+     - ``registers``
+   * - reads of ``BIST_CMD`` and ``WIN_DATA``
+     - return 0 and change nothing
+     - ``registers``
+   * - ``WIN_ADDR`` past 511
+     - counts modulo 512
+     - ``registers``, model test
+   * - ``DROPPED`` written with other values than all ones and all zeros
+     - the bits that are 1 in the word are cleared
+     - ``fast``
+   * - work that BIST stops
+     - not counted in ``DROPPED``, ``IRQ_FLAGS`` bit 1 or byte 3
+     - ``bist``, model test
+   * - byte 3 and the previous-sweep-lost flag of the first frame after
+       BIST
+     - drops since the last frame was formed, and the flag if the last sweep
+       to end before BIST was dropped. A frame that BIST cuts takes its
+       count with it.
+     - ``bist``, model test (not the cut frame)
+   * - a short sweep that is dropped
+     - sets ``IRQ_FLAGS`` bits 1 and 3
+     - ``registers``
+   * - a ``WIN_DATA`` write during BIST
+     - ignored, ``WIN_ADDR`` unchanged
+     - ``bist``
+   * - ``res_clk`` when BIST cuts a frame
+     - returns low at once, so the last high phase can be one ``clk``
+       period
+     - ``bist``
+
+The model decides frames at the level of sample sets, so it cannot tell
+whether BIST lands before or after a frame is formed. Its cases keep BIST
+away from frames, and the cut frame is checked by the ``bist`` run alone.
+
+One reading stays the testbench's own. A reset voids the 1 us gap between
+transfers, so the first access after ``rst_n`` starts 100 ns after the
+release. After a cut transfer with no complete word, a new transfer
+follows 50 ns after ``spi_cs_n`` rises.
 
 Not checked
 -----------
 
 * The ``A_BIST_EN`` rule and every other rule at the macro pins, which are
   inside the chip.
-* Requests that meet in one ``clk`` cycle (a flag set and its clear, a
-  register read and its update), since the SPI timing cannot place them
-  in one cycle. A coefficient write meeting a window read is covered only
-  by the ``reload`` case.
+* Requests that meet in one ``clk`` cycle other than those above. A read
+  meeting its update is checked on ``DROPPED`` alone, and a coefficient
+  write meeting a window read only by the ``reload`` case.
+* The landing edge of a read, which is taken from that of a write.
 * Scan and test mode, which have their own shift simulation.
