@@ -263,33 +263,42 @@ Hand-off views
      - files
      - contents
    * - GDS
-     - ``coswig.gds``
-     - the streamed layout with metal fill and seal ring
+     - ``gds/coswig.gds``
+     - the streamed layout with metal fill and seal ring, top cell ``coswig``
    * - LEF
-     - ``coswig.lef``
-     - abstract of the chip: outline, the bond pads as pins on TopMetal2,
-       and obstructions
+     - ``lef/coswig.lef``
+     - abstract of the chip: outline, the 73 bond pads as pins of their 57
+       ports on TopMetal2, and obstructions on Metal1 to TopMetal2
    * - Liberty
-     - ``coswig_slow_1p08V_125C.lib``, ``coswig_typ_1p20V_25C.lib``,
-       ``coswig_fast_1p32V_m40C.lib``
-     - timing models of the chip in mode ``func``, written by OpenROAD's
-       ``write_timing_model``
+     - ``lib/coswig_func_slow_1p08V_125C.lib``,
+       ``lib/coswig_func_typ_1p20V_25C.lib``,
+       ``lib/coswig_func_fast_1p32V_m40C.lib``
+     - timing models of the chip in mode ``func``, one corner each, written
+       by OpenROAD's ``write_timing_model``
    * - netlist
-     - ``coswig.v``, ``coswig_supplies.v``
-     - the final Verilog netlist, without and with supply pins
+     - ``verilog/coswig.v``, ``verilog/coswig_supply.v``
+     - the final Verilog netlist, without and with supply pins, physical
+       cells included
    * - SPEF
-     - ``coswig_slow_1p08V_125C.spef``, ``coswig_typ_1p20V_25C.spef``,
-       ``coswig_fast_1p32V_m40C.spef``
-     - parasitics of the sign-off extraction at each corner
+     - ``spef/coswig_slow_1p08V_125C.spef``,
+       ``spef/coswig_typ_1p20V_25C.spef``,
+       ``spef/coswig_fast_1p32V_m40C.spef``
+     - parasitics of the sign-off extraction. The corners share one
+       extraction, with capacitance scaled by 1.12 at slow and 0.88 at fast.
    * - SDC
-     - ``coswig_func.sdc``, ``coswig_bist.sdc``, ``coswig_shift.sdc``,
-       ``coswig_capture.sdc``, and each as ``coswig_<mode>_final.sdc``
-     - the constraints of each mode as committed, and as the timing tool
-       writes them on the final netlist
+     - ``sdc/coswig_func.sdc``, ``sdc/coswig_bist.sdc``,
+       ``sdc/coswig_shift.sdc``, ``sdc/coswig_capture.sdc``, and the
+       committed files under ``sdc/committed/``
+     - the constraints of each mode as the timing tool writes them on the
+       final netlist, with propagated clocks, and as committed
 
 The committed SDC files source the shared pieces in ``constraints/`` by
-paths from the project's root. The written ones are flat and stand alone.
-The Liberty models cover only the functional mode. Time the test modes
+paths from the project's root, so read them from inside ``sdc/committed``.
+The written ones are flat and stand alone. The Liberty models cover only
+the functional mode. Read them with propagated clocks, because with ideal
+clocks the timer takes the clock tree delay (about 3.5 ns on ``clk``) off
+their output arcs. Their output arcs hold the latest delay only, so they
+do not serve a hold check at the board. Time the test modes
 with their SDC on the netlist and SPEF.
 
 What is not signed off
