@@ -125,9 +125,14 @@ All delays are at the pad pin.
    * - ``res_data``, ``res_frame``
      - each edge of ``res_clk``
      - output delay 8.0 ns, 10 pF load
-   * - ``spi_mosi``, ``spi_cs_n``
+   * - ``spi_mosi``
      - rising ``spi_sck``
      - input delay 20 ns
+   * - ``spi_cs_n``
+     - none, it clears the SPI frame logic asynchronously
+     - falls at least 30 ns before the first rising ``spi_sck`` edge (the
+       window that an input delay of 20 ns leaves), and reaches the frame
+       logic within 8.0 ns
    * - ``spi_miso``
      - rising ``spi_sck``
      - output delay 25 ns
