@@ -125,9 +125,14 @@ All delays are at the pad pin.
    * - ``res_data``, ``res_frame``
      - each edge of ``res_clk``
      - output delay 8.0 ns, 10 pF load
-   * - ``spi_mosi``, ``spi_cs_n``
+   * - ``spi_mosi``
      - rising ``spi_sck``
      - input delay 20 ns
+   * - ``spi_cs_n``
+     - none, it clears the SPI frame logic asynchronously
+     - falls at least 30 ns before the first rising ``spi_sck`` edge (the
+       window that an input delay of 20 ns leaves), and reaches the frame
+       logic within 8.0 ns
    * - ``spi_miso``
      - rising ``spi_sck``
      - output delay 25 ns
@@ -163,7 +168,7 @@ fields are little-endian.
      - flags: bit 0 refined, bit 1 laser A short, bit 2 laser B short, bit 3 window invalid,
        bit 4 previous sweep lost, bit 5 reseeded, bit 6 slip corrected, bit 7 slip ambiguous
    * - 3
-     - sweeps dropped since the last frame, saturating at 255
+     - sweeps dropped since the previous frame was formed, saturating at 255
    * - 4 to 6
      - range, 24 bits
    * - 7, 8
@@ -177,9 +182,13 @@ fields are little-endian.
    * - 15
      - XOR of bytes 0 to 14
 
-A phase change that is not usable is sent as 0. A frame that is cut by
-BIST has fewer than 16 bytes under ``res_frame``, and you should discard
-it.
+A frame is formed a few ``clk`` cycles before its first byte is sent.
+The previous-sweep-lost flag is set when the last sweep to end before this
+one was dropped. A phase change that is not usable is sent as 0.
+
+A frame that is cut by BIST has fewer than 16 bytes under ``res_frame``,
+and you should discard it. ``res_clk`` then returns low at once, so its
+last high phase can be one ``clk`` period long.
 
 SPI protocol
 ------------
@@ -308,9 +317,23 @@ Registers
      -
      - coefficient for ``WIN_ADDR``, which then counts up
 
-A read of an unused address returns 0 and a write to one is ignored. A
-write to ``WIN_DATA`` clears ``CTRL.window_valid``. After loading all 512
-coefficients, set it again.
+Bits that the table does not list read as 0, and writes to them are
+ignored. A read of an unused address or of a write-only register
+(``BIST_CMD``, ``WIN_DATA``) returns 0 and changes nothing, and a write to
+an unused address is ignored.
+
+A write to ``IRQ_FLAGS`` or ``DROPPED`` clears the bits that are 1 in the
+written word and keeps the others. Writing 0xFFFF clears ``DROPPED``, and
+writing 0 changes nothing.
+
+``WIN_ADDR`` counts modulo 512, so the coefficient after address 511 goes
+to address 0. A write to ``WIN_DATA`` clears ``CTRL.window_valid``. After
+loading all 512 coefficients, set it again. While BIST runs, a write to
+``WIN_DATA`` is ignored and leaves ``WIN_ADDR`` as it is.
+
+``IRQ_FLAGS`` bit 1 is set for each dropped sweep. Bit 3 is set for each
+sweep that ends with fewer than 1,024 points on either laser, whether the
+sweep is accepted or dropped.
 
 ``irq`` is high while any flag in ``IRQ_FLAGS`` is set with its enable. It
 stays high until you clear the flag.
@@ -336,16 +359,86 @@ Requests that meet
 * A coefficient write and a window read in one cycle: the read goes first,
   the write waits. The sweep being windowed is marked window-invalid.
 * A hardware flag set and a W1C clear of ``IRQ_FLAGS`` or ``DROPPED`` in
-  one cycle: the flag stays set, and the counter counts.
+  one cycle: the flag stays set, and ``DROPPED`` takes the cleared value
+  plus one.
 * A write to ``CTRL``, ``MIN_SWEEP`` or a scale register while sweeps run:
   ``CTRL.enable`` and ``MIN_SWEEP`` act on the next sweep start, the scales
   on the next range step.
 * ``BIST_CMD`` while sweeps run: the sweep in progress and all work in
   flight are dropped without frames, a frame being sent is cut, and BIST
   starts two cycles after the macros have gone idle. The next frame is
-  that of the first sweep after BIST.
+  that of the first sweep after BIST. Work that BIST stops is not counted
+  as dropped, so ``DROPPED``, ``IRQ_FLAGS`` bit 1 and byte 3 leave it out.
+  Sweeps dropped before BIST are counted as usual: byte 3 of the first
+  frame after BIST counts those dropped since the last frame was formed,
+  and that frame carries the previous-sweep-lost flag if the last sweep to
+  end before BIST was dropped. A frame that BIST cuts takes its own count
+  with it, and you then see those drops only in ``DROPPED``.
 * A register read and a hardware update in one cycle: you read the value
   from before the update.
 * A sweep start while a transform is running or waiting: the sweep that
   ends is dropped, ``DROPPED`` and ``IRQ_FLAGS`` bit 1 count it, and the
   next accepted sweep carries the previous-sweep-lost flag.
+
+Test mode
+---------
+
+``test_mode`` = 1 selects scan test. Set it before ``rst_n`` rises and keep
+it until the next reset. In test mode ``clk`` clocks every register, so
+the clock multiplexers in front of the ``adc_clk`` and ``spi_sck`` trees
+select ``clk``, the result clock dividers are bypassed, clock gates are
+forced open and the reset synchronizers are bypassed. The tester runs
+``clk`` at 50 ns.
+
+.. list-table::
+   :header-rows: 1
+
+   * - pins
+     - in test mode
+   * - ``adc_clk``, ``spi_sck``
+     - not used
+   * - ``adc_data``
+     - sampled on ``clk``, one sample set per cycle: beats at the falling
+       edge, references at the rising edge
+   * - ``sweep_sync``
+     - sampled at the rising edge of ``clk``
+   * - ``rst_n``
+     - resets every register while low. Every register leaves reset at its
+       rising edge, without the two-cycle delay of functional mode.
+   * - ``spi_cs_n``, ``spi_mosi``, ``spi_miso``
+     - SPI with ``clk`` as its clock, as described below
+   * - ``res_data``, ``res_frame``
+     - launched at every rising edge of ``clk`` instead of every second
+       one. A frame carries the same bytes on the same ``res_clk`` edges
+       as in functional mode.
+   * - ``res_clk``
+     - as in functional mode, ``clk``/4 during a frame and low between frames
+   * - ``scan_en``
+     - 1 shifts each chain by one flop at every rising edge of ``clk``, from
+       ``scan_in`` to ``scan_out``. 0 lets every register take its
+       functional input (capture).
+   * - ``scan_in``, ``scan_out``
+     - chain inputs and outputs. The chains are inserted after synthesis,
+       so the RTL has none and drives ``scan_out`` low.
+
+With ``scan_en`` = 0 the chip works as in functional mode, but a sample set
+now arrives in every ``clk`` cycle. The resampler interpolates one point
+per cycle, enough for two points per 50 MHz sample period but not for a
+crossing on both lasers in every cycle, so frames in test mode are defined
+only for samples that give no crossings, for example ``adc_data`` held
+at 0. Such a sweep has no points on either laser and ends
+at the next accepted start. Its frame has flags 0x0E (both lasers short,
+window invalid), range 128 and both peak positions 64 at the reset scales,
+since every bin of an all-zero spectrum ties and bin 1 is not
+interpolated.
+
+The SPI port samples ``spi_mosi`` at each rising edge of ``clk`` and
+launches each ``spi_miso`` bit at the edge that samples the MOSI bit
+before it. ``spi_cs_n`` no longer clears the frame logic, so only ``rst_n``
+starts and ends a transfer. The first rising edge of ``clk`` after
+``rst_n`` rises samples bit 7 of the command, and a write takes every
+following 16 bits as a word for the same address, up to the next reset.
+To keep a register as written, repeat its word. The transfer counts only
+if ``spi_cs_n`` is high when ``rst_n`` rises, stays high for at least two
+rising edges of ``clk``, and falls before the command byte ends. One
+transfer, and so one register, is reached per reset.

@@ -80,6 +80,44 @@ bypassed so that ``rst_n`` controls every register. The ``capture`` mode
 exists so that paths between the functional clock domains, which become
 same-clock paths under test, are timed for hold.
 
+Resets
+------
+
+Every register is cleared asynchronously, so no reset needs a clock edge
+while it is asserted. Each domain leaves reset on its own clock through
+a two-stage synchronizer, and in test mode ``rst_n`` reaches every register
+directly.
+
+.. list-table::
+   :header-rows: 1
+
+   * - reset
+     - clears
+     - minimum length
+   * - ``rst_n`` low
+     - every register of the ``clk``, ``adc_clk`` and SPI domains, the FIFO
+       pointers on both sides and the SPI frame logic
+     - 100 ns
+   * - ``spi_cs_n`` high
+     - the SPI frame logic only
+     - 50 ns (one ``spi_sck`` period)
+
+The 100 ns cover the pad and the reset networks many times over. In the
+sign-off timing of r09 at the slow corner, a synchronizer's output reaches
+its farthest register within 5.5 ns and the pad reaches the SPI registers
+within 3.3 ns. No handshake has to drain first, because both sides of
+every crossing are cleared together. After the release, the ``clk``
+domain runs after two ``clk`` edges and the ADC domain after two
+``adc_clk`` edges, and the first SPI transfer may start 100 ns after
+``rst_n`` rises.
+
+``spi_cs_n`` high clears only the frame logic, which runs on ``spi_sck``
+and holds no state between transfers. A word that is complete is held
+apart from it until the ``clk`` domain has taken the word, within four
+``clk`` cycles, so the 1 us gap that the interface asks between transfers
+covers that handshake and leaves the 50 ns minimum to the frame logic's
+clear.
+
 Data path
 ---------
 
@@ -415,24 +453,30 @@ registers sit beside the engine. Read data is registered in a row of flops
 beside each macro's pin edge, and the next register is at the engine. A
 read requested in cycle *t* is in the engine's input register in cycle
 *t+3*. Nothing but wire and buffers lies between a macro's functional pins
-and these registers. Each macro's ``A_CLK`` and ``A_BIST_CLK`` come from
-one clock net, because the kit's Liberty times ``A_DOUT`` from ``A_CLK``
-alone. ``A_DLY`` is tied to 1.
+and these registers. A bank is never read and written in one cycle, so
+``A_REN`` and ``A_WEN`` are never high together while ``A_MEN`` is, and the
+macros' write-through is not used. Each macro's ``A_CLK`` and
+``A_BIST_CLK`` come from one clock net, because the kit's Liberty times
+``A_DOUT`` from ``A_CLK`` alone. ``A_DLY`` is tied to 1.
 
 Memory BIST
 -----------
 
 BIST starts only on an SPI command. It stops accepting sweeps, aborts the
 transform, peak, range and result units (a frame being sent is cut short),
-and holds every macro's ``A_MEN`` low for two cycles on each side of each
-``A_BIST_EN`` change, as the macro's datasheet requires. ``mbist`` then
-runs March C- on all nine macros at once through their BIST ports:
+and holds every macro's ``A_MEN`` low while ``A_BIST_EN`` is high and for
+two cycles on each side of each ``A_BIST_EN`` change, as the macro's
+datasheet requires. The BIST port is idle (``A_BIST_MEN``, ``A_BIST_REN``
+and ``A_BIST_WEN`` low) whenever ``A_BIST_EN`` is low, and in the first
+and the last cycle in which it is high. ``mbist`` then runs March C- on all nine macros at once through
+their BIST ports:
 
 ``up(w0); up(r0,w1); up(r1,w0); down(r0,w1); down(r1,w0); up(r0)``
 
 with all-zero and all-one words, ten operations per word, one operation
-per cycle. Read data is compared at the outputs of the read registers
-beside each macro. A run takes at most 6,000 cycles. March C- leaves every
+per cycle, so ``A_BIST_REN`` and ``A_BIST_WEN`` are never high together.
+Read data is compared at the outputs of the read registers beside each
+macro. A run takes at most 6,000 cycles. March C- leaves every
 word at zero, so ``CTRL.window_valid`` is cleared and frames say so until
 the window is reloaded. The phase references are cleared, and processing
 restarts at the next accepted sweep start.

@@ -21,8 +21,10 @@ You run all of it through the sign-off command:
 The runs are listed in the ``bench`` entry of ``design.json``. The
 sign-off command's ``gatesim`` check repeats every run, the ``bist`` runs
 included, on the synthesized and on the final netlist, so the BIST run on
-the final netlist has no script of its own. On the final r09 netlist it
-passed all 22 items.
+the final netlist has no script of its own. With the SRAM pin rules and
+the ``test_mode`` run it passed all 24 items (12 runs on each netlist, each
+from three random starts and from all ones) on the r09 netlists, in a run
+of ``signoff run signoff/coswig.toml --only design,bench,gatesim``.
 
 What the testbench drives
 -------------------------
@@ -33,12 +35,13 @@ What the testbench drives
    * - pin
      - how it is driven
    * - ``clk``
-     - 8.695 ns, or the ``+period_ns`` value
+     - 8.695 ns, or the ``+period_ns`` value (50 ns in the ``test_mode``
+       run)
    * - ``adc_clk``
      - 20 ns, starting at a random phase against ``clk`` (seeded). In the
        ``jitter`` run every half period moves by up to 0.4 ns. The
        ``resets`` run holds it low after power-up until processing is
-       enabled.
+       enabled, and the ``test_mode`` run holds it low throughout.
    * - ``adc_data``
      - beat word of set *n* 1.5 ns after the rising edge that starts period
        *n*, reference word of set *n* 1.5 ns after the falling edge in its
@@ -56,7 +59,9 @@ What the testbench drives
        simulation that starts from a random state then sees every reset
        net and the clear of the SPI frame logic fall, instead of starting
        low with no edge.
-   * - ``test_mode``, ``scan_en``, ``scan_in``
+   * - ``test_mode``
+     - 0, and 1 from the start in the ``test_mode`` run
+   * - ``scan_en``, ``scan_in``
      - 0
 
 What the testbench checks at every output
@@ -66,10 +71,80 @@ The result receiver takes a byte on every edge of ``res_clk`` while
 ``res_frame`` is high. It checks that byte 0 comes on a rising edge, that
 ``res_data`` and ``res_frame`` are stable at least 10 ns before and 3 ns
 after each edge, that ``res_clk`` changes every two ``clk`` periods inside
-a frame and never rises outside one, and that each frame has the marker
+a frame (the last high phase of a frame cut by BIST may be one period) and
+never rises outside one, and that each frame has the marker
 0xA5 and the XOR checksum. A frame shorter than 16 bytes is an error
 except where a run cuts it on purpose with BIST or reset. ``spi_miso`` must
 be 0 whenever ``spi_cs_n`` has been high for 20 ns.
+
+SRAM pin rules
+--------------
+
+The macro pins are inside the chip, and the sign-off counts a ``bind``
+from the bench into the design as reaching inside it, so the rules sit in
+the macro models instead. ``signoff/coswig.toml`` names
+``tb/sram_models.sv``, with the kit's behavioural core, as the model of
+both macros. It keeps the kit's behaviour and adds a checker on the
+control pins, so the bench, the gate-level runs and the mutant runs all
+check the rules at all nine macros. The checker samples the pins in the
+middle of every ``A_CLK`` cycle, from the first fall of ``rst_n`` on,
+because a gate-level run starts from random contents. A broken rule
+prints ``ERROR`` with the macro's instance and is counted into
+``BENCH FAIL`` through the package ``sram_check`` (``tb/sram_check.sv``).
+A run also fails unless all nine macros were checked, so a build with the
+kit's models in their place fails every run with ``SRAM pin rules checked
+on 0 macros``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - rule
+     - from
+   * - ``A_REN`` and ``A_WEN`` never high together while ``A_MEN`` is high
+     - specification, Buffers and their rotation
+   * - ``A_BIST_REN`` and ``A_BIST_WEN`` never high together while
+       ``A_BIST_MEN`` is high
+     - specification, Memory BIST
+   * - ``A_BIST_MEN``, ``A_BIST_REN`` and ``A_BIST_WEN`` low while
+       ``A_BIST_EN`` is low
+     - specification, Memory BIST
+   * - ``A_MEN`` low while ``A_BIST_EN`` is high
+     - specification, Memory BIST
+   * - ``A_MEN`` low in the two cycles before ``A_BIST_EN`` rises and the
+       two cycles after it falls
+     - specification, Memory BIST (the datasheet asks for one)
+   * - ``A_BIST_MEN`` low in the first and the last cycle with
+       ``A_BIST_EN`` high
+     - the macro's datasheet, operation tables
+
+Each rule was seen failing once. A copy of ``sram_512x32`` in a work
+folder, outside ``rtl/``, changed one pin of all eight sweep macros at a
+time, selected by a plusarg, and replaced the wrapper in a build of the
+bench that used the sign-off's own Verilator command. The ``bist`` run,
+which has sweeps, BIST and sweeps again, then failed as follows, and
+passed with the pins unchanged.
+
+.. list-table::
+   :header-rows: 1
+
+   * - pin in the broken copy
+     - first error
+   * - ``A_REN`` = ``read | write``
+     - ``A_REN and A_WEN high together with A_MEN`` at 22,644 ns
+   * - ``A_BIST_REN`` = ``bist_ren | bist_wen``
+     - ``A_BIST_REN and A_BIST_WEN high together with A_BIST_MEN``
+   * - ``A_BIST_REN`` = 1
+     - ``BIST port active while A_BIST_EN is low`` at 60.9 ns, in reset
+   * - ``A_MEN`` = ``enable | bist_enable``
+     - ``A_MEN high while A_BIST_EN is high``
+   * - ``A_MEN`` held for six cycles after each access
+     - ``A_MEN high in the two cycles before A_BIST_EN rose`` (one error:
+       in this run the last access before BIST comes eight cycles ahead
+       of the rise)
+   * - ``A_MEN`` also high in the first cycle after ``A_BIST_EN`` falls
+     - ``A_MEN high in the two cycles after A_BIST_EN fell``
+   * - ``A_BIST_MEN`` = ``bist_men | bist_enable``
+     - ``A_BIST_MEN high in the cycle in which A_BIST_EN rose``
 
 Runs against the model
 ----------------------
@@ -137,7 +212,9 @@ Runs
        ``STATUS``, ``SWEEPS``, ``DROPPED``, ``IRQ_FLAGS``, write-one-to-clear,
        ``irq`` against each enable, ``FFT_CYCLES``, ``RANGE_LOW`` and
        ``RANGE_HIGH`` against the frame, and the previous-sweep-lost flag.
-     - R9, interface case 4
+       Reads of ``BIST_CMD`` and ``WIN_DATA``. Then requests that meet in
+       one ``clk`` cycle (see below), and a dropped short sweep.
+     - R9, interface case 4, requests that meet
    * - ``spi``
      - Writes whose ``spi_cs_n`` rises half a period after the last bit,
        read back at eight phases against ``clk``. Bursts, transfers one
@@ -154,12 +231,17 @@ Runs
        during BIST, ``BIST_STATUS``, an edge of ``sweep_sync`` ignored during
        BIST, no frame during BIST, the next frame from the first sweep
        after BIST flagged window-invalid, and the flag gone after the
-       window is loaded again.
+       window is loaded again. Then two more BIST runs with drops before
+       them: one with no frame in flight, whose drop must reach the first
+       frame after BIST, and one that cuts the frame holding two drops.
+       ``DROPPED`` and ``IRQ_FLAGS`` bit 1 must not count the stopped work,
+       and a ``WIN_DATA`` write during BIST must leave ``WIN_ADDR`` as it is.
      - R8
    * - ``fast``
      - Model case with sweeps faster than 20 kHz and a ringing
        ``sweep_sync``. Overruns, previous-sweep-lost flags and dropped
        counts are in the expected frames, and ``DROPPED`` must cover them.
+       At the end ``DROPPED`` is cleared with 0xAAAA, then 0x5555.
      - R9, interface case 4
    * - ``short``
      - Model case with short sweeps (0, 100 and 600 points on one laser).
@@ -185,6 +267,15 @@ Runs
        then the setup written again without a window load, since the
        window macro keeps its contents.
      - R10, R11
+   * - ``test_mode``
+     - Test mode with ``scan_en`` = 0 and ``clk`` at 50 ns, with ``adc_clk``
+       and ``spi_sck`` still and ``adc_data`` at 0. One SPI write of
+       ``CTRL.enable`` with ``clk`` as the SPI clock, from the release of
+       ``rst_n``, then a ``sweep_sync`` pulse every 8,000 cycles. The first
+       two frames must be the fixed frame of a sweep without points, with
+       sequence numbers 0 and 1, and must pass every check of the result
+       receiver. ``irq`` stays low.
+     - interface, Test mode
 
 Resets
 ------
@@ -255,9 +346,10 @@ Design review findings
        ADC phases.
    * - R8
      - ``bist``, ``bist_case``
-     - BIST started mid-sweep. The rule on ``A_BIST_EN`` is inside the chip
-       and cannot be seen at the pins, so the outcome is checked instead:
-       ``BIST_STATUS`` reads done without fail, no frame during BIST,
+     - BIST started mid-sweep. The macro models check the rules around
+       ``A_BIST_EN`` at every macro (see SRAM pin rules), and the outcome
+       is checked at the pins: ``BIST_STATUS`` reads done without fail,
+       no frame during BIST,
        frames flagged window-invalid until the window is loaded again,
        ``bist_cycles`` within 6,000.
    * - R9
@@ -329,67 +421,162 @@ Mutants
 -------
 
 The sign-off's mutant check repeats these runs on mutants drawn from the
-RTL, and a surviving mutant is answered with a better test. Three
-survivors of the standard draw change nothing at the pins while the chip
-is used as the interface describes, so no run can catch them.
+RTL, and a surviving mutant is answered with a better test. In a run of
+``signoff run signoff/coswig.toml --only mutants`` (standard draw), with
+the SRAM pin rules and the ``test_mode`` run in place, the runs caught
+30 of the 30 mutants drawn over all modules and 20 of the 20 in control
+logic, after two control mutants were proved equivalent and replaced.
+In the r09 sign-off run, before them, mutants 5, 21 and 22 survived
+(27 of 30). They are caught now as follows.
 
 .. list-table::
    :header-rows: 1
 
    * - mutant
      - change
-     - why the pins cannot show it
+     - caught by
    * - 5
      - In ``fft_engine``, the read enable of the banks of buffer 1 stuck
-       high.
-     - ``A_REN`` is then also high on every write to buffer 1, and the
-       macro's output shows the written word. The memory contents are the
-       same. The engine and the peak unit use read data only in the cycle
-       that belongs to their own read, and a buffer is never written while
-       its data is being read.
-   * - 22
-     - ``A_BIST_REN`` of ``u_buffer0_bank1`` stuck high.
-     - The macro's output shows the written word after each BIST write.
-       The read register takes a read's word on the edge that brings the
-       next operation into the macro, before a write can change the
-       output, and March C- ends with a read of every word, so the output
-       after BIST is the same. Outside BIST the pin is not used.
+       high, so ``A_REN`` is also high on every write to buffer 1.
+     - The SRAM pin rules: ``A_REN and A_WEN high together with A_MEN`` at
+       ``u_buffer1_bank1`` (run ``bist``).
    * - 21
      - In ``result_port``, the ``clk`` input of the launch clock
        multiplexer stuck high.
-     - The input is selected only when ``test_mode`` is 1. In test mode
-       the ADC domain runs on ``clk`` and writes a set every cycle, twice
-       as fast as the FIFO is read, so processing and frames are not
-       defined there. The path serves scan only and is left to the scan
-       shift simulation on the netlist.
+     - The ``test_mode`` run: the output registers of ``res_data`` and
+       ``res_frame`` never take a clock edge, so ``res_clk`` rises outside
+       a frame.
+   * - 22
+     - ``A_BIST_REN`` of ``u_buffer0_bank1`` stuck high.
+     - The SRAM pin rules: ``BIST port active while A_BIST_EN is low``,
+       from the first reset on (run ``spi``).
 
-Readings of the interface
--------------------------
+Requests that meet
+------------------
 
-Where the interface leaves a point open, the testbench takes the simplest
-reading and checks it as follows.
+The ``registers`` run makes an SPI request land in the same ``clk`` cycle
+as the hardware update that it meets, and checks the outcome that the
+*Coswig-DSP interface* gives. The testbench looks only at the pins, since
+the sign-off's ``design`` check lets no bench reach inside the design, so
+the ``gatesim`` runs on the netlists repeat it unchanged. No define marks a
+gate-level run, and none is needed.
 
-* Bits that the register table does not list read as 0.
-* A read of a write-only register (``BIST_CMD``, ``WIN_DATA``) is not checked.
-* ``WIN_ADDR`` counts modulo 512.
-* ``DROPPED`` is cleared by writing all ones and kept by writing zeros.
-  Other patterns are not checked.
-* A reset voids the 1 us gap between transfers, so the first access after
-  ``rst_n`` starts 100 ns after the release. After a cut transfer with no
-  complete word, a new transfer follows 50 ns after ``spi_cs_n`` rises.
-* Whether work aborted by BIST counts as dropped is not checked. Byte 3
-  and the previous-sweep-lost flag of the first frame after BIST are left
-  out.
-* Whether a short sweep that is dropped sets the short-sweep flag is not
-  checked.
+A flag that the request or the hardware changes shows on ``irq``. The
+testbench counts ``clk`` edges and notes the edge on which ``irq`` and
+``res_frame`` change. It holds ``spi_sck`` low before the bit that makes
+the request (the last data bit of a write, the last command bit of a read)
+and raises it at a chosen time, at least 0.25 ns from any ``clk`` edge.
+Two lags are measured first in the same run. A W1C clear alone shows on
+``irq`` 5 edges after the last ``clk`` edge before its ``spi_sck`` edge, and
+the frame-sent flag shows 35 edges after ``res_frame`` rises (``registers``
+run on the RTL, seed 1).
+The held edge then moves in 1.37 ns steps, and each step gives the number
+of edges between the request and the update.
+
+.. list-table::
+   :header-rows: 1
+
+   * - meeting
+     - update seen as
+     - steps
+     - outcome before, on and after the update
+   * - W1C clear of the ``IRQ_FLAGS`` frame-sent flag and a frame
+     - ``irq`` rise with only that flag enabled. ``res_frame`` locks the
+       set to ``clk``, so the steps cross it exactly.
+     - 13, from 0.4 periods before to 1.5 periods after
+     - ``irq`` dips, holds, or falls. The flag reads 1, 1, 0.
+   * - ``DROPPED`` cleared with 0xFFFF and a drop
+     - ``irq`` rise with only the drop flag enabled, which is set in the
+       edge that counts
+     - alternating with reads until every order is seen, 80 at most
+     - ``DROPPED`` reads 1, 1, 0
+   * - ``DROPPED`` read and a drop
+     - as above
+     - as above
+     - the read gives *n*, *n*, *n* + 1
+
+A drop reaches ``irq`` about 240 ns after ``sweep_sync`` rises (RTL, seed
+1), and the delay moves by a cycle with the phase of ``adc_clk``, so each
+drop step aims at the delay of the step before. Every step must show
+``irq`` exactly as the lags predict, and a run in which a meeting does not
+land before, on and after its update at least once fails. With seed 1 on
+the RTL the frame-sent steps fell 3 before, 6 on and 4 after the set, and
+24 drop steps gave 2, 9, 1 for the clear and 2, 6, 1 for the read.
+
+These steps and the BIST drop steps were also run by hand on the r09
+final netlist (``registers`` and ``bist`` from random starts, ``fast``
+from all ones), and passed with the same counts. The sign-off's
+``gatesim`` check has not been repeated with them.
+
+The landing edge of a read is not visible at the pins. The testbench takes
+it from the measured lag of a write, since both requests cross into ``clk``
+through the same synchronizer, and the value read then shows on which side
+of the update the read fell.
+
+Interface points settled from the RTL
+-------------------------------------
+
+These points were open in the interface. Each is now stated in the
+*Coswig-DSP interface* as the RTL behaves, and checked as follows.
+
+.. list-table::
+   :header-rows: 1
+
+   * - point
+     - outcome
+     - checked by
+   * - bits that the register table does not list
+     - read as 0, writes ignored
+     - ``registers``
+   * - reads of ``BIST_CMD`` and ``WIN_DATA``
+     - return 0 and change nothing
+     - ``registers``
+   * - ``WIN_ADDR`` past 511
+     - counts modulo 512
+     - ``registers``, model test
+   * - ``DROPPED`` written with other values than all ones and all zeros
+     - the bits that are 1 in the word are cleared
+     - ``fast``
+   * - work that BIST stops
+     - not counted in ``DROPPED``, ``IRQ_FLAGS`` bit 1 or byte 3
+     - ``bist``, model test
+   * - byte 3 and the previous-sweep-lost flag of the first frame after
+       BIST
+     - drops since the last frame was formed, and the flag if the last sweep
+       to end before BIST was dropped. A frame that BIST cuts takes its
+       count with it.
+     - ``bist``, model test (not the cut frame)
+   * - a short sweep that is dropped
+     - sets ``IRQ_FLAGS`` bits 1 and 3
+     - ``registers``
+   * - a ``WIN_DATA`` write during BIST
+     - ignored, ``WIN_ADDR`` unchanged
+     - ``bist``
+   * - ``res_clk`` when BIST cuts a frame
+     - returns low at once, so the last high phase can be one ``clk``
+       period
+     - ``bist``
+
+The model decides frames at the level of sample sets, so it cannot tell
+whether BIST lands before or after a frame is formed. Its cases keep BIST
+away from frames, and the cut frame is checked by the ``bist`` run alone.
+
+One reading stays the testbench's own. A reset voids the 1 us gap between
+transfers, so the first access after ``rst_n`` starts 100 ns after the
+release. After a cut transfer with no complete word, a new transfer
+follows 50 ns after ``spi_cs_n`` rises.
 
 Not checked
 -----------
 
-* The ``A_BIST_EN`` rule and every other rule at the macro pins, which are
-  inside the chip.
-* Requests that meet in one ``clk`` cycle (a flag set and its clear, a
-  register read and its update), since the SPI timing cannot place them
-  in one cycle. A coefficient write meeting a window read is covered only
-  by the ``reload`` case.
-* Scan and test mode, which have their own shift simulation.
+* The macro pins beyond the rules above: address, data and mask are
+  left to timing and to the outcome at the pins.
+* Requests that meet in one ``clk`` cycle other than those above. A read
+  meeting its update is checked on ``DROPPED`` alone, and a coefficient
+  write meeting a window read only by the ``reload`` case.
+* The landing edge of a read, which is taken from that of a write.
+* Scan shift, which the scan shift simulation checks on the netlist. In
+  RTL there are no chains, and in the gate-level runs ``scan_en`` stays 0.
+* Test mode with samples that give crossings, which the interface leaves
+  undefined, and more than one SPI transfer in test mode, which needs a
+  reset each.
