@@ -192,6 +192,15 @@ flop with the chain, its position, the instance name and its clock edge.
 Placement
 ---------
 
+Each register that takes a macro's ``A_DOUT`` pin is placed and fixed
+before global placement, in the first rows outside the pin edge and under
+its pin, in pin order. The pins are 11.24 um apart and a scan flop is
+16.8 um wide, so the 32 registers of a bank fill two rows. On r11's grid
+the 272 registers lie at most 34.7 um from their pins. The scan stage
+places them the same way before its rough placement, so the chain order
+knows where they are. Global placement alone had pulled some of them
+800 um into the band, behind four repeaters (r09).
+
 Global placement runs at a target density of 0.6 and is driven by wire
 length, because the timing-driven mode aborts on this netlist inside the
 timer (see the run records). ``repair_design`` then fixes slew, capacitance
@@ -216,7 +225,9 @@ The later stages each read the previous database and write their own:
      - ``8_cts.odb``
      - builds the ``clk`` trunk and trees, the ``adc_clk`` spine, hangs
        each macro clock on its read registers' branch, splits tree nets
-       over the fanout limit of 8, and repairs setup and hold
+       over the fanout limit of 8, turns every tree ``buf_8`` whose loads
+       see more than 130 ps at the slow corner estimate into a ``buf_16``,
+       and repairs setup and hold
    * - ``make test_hold``
      - ``8_test_hold.odb``
      - repairs scan shift hold with the ``shift`` constraints, and the
