@@ -118,3 +118,19 @@ for {set pass 1} {$pass <= 3} {incr pass} {
   }
 }
 puts "electrical repair: $resized cells upsized, $buffered drivers buffered"
+
+# Size up the paths that miss setup
+# The slew and capacitance repairs move a few paths by tens of
+# picoseconds (r11: one path from +0.02 to -0.04 ns). Sizing and pin
+# swaps add no net, so this round's extraction still holds for what they
+# change. The divided clocks are left out, as in the timing rounds, since
+# with both corners loaded their slack is false. The margin keeps the
+# paths clear of the last detailed routing's small moves.
+foreach clock [all_clocks] {
+  if {[get_property $clock is_generated]} {
+    set_false_path -from $clock
+    set_false_path -to $clock
+  }
+}
+repair_timing -setup -setup_margin 0.06 -skip_buffering -skip_gate_cloning -skip_buffer_removal \
+  -repair_tns 100 -verbose
