@@ -185,10 +185,13 @@ prints ``SCAN PASS`` when no bit differs. It uses cell models made from
 the Liberty functions without delays, drives each input 5 ns after a
 falling edge and samples each output 5 ns before one.
 
-On r09 the simulation compared each chain's length and the bits that come
-out, not the order of the flops in the chain file. It therefore shows
-that every chain shifts intact, but not that the file lists each flop at
-its position.
+The simulation then checks the order of the chain file. Twenty-two more
+loads shift in each bit of every flop's position from ``scan_in``, and its
+inverse. At the end of each load, every flop that the file lists is read
+at its ``Q`` in the netlist and must hold the position that the file
+gives it. A flop in the wrong place is printed with the position that it
+holds. ``make bad-inputs`` shows the check failing on a chain file with
+two flops of one chain swapped.
 
 Memory BIST
 -----------
