@@ -190,8 +190,9 @@ Results on the routed layout
 ----------------------------
 
 The review items that name a timing, clock or layout check were read on
-the final r09 layout, in the full sign-off run recorded in
-``runs/signoff.csv`` and ``runs/r09.rst``. Every item below passed there.
+the final r11 layout, in the full sign-off run recorded in
+``runs/signoff.csv`` and ``runs/r11.rst``. Every item below passed there,
+except the ``capture`` setup of R6.
 
 .. list-table::
    :header-rows: 1
@@ -203,32 +204,34 @@ the final r09 layout, in the full sign-off run recorded in
    * - R3
      - sign-off setup and hold at the result ports, ``func`` and ``bist``,
        slow and fast corners
-     - Output setup is at least 1.85 ns at the slow corner on every output
-       (the worst is ``scan_out[2]``, and ``res_data[7]`` has 3.86 ns at
-       typical). Output hold on ``res_data[4]`` has 3.41 ns at the slow
-       corner. The launch registers arrive within 5 ps of their mean.
+     - Output setup is at least 1.49 ns at the slow corner on every output
+       (the worst is ``scan_out[2]``). The result port's launch registers
+       arrive within 2 ps of their mean.
    * - R4
      - sign-off timing on ``spi_miso``, ``func``, slow and fast
-     - Setup slack is at least the 1.85 ns of every output, and output
-       hold is 2.33 ns at the fast corner, the worst output hold of the
+     - Setup slack is at least the 1.49 ns of every output, and output
+       hold is 2.36 ns at the fast corner, the worst output hold of the
        chip.
    * - R5
      - sign-off hold and clocks on ``adc_data``, slow and fast
-     - Every hold path passes, the worst of the chip at +0.086 ns in
-       ``func`` at the fast corner. The ``adc_clk`` port registers arrive
-       within 0.189 ns of their mean at the slow corner (limit 0.6 ns).
+     - Every hold path passes, the worst of the chip at +0.060 ns at the
+       fast corner. The ``adc_clk`` port registers arrive within 0.235 ns
+       of their mean at the slow corner (limit 0.6 ns).
    * - R6
      - sign-off ``sdc`` and ``slack`` in all four modes at three corners
-     - ``sdc`` passes 44 of 44 items. Setup slack is +0.006 ns in
-       ``func`` and ``bist``, +1.03 ns in ``shift`` and +0.46 ns in
-       ``capture``; hold is +0.055 ns at worst (``capture``, fast).
+     - ``sdc`` passes 44 of 44 items. Setup slack is +0.142 ns in ``func``
+       and ``bist`` and +1.05 ns in ``shift``. In ``capture`` it is
+       -0.128 ns at the slow corner, from ``scan_en`` to a falling-edge
+       register, and stands in ``signoff/pending``. Hold is +0.060 ns at
+       worst.
    * - R7
      - sign-off timing in ``bist``, and the bench's ``bist`` runs on the
        final netlist (``gatesim``)
-     - ``bist`` timing equals ``func`` (+0.006 ns setup, +0.086 ns hold).
-       ``gatesim`` passes 22 of 22 items, the BIST runs included.
+     - ``bist`` timing equals ``func`` (+0.142 ns setup, +0.060 ns hold).
+       ``gatesim`` passes 24 of 24 items, the BIST runs and the SRAM pin
+       rules included.
    * - R12
      - ``make utilization`` (``scripts/check_floorplan.py`` on the final
        DEF)
-     - 53.5% on the final layout, within one point of the 53% that froze
+     - 53.4% on the final layout, within one point of the 53% that froze
        the width.

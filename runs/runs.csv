@@ -15,3 +15,4 @@ r09-route,2026-12-24,route (global route after repair),-0.17 (flow),-0.47,+0.07 
 r09-eco2,2026-12-24,ECO round 2 (sign-off timing; layout; logic; gatesim),+0.008 (func slow),0,+0.055 (capture fast),0,0 router markers,796640 um2 cells (53.5%)
 r09,2026-12-24,sign-off (full run after ECO round 3; only routing top_layer open),+0.006 (func slow),0,+0.055 (capture fast),0,0 (DRC clean; LVS clean),796826 um2 cells (53.5%)
 r10,2026-12-24,"sign-off layout, timing and record groups (empty build, r09 scripts); clocks, electrical and record fail",+0.003 (func slow),0,+0.035 (capture fast),0,not run (0 router markers),797320 um2 cells (53.6%)
+r11,2026-12-24,"sign-off (full run; capture setup and one capacitance pin fail, routing top_layer open)",+0.142 (func slow); -0.128 (capture slow),-0.128,+0.060 (capture fast),0,0 (DRC clean; LVS clean),793036 um2 cells (53.4%)

@@ -14,42 +14,43 @@ ring.
 
 **Status: not signed off.** The frozen RTL (commit `23bc802`, see the
 *RTL freeze* section of the specification) is routed, filled and streamed
-with a seal ring on a die of 1,977 x 3,046 um (run r09). The full sign-off
-run on that layout passes every check in all four modes but one item of
-`routing`: the limit puts every signal net on Metal1 to Metal5 and counts
-ports too, so the 53 bonded signal ports, which the kit's I/O cells join
-to their bond pads on TopMetal2, fail it by construction. That item
-stands in `signoff/pending` as a fault of the command, and the project's
-own `make signal-layers` checks the signal layers in its place. See *What
-is open* below.
+with a seal ring on a die of 1,977 x 3,046 um. The last full sign-off run,
+r11, ran the flow from an empty `build/` and passes DRC, LVS, every
+functional check and setup in `func`, `bist` and `shift` with margin, but
+misses two items: setup in `capture` by 0.128 ns on `scan_en`, and one
+buffer 7.6% over its capacitance limit. Both stand in `signoff/pending`
+with their causes. A third item, the `routing` check's `top_layer`, counts
+the bond-pad ports on TopMetal2 and cannot pass on a chip with a pad ring,
+so it stands there as a fault of the command, and `make signal-layers`
+checks the signal layers in its place. See *What is open* below.
 
 ## Targets and results
 
 Bench figures are from the RTL and the final netlist. Layout and timing
-figures are from the full sign-off run on the final r09 layout
-(`runs/signoff.csv`, `runs/r09.rst`).
+figures are from the full sign-off run on the final r11 layout, commit
+`7edaae4` for the flow (`runs/signoff.csv`, `runs/r11.rst`).
 
 | target | limit | result | run |
 |---|---|---|---|
-| core clock, setup at the slow corner | 8.695 ns (115 MHz) | +0.006 ns in `func` and `bist` | r09 sign-off |
-| hold, every mode at every corner | 0 | +0.055 ns (`capture`, fast) | r09 sign-off |
-| scan shift and capture at 20 MHz | 50 ns | setup +1.03 ns (`shift`), +0.46 ns (`capture`) | r09 sign-off |
-| slew, capacitance, fanout | Liberty and SDC limits | no pin over | r09 sign-off |
+| core clock, setup at the slow corner | 8.695 ns (115 MHz) | +0.142 ns in `func` and `bist` | r11 sign-off |
+| hold, every mode at every corner | 0 | +0.060 ns (`capture` and `shift`, fast) | r11 sign-off |
+| scan shift and capture at 20 MHz | 50 ns | setup +1.05 ns (`shift`), **-0.128 ns** (`capture`, `scan_en`) | r11 sign-off |
+| slew, capacitance, fanout | Liberty and SDC limits | **one pin over**: `fanout10348/X` 322.8 fF against 300 fF; clock pins at most 110.8 ps at typical (limit 150) | r11 sign-off |
 | transform length | at most 5,300 cycles | 5,205 cycles | bench `workload` |
 | latency, last sample in to last byte out | at most 6,500 cycles | 6,095 cycles | bench `workload` |
 | latency spread | at most 1 cycle | 1 cycle | bench `workload` |
 | dropped sweeps at 20 kHz | 0 | 0 | bench `workload` |
 | BIST length | at most 6,000 cycles | 5,136 cycles | bench `bist` |
-| bench on the final netlist | every run | pass, 12 runs on each netlist, with the `test_mode` run and the SRAM pin rules | r09 netlists, `signoff --only gatesim` |
+| bench on the final netlist | every run | pass, 12 runs on each netlist, with the `test_mode` run and the SRAM pin rules | r11 sign-off (`gatesim`, 24 of 24) |
 | RTL coverage | 90% of lines and branches | 99.7% and 98.8% | `make bench` |
 | mutants caught | 85% of 30, 70% of 20 in control | 100% and 100% | `signoff --only mutants` |
-| utilization of the final layout | 53% | 53.5% | r09, `make utilization` |
-| scan chains | 4, lengths within 5% | 1,386 to 1,387 flops, shift passes bit for bit, every flop at its listed position | r09 final netlist, `make scan-sim` |
-| no output unknown after reset | four-state simulation | pass | r09 final netlist, `make xcheck` |
-| static IR drop | at most 3% per rail | 0.79% on VDD (9.4 mV), 0.50% on VSS, at 57.9 mW (typical corner, `workload` run) | r09 sign-off |
-| DC current density | technology LEF | worst 37% of the limit (VDD, Metal1) | r09, `make em` |
-| DRC, LVS | clean | DRC clean with density and extra rules; LVS 25 of 25 items | r09 sign-off |
-| signal routing layers | Metal1 to Metal5 | every signal and clock net on Metal5 and below, but the 53 bond pad links on TopMetal2 | r09 final layout, `make signal-layers` |
+| utilization of the final layout | 53% | 53.4% | r11, `make utilization` |
+| scan chains | 4, lengths within 5% | 1,386 to 1,387 flops, shift passes bit for bit, every flop at its listed position | r11 final netlist, `make scan-sim` |
+| no output unknown after reset | four-state simulation | pass | r11 final netlist, `make xcheck` |
+| static IR drop | at most 3% per rail | 0.78% on VDD (9.4 mV), 0.50% on VSS, at 57.9 mW (estimates: typical corner, `workload` run) | r11 sign-off |
+| DC current density | technology LEF | worst 35.5% of the limit (VDD, Metal1) | r11, `make em` |
+| DRC, LVS | clean | DRC clean with density and extra rules; LVS 25 of 25 items | r11 sign-off |
+| signal routing layers | Metal1 to Metal5 | every signal and clock net on Metal5 and below, but the 53 bond pad links on TopMetal2 | r11 final layout, `make signal-layers` |
 | die | west pad row by 53% utilization | 1,977 x 3,046 um | frozen at r07 |
 
 ## Using the repository
@@ -99,10 +100,16 @@ figure. In short:
   of the command. `make signal-layers` reads every wire, via and port pin
   of the final database and allows only the link from each I/O cell's pad
   pin to its own bond pad, one for each signal pad of the pinout (53 on
-  r09).
-- Setup at the slow corner passes by only 6 ps, on an SRAM read into the
-  read registers of `u_buffer3_bank0`. The clock slew at typical is 149.5 ps
-  against 150 ps.
+  r11).
+- Setup in `capture` misses by 0.128 ns at the slow corner, from `scan_en`
+  to the falling-edge register `port_clock_q`. The scan hold stage repairs
+  this path with 0.2 ns of margin on placement estimates, and no ECO round
+  times `scan_en`, which is constant in the flow's constraints.
+- One buffer, `fanout10348`, drives 322.8 fF against 300 fF. The last ECO
+  round's setup sizing enlarged its loads after the round's slew and
+  capacitance repair had passed it, so the sizing must come first.
+- The stricter antenna deck of the kit was not run, and neither were the
+  release bars, which fail while any row stands in `signoff/pending`.
 - The chip's timing models (`make views`) relate the result port to `clk`,
   not to the forwarded `res_clk`. Their clock-to-output arcs hold the
   latest delay only, as OpenROAD writes them, so they do not serve a hold
