@@ -122,7 +122,11 @@ checks and the hand-off views. The tool's summary:
    SIGNOFF FAIL coswig (not signed off): 26 passed; failed: slack, electrical; open: routing
 
 The two misses were added to ``signoff/pending`` while the run went on,
-after it had read that file, so the run counts them as failed.
+after it had read that file, so the run counts them as failed. A run of
+the three groups concerned on the same layout (``--only
+electrical,slack,routing``) then read the rows and ended
+``SIGNOFF PARTIAL ... open: routing, slack, electrical``, so each row
+matches its item.
 
 .. list-table::
    :header-rows: 1
