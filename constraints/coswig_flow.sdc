@@ -27,6 +27,14 @@ set_input_delay -clock clk -min 0.0 $scan_inputs
 set_output_delay -clock clk -max $test_budget [get_ports scan_out*]
 set_output_delay -clock clk -min 0.0 [get_ports scan_out*]
 
+# Give scan_en the window that it has in capture. There it arrives 20 ns
+# into the 50 ns test cycle and must reach the falling-edge registers by
+# 25 ns. Under the two-cycle setup below, a falling edge captures 1.5 core
+# cycles after launch, so this delay leaves them the same 5 ns, and every
+# repair in the flow sees the scan_en tree as capture does (r11 missed
+# capture setup by 0.128 ns with 9.6 ns here).
+set_input_delay -clock clk -max [expr {1.5 * 8.695 - 5.0}] [get_ports scan_en]
+
 # Time the functional data pins against clk as well, for their hold in
 # capture, where the scan clock runs their registers
 set test_inputs [get_ports {adc_data* spi_mosi}]

@@ -1,5 +1,24 @@
 # Slew and capacitance repair of an ECO round
 
+# Size up the paths that miss setup
+# Sizing and pin swaps add no net, so the second round's extraction
+# still holds for what they change. The divided clocks are left out, as
+# in the timing rounds, since with both corners loaded their slack is
+# false. The 0.1 ns margin keeps the paths clear of the drivers that the
+# repair below upsizes (r11: one path from +0.02 to -0.04 ns) and of the last
+# detailed routing. Sizing goes first because an upsized cell loads the net
+# in front of it (r11: fanout10348/X went to 322.8 fF after the slew and
+# capacitance repair had passed it), and the repair below then sees the
+# final cells.
+foreach clock [all_clocks] {
+  if {[get_property $clock is_generated]} {
+    set_false_path -from $clock
+    set_false_path -to $clock
+  }
+}
+repair_timing -setup -setup_margin 0.1 -skip_buffering -skip_gate_cloning -skip_buffer_removal \
+  -repair_tns 100 -verbose
+
 # Judge the nets with 5% more wire capacitance
 # The nets of a resized cell are routed again and can come out a few
 # percent longer, so a net just under its limit is taken as well. The
@@ -118,19 +137,3 @@ for {set pass 1} {$pass <= 3} {incr pass} {
   }
 }
 puts "electrical repair: $resized cells upsized, $buffered drivers buffered"
-
-# Size up the paths that miss setup
-# The slew and capacitance repairs move a few paths by tens of
-# picoseconds (r11: one path from +0.02 to -0.04 ns). Sizing and pin
-# swaps add no net, so this round's extraction still holds for what they
-# change. The divided clocks are left out, as in the timing rounds, since
-# with both corners loaded their slack is false. The margin keeps the
-# paths clear of the last detailed routing's small moves.
-foreach clock [all_clocks] {
-  if {[get_property $clock is_generated]} {
-    set_false_path -from $clock
-    set_false_path -to $clock
-  }
-}
-repair_timing -setup -setup_margin 0.06 -skip_buffering -skip_gate_cloning -skip_buffer_removal \
-  -repair_tns 100 -verbose
