@@ -5,11 +5,9 @@
 # still holds for what they change. The divided clocks are left out, as
 # in the timing rounds, since with both corners loaded their slack is
 # false. The 0.1 ns margin keeps the paths clear of the drivers that the
-# repair below upsizes (r11: one path from +0.02 to -0.04 ns) and of the last
-# detailed routing. Sizing goes first because an upsized cell loads the net
-# in front of it (r11: fanout10348/X went to 322.8 fF after the slew and
-# capacitance repair had passed it), and the repair below then sees the
-# final cells.
+# repair below upsizes (r11: one path from +0.02 to -0.04 ns) and of the
+# last detailed routing. Sizing goes first, because an upsized cell loads
+# the net in front of it, and the repair below then sees the final cells.
 foreach clock [all_clocks] {
   if {[get_property $clock is_generated]} {
     set_false_path -from $clock
@@ -19,14 +17,16 @@ foreach clock [all_clocks] {
 repair_timing -setup -setup_margin 0.1 -skip_buffering -skip_gate_cloning -skip_buffer_removal \
   -repair_tns 100 -verbose
 
-# Judge the nets with 5% more wire capacitance
-# The nets of a resized cell are routed again and can come out a few
-# percent longer, so a net just under its limit is taken as well. The
-# timing report at the end of the round reads fresh parasitics.
+# Judge the nets with 30% more wire capacitance
+# The round's detailed routing and antenna repair reroute some nets that
+# the repair never touched, and the resized cells' nets are routed
+# again. r11's fanout10348 kept its pins and still grew from 256 to 322
+# fF of wire. A net within 30% of its limit is therefore taken as well.
+# The timing report at the end of the round reads fresh parasitics.
 set handle [open $build_dir/${eco_input}_slow.spef]
 set spef [read $handle]
 close $handle
-regsub {\*C_UNIT \S+ PF} $spef "*C_UNIT [expr {1.12 * 1.05}] PF" spef
+regsub {\*C_UNIT \S+ PF} $spef "*C_UNIT [expr {1.12 * 1.3}] PF" spef
 set handle [open $build_dir/${eco_output}_margin.spef w]
 puts -nonewline $handle $spef
 close $handle
