@@ -239,6 +239,10 @@ these points.
   for setup, with hold left on the launch edge. Shift runs at 50 ns, while
   at 8.7 ns no output pad drives 10 pF within 40% of a cycle, and an ADC
   pin reaches its falling-edge register in half a cycle.
+* ``scan_en`` gets a maximum input delay of 1.5 cycles less 5 ns
+  (8.04 ns). Under the two-cycle setup, the falling-edge registers then
+  have the same 5 ns from the pin that ``capture`` gives them, from its
+  20 ns input delay to the falling edge at 25 ns.
 * ``sweep_sync`` and ``spi_cs_n`` get an input delay of 0 ns, and the
   ``res_clk`` port a bound of 8.0 ns, so that the flow's endpoint check
   sees their first registers and the port as constrained. The 8.0 ns

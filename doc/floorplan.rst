@@ -250,9 +250,9 @@ The later stages each read the previous database and write their own:
        first round's new nets had no extracted wires when it repaired
    * - ``make eco``
      - ``final.odb``
-     - upsizes, or buffers at the pin, each driver whose net is over its
-       slew or capacitance limit on the second round's extraction, and
-       makes no timing repair
+     - sizes cells on the paths within 0.1 ns of missing setup, then
+       upsizes, or buffers at the pin, each driver whose net is within 30%
+       of its slew or capacitance limit on the second round's extraction
    * - ``make gds``
      - ``final.gds``
      - streams the layout with the kit's seal ring and Activ, GatPoly and
@@ -270,6 +270,9 @@ which in an ECO session has no estimate for the wires that its new buffers
 will drive. On r09 it left 39 slew and 12 capacitance misses behind, all
 on its own buffers of the second round and on two SRAM outputs. The third
 round works on the extracted nets alone, so it does not make new ones.
+Its own detailed routing and antenna repair still reroute some nets that
+it did not touch. On r11's layout one such net grew by a quarter and went
+over its limit, so the round takes every net within 30% of its limit.
 
 The back end runs at 10 threads (``BACKEND_THREADS`` in
 ``flow/backend.mk``), because detailed routing and repair repeat exactly
