@@ -248,11 +248,15 @@ The later stages each read the previous database and write their own:
      - ``12_eco.odb``
      - repeats the round on the first round's extraction, because the
        first round's new nets had no extracted wires when it repaired
-   * - ``make eco``
-     - ``final.odb``
+   * - ``make eco_3``
+     - ``13_eco.odb``
      - sizes cells on the paths within 0.1 ns of missing setup, then
        upsizes, or buffers at the pin, each driver whose net is within 30%
        of its slew or capacitance limit on the second round's extraction
+   * - ``make eco``
+     - ``final.odb``
+     - repeats that round on the third round's extraction, for the nets
+       that its routing moved or lengthened
    * - ``make gds``
      - ``final.gds``
      - streams the layout with the kit's seal ring and Activ, GatPoly and
@@ -273,6 +277,8 @@ round works on the extracted nets alone, so it does not make new ones.
 Its own detailed routing and antenna repair still reroute some nets that
 it did not touch. On r11's layout one such net grew by a quarter and went
 over its limit, so the round takes every net within 30% of its limit.
+Its routing then moved a few more (three read registers' outputs, after a
+neighbour in their scan chain was upsized), so the round runs twice.
 
 The back end runs at 10 threads (``BACKEND_THREADS`` in
 ``flow/backend.mk``), because detailed routing and repair repeat exactly
