@@ -253,10 +253,14 @@ The later stages each read the previous database and write their own:
      - sizes cells on the paths within 0.1 ns of missing setup, then
        upsizes, or buffers at the pin, each driver whose net is within 30%
        of its slew or capacitance limit on the second round's extraction
+   * - ``make eco_4``
+     - ``14_eco.odb``
+     - repairs setup with buffers allowed and 0.1 ns of margin, then sizes
+       and repairs slew and capacitance as in ``eco_3``, on the third
+       round's extraction
    * - ``make eco``
      - ``final.odb``
-     - repeats that round on the third round's extraction, for the nets
-       that its routing moved or lengthened
+     - repeats ``eco_4`` on its extraction
    * - ``make gds``
      - ``final.gds``
      - streams the layout with the kit's seal ring and Activ, GatPoly and
@@ -278,7 +282,11 @@ Its own detailed routing and antenna repair still reroute some nets that
 it did not touch. On r11's layout one such net grew by a quarter and went
 over its limit, so the round takes every net within 30% of its limit.
 Its routing then moved a few more (three read registers' outputs, after a
-neighbour in their scan chain was upsized), so the round runs twice.
+neighbour in their scan chain was upsized), and a path that it had sized
+to +0.085 ns came out at -0.150 ns once routed, because its ``xnor2_1``
+drives a long net and has no stronger twin. Two more rounds therefore
+repair setup with buffers as well as slew and capacitance, each on the
+extraction of the round before.
 
 The back end runs at 10 threads (``BACKEND_THREADS`` in
 ``flow/backend.mk``), because detailed routing and repair repeat exactly
