@@ -4,7 +4,7 @@
 # a neighbour in their scan chain was upsized and moved), and some of its
 # sized paths come out slower once routed (r12: one path from +0.085 ns
 # estimated to -0.150 ns extracted). This round repairs setup with
-# buffers as well, then slew and capacitance, on the first round's
+# buffers at slow drivers as well, then slew and capacitance, on the first round's
 # extraction.
 set eco_input 13_eco
 set eco_output 14_eco
