@@ -190,9 +190,8 @@ Results on the routed layout
 ----------------------------
 
 The review items that name a timing, clock or layout check were read on
-the final r11 layout, in the full sign-off run recorded in
-``runs/signoff.csv`` and ``runs/r11.rst``. Every item below passed there,
-except the ``capture`` setup of R6.
+the final r12 layout, in the full sign-off run recorded in
+``runs/signoff.csv`` and ``runs/r12.rst``. Every item below passed there.
 
 .. list-table::
    :header-rows: 1
@@ -204,30 +203,27 @@ except the ``capture`` setup of R6.
    * - R3
      - sign-off setup and hold at the result ports, ``func`` and ``bist``,
        slow and fast corners
-     - Output setup is at least 1.49 ns at the slow corner on every output
+     - Output setup is at least 1.48 ns at the slow corner on every output
        (the worst is ``scan_out[2]``). The result port's launch registers
        arrive within 2 ps of their mean.
    * - R4
      - sign-off timing on ``spi_miso``, ``func``, slow and fast
-     - Setup slack is at least the 1.49 ns of every output, and output
-       hold is 2.36 ns at the fast corner, the worst output hold of the
-       chip.
+     - Setup slack on ``spi_miso`` is 16.7 ns at the slow corner, and hold
+       passes on every endpoint of the chip at the fast corner.
    * - R5
      - sign-off hold and clocks on ``adc_data``, slow and fast
-     - Every hold path passes, the worst of the chip at +0.060 ns at the
-       fast corner. The ``adc_clk`` port registers arrive within 0.235 ns
+     - Every hold path passes, the worst of the chip at +0.063 ns at the
+       fast corner. The ``adc_clk`` port registers arrive within 0.226 ns
        of their mean at the slow corner (limit 0.6 ns).
    * - R6
      - sign-off ``sdc`` and ``slack`` in all four modes at three corners
-     - ``sdc`` passes 44 of 44 items. Setup slack is +0.142 ns in ``func``
-       and ``bist`` and +1.05 ns in ``shift``. In ``capture`` it is
-       -0.128 ns at the slow corner, from ``scan_en`` to a falling-edge
-       register, and stands in ``signoff/pending``. Hold is +0.060 ns at
-       worst.
+     - ``sdc`` passes 44 of 44 items. Setup slack is +0.192 ns in ``func``
+       and ``bist``, +0.835 ns in ``shift`` and +0.480 ns in ``capture``
+       at the slow corner. Hold is +0.063 ns at worst.
    * - R7
      - sign-off timing in ``bist``, and the bench's ``bist`` runs on the
        final netlist (``gatesim``)
-     - ``bist`` timing equals ``func`` (+0.142 ns setup, +0.060 ns hold).
+     - ``bist`` timing equals ``func`` (+0.192 ns setup, +0.063 ns hold).
        ``gatesim`` passes 24 of 24 items, the BIST runs and the SRAM pin
        rules included.
    * - R12

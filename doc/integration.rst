@@ -48,7 +48,7 @@ assume all six pads of each core net at the supply. The voltages are
 those of the timing corners (``slow_1p08V_125C``, ``typ_1p20V_25C`` and
 ``fast_1p32V_m40C``, with the pad views at 3.0, 3.3 and 3.6 V).
 
-On r11 the sign-off gave a static drop of 0.78% (9.4 mV) on ``VDD`` and
+On r12 the sign-off gave a static drop of 0.78% (9.4 mV) on ``VDD`` and
 0.50% on ``VSS`` against a limit of 3% per rail. These figures rest on the
 typical corner and the estimated power below, so they are estimates. The
 analysis leaves out the pads' own current and does not cover ``IOVDD``
@@ -167,7 +167,7 @@ Result frame section of the *Coswig-DSP interface*.
 
 Every frame leaves at most 6,500 ``clk`` cycles after its sweep's last
 sample, with the same latency for every sweep within one cycle. The
-``workload`` run of the r11 sign-off measured 6,095 cycles and a spread of
+``workload`` run of the r12 sign-off measured 6,095 cycles and a spread of
 one cycle.
 
 Board timing
@@ -182,9 +182,9 @@ its delay tables, which reach 15 pF. A load above 10 pF is outside the
 signed-off budgets. ``sweep_sync``, ``rst_n``, ``spi_cs_n`` and ``irq``
 are asynchronous, so the board needs no timing relation for them.
 
-On r11 every port budget was met at the slow, typical and fast corners
+On r12 every port budget was met at the slow, typical and fast corners
 in every mode. At the slow corner the clock reaches the ADC capture
-registers within 0.235 ns of its mean arrival there.
+registers within 0.226 ns of its mean arrival there.
 
 Pads
 ----
@@ -224,7 +224,7 @@ Pads sections of the *Coswig-DSP floorplan*.
 Power
 -----
 
-The sign-off of r11 estimated 57.9 mW at the typical corner
+The sign-off of r12 estimated 57.8 mW at the typical corner
 (``typ_1p20V_25C``) in mode ``func``, with the switching activity of the
 ``workload`` run (ten sweeps at 20 kHz after a window load) and the
 parasitics of the typical extraction.
@@ -241,11 +241,11 @@ parasitics of the typical extraction.
    * - logic
      - 7.5
    * - SRAM macros
-     - 3.3
+     - 3.2
    * - pad cells
      - 1.7
    * - total, of which 0.01 mW leakage
-     - 57.9
+     - 57.8
 
 These figures are estimates. They rest on the typical corner only, on the
 SRAMs' Liberty power, and on activity from a simulation without cell
@@ -304,8 +304,8 @@ with their SDC on the netlist and SPEF.
 What is not signed off
 ----------------------
 
-The full sign-off of r11 passed 26 checks in all four modes, DRC and LVS
-included, and left three items, so the chip is not signed off.
+The full sign-off of r12 passed every check in all four modes, DRC and
+LVS included, but one item, so the chip is not signed off in full.
 
 .. list-table::
    :header-rows: 1
@@ -318,22 +318,15 @@ included, and left three items, so the chip is not signed off.
      - The limit counts ports, so the 53 signal ports, which the kit's I/O
        cells join to their bond pads on TopMetal2, fail it by construction
        on any chip with a pad ring.
-   * - ``slack``, setup in ``capture`` at the slow corner
-     - open, -0.128 ns
-     - ``scan_en`` reaches the falling-edge register ``port_clock_q`` late
-       through a weak buffer tree. It matters only at the switch into
-       capture on a tester.
-   * - ``electrical``, capacitance at the slow corner
-     - open, 322.8 fF against 300 fF
-     - One buffer of a timing repair, ``fanout10348``, drives more than its
-       Liberty limit.
    * - stricter antenna deck of the kit
-     - not run
-     - Only sign-off's ``antenna`` check ran, and it passed on the routed
-       wires.
+     - open, one gate at 239.4
+     - Run by hand on r12's GDS. Three gates are over the ratio of 200
+       once the deck gives no credit for a diode that only a higher metal
+       joins: two at 200.2 and 200.5, and one at 239.4. The sign-off
+       command's ``antenna`` check and the kit's own deck pass.
 
 For ``top_layer`` the project's own layer check (``make signal-layers``)
 stands in. It requires every signal and clock net on Metal1 to Metal5,
-except the links from the I/O cells to the bond pads, and passed on r11
+except the links from the I/O cells to the bond pads, and passed on r12
 with 53 such links. The power and drop figures are estimates. No ATPG
 pattern set exists, as the *Coswig-DSP test description* explains.

@@ -52,7 +52,7 @@ Scan chains
    * - chain
      - input
      - output
-     - flops (r11)
+     - flops (r12)
      - falling-edge flops at its head
    * - 0
      - ``scan_in[0]``
@@ -135,13 +135,12 @@ The inputs are driven as by a ``sg13g2_buf_4`` and the outputs load
 on the falling edge, 25 ns after the rising edge that the input timing
 refers to. Loading every chain once takes 1,387 cycles, 69.4 us.
 
-The r11 sign-off passed ``shift`` at the slow, typical and fast corners,
-and ``capture`` at the typical and fast ones. The worst setup slack in
-``shift`` was +1.05 ns, on the recovery of a reset pin from ``rst_n``. In
-``capture`` at the slow corner, ``scan_en`` reaches the falling-edge
-register ``u_core.u_result.port_clock_q`` 0.128 ns late, and this miss is
-open (r09: +0.46 ns). The worst hold slack in both modes was +0.060 ns at
-the fast corner, on a BIST address pin of a macro.
+The r12 sign-off passed ``shift`` and ``capture`` at the slow, typical and
+fast corners. At the slow corner the worst setup slack was +0.835 ns in
+``shift`` and +0.480 ns in ``capture``, where ``scan_en`` must reach the
+falling-edge registers within 5 ns of its 20 ns input delay (r11 missed
+that by 0.128 ns). The worst hold slack in both modes was +0.063 ns at the
+fast corner.
 
 Clocks and resets in test
 -------------------------
@@ -218,7 +217,7 @@ fails its macro, but the address and bit are not reported.
 
 The march takes 5,120 cycles. The units' drain and the two idle cycles on
 each side of each ``A_BIST_EN`` change add a few more. In the ``bist``
-bench run of the r11 sign-off, BIST took 5,136 cycles (44.7 us) from
+bench run of the r12 sign-off, BIST took 5,136 cycles (44.7 us) from
 ``spi_cs_n`` rising after the command to ``irq`` rising, against a limit
 of 6,000.
 
@@ -274,7 +273,7 @@ Simulations and runs
 
    * - part
      - simulation
-     - result on the final netlist of r11
+     - result on the final netlist of r12
    * - scan shift through every chain
      - ``make scan-sim``
      - 4 chains of 1,386 and 1,387 flops, 4,209 bits each, shifted bit for
@@ -289,11 +288,12 @@ Simulations and runs
      - 5,039 samples of 16 output bits, ``scan_out`` included, none unknown
    * - shift and capture timing
      - sign-off in modes ``shift`` and ``capture``
-     - ``shift`` passes at every corner, ``capture`` misses setup by
-       0.128 ns at the slow corner
+     - both pass at every corner, with setup slack of +0.835 ns and
+       +0.480 ns at the slow corner and hold slack of +0.063 ns at the fast
+       corner
 
 The ``registers`` bench run also checks that ``BIST_CMD`` ignores wrong
-values, and the gate-level runs of every bench run passed, 24 of 24 on r11. The
+values, and the gate-level runs of every bench run passed, 24 of 24 on r12. The
 runs are described in the *Coswig-DSP verification*.
 
 What no run covers

@@ -16,3 +16,7 @@ r09-eco2,2026-12-24,ECO round 2 (sign-off timing; layout; logic; gatesim),+0.008
 r09,2026-12-24,sign-off (full run after ECO round 3; only routing top_layer open),+0.006 (func slow),0,+0.055 (capture fast),0,0 (DRC clean; LVS clean),796826 um2 cells (53.5%)
 r10,2026-12-24,"sign-off layout, timing and record groups (empty build, r09 scripts); clocks, electrical and record fail",+0.003 (func slow),0,+0.035 (capture fast),0,not run (0 router markers),797320 um2 cells (53.6%)
 r11,2026-12-24,"sign-off (full run; capture setup and one capacitance pin fail, routing top_layer open)",+0.142 (func slow); -0.128 (capture slow),-0.128,+0.060 (capture fast),0,0 (DRC clean; LVS clean),793036 um2 cells (53.4%)
+r12-trial,2026-12-25,"ECO rounds 3 and 4 with the new scripts on r11's 12_eco (sign-off slack and electrical only)",+0.098 (func slow),0,+0.045 (fast),0,not run (0 router markers),not measured
+r12-eco4,2026-12-25,"eco_4 with sizing only (sign-off stopped after slack)",-0.149 (func slow),-0.149,+0.06 (flow; fast),0,not run (0 router markers),not measured
+r12,2026-12-25,"sign-off (full run from a fresh clone; only routing top_layer open)",+0.192 (func slow),0,+0.063 (fast),0,0 (DRC clean; LVS clean),793439 um2 cells (53.4%)
+r12-release,2026-12-25,"release bars on r12 (routing top_layer fails, since nothing may be open)",+0.192 (func slow),0,+0.063 (fast),0,0 (DRC clean; LVS clean),793439 um2 cells (53.4%)

@@ -12,46 +12,104 @@ ring.
 
 ![routed layout](runs/layout.png)
 
-**Status: not signed off.** The frozen RTL (commit `23bc802`, see the
-*RTL freeze* section of the specification) is routed, filled and streamed
-with a seal ring on a die of 1,977 x 3,046 um. The last full sign-off run,
-r11, ran the flow from an empty `build/` and passes DRC, LVS, every
-functional check and setup in `func`, `bist` and `shift` with margin, but
-misses two items: setup in `capture` by 0.128 ns on `scan_en`, and one
-buffer 7.6% over its capacitance limit. Both stand in `signoff/pending`
-with their causes. A third item, the `routing` check's `top_layer`, counts
-the bond-pad ports on TopMetal2 and cannot pass on a chip with a pad ring,
-so it stands there as a fault of the command, and `make signal-layers`
-checks the signal layers in its place. See *What is open* below.
+**Status: SIGNOFF OPEN, not signed off in full.** The frozen RTL (commit
+`23bc802`, see the *RTL freeze* section of the specification) is routed,
+filled and streamed with a seal ring on a die of 1,977 x 3,046 um. Run r12
+built it with `make signoff` from a fresh clone with an empty `build/`
+(flow commit `0d8d160`) and ended SIGNOFF OPEN: every check passes in all
+four modes, DRC and LVS included, except the `routing` check's `top_layer`
+item. That item counts the bond-pad ports on TopMetal2, so no chip with a
+pad ring can pass it, and it stands in `signoff/pending` as a fault of the
+command, with `make signal-layers` checking the signal layers in its
+place. Only SIGNOFF PASS is a full sign-off, and the release bars fail
+while that row stands (see *Release 1.0*).
 
 ## Targets and results
 
 Bench figures are from the RTL and the final netlist. Layout and timing
-figures are from the full sign-off run on the final r11 layout, commit
-`7edaae4` for the flow (`runs/signoff.csv`, `runs/r11.rst`).
+figures are from the full sign-off run on the final r12 layout, flow
+commit `0d8d160` (`runs/signoff.csv`, `runs/r12.rst`).
 
 | target | limit | result | run |
 |---|---|---|---|
-| core clock, setup at the slow corner | 8.695 ns (115 MHz) | +0.142 ns in `func` and `bist` | r11 sign-off |
-| hold, every mode at every corner | 0 | +0.060 ns (`capture` and `shift`, fast) | r11 sign-off |
-| scan shift and capture at 20 MHz | 50 ns | setup +1.05 ns (`shift`), **-0.128 ns** (`capture`, `scan_en`) | r11 sign-off |
-| slew, capacitance, fanout | Liberty and SDC limits | **one pin over**: `fanout10348/X` 322.8 fF against 300 fF; clock pins at most 110.8 ps at typical (limit 150) | r11 sign-off |
+| core clock, setup at the slow corner | 8.695 ns (115 MHz) | +0.192 ns in `func` and `bist` | r12 sign-off |
+| hold, every mode at every corner | 0 | +0.063 ns (fast corner) | r12 sign-off |
+| scan shift and capture at 20 MHz | 50 ns | setup +0.835 ns (`shift`), +0.480 ns (`capture`) | r12 sign-off |
+| slew, capacitance, fanout | Liberty and SDC limits | none over; clock pins at most 118.3 ps at typical (limit 150) | r12 sign-off |
 | transform length | at most 5,300 cycles | 5,205 cycles | bench `workload` |
 | latency, last sample in to last byte out | at most 6,500 cycles | 6,095 cycles | bench `workload` |
 | latency spread | at most 1 cycle | 1 cycle | bench `workload` |
 | dropped sweeps at 20 kHz | 0 | 0 | bench `workload` |
 | BIST length | at most 6,000 cycles | 5,136 cycles | bench `bist` |
-| bench on the final netlist | every run | pass, 12 runs on each netlist, with the `test_mode` run and the SRAM pin rules | r11 sign-off (`gatesim`, 24 of 24) |
-| RTL coverage | 90% of lines and branches | 99.7% and 98.8% | `make bench` |
-| mutants caught | 85% of 30, 70% of 20 in control | 100% and 100% | `signoff --only mutants` |
-| utilization of the final layout | 53% | 53.4% | r11, `make utilization` |
-| scan chains | 4, lengths within 5% | 1,386 to 1,387 flops, shift passes bit for bit, every flop at its listed position | r11 final netlist, `make scan-sim` |
-| no output unknown after reset | four-state simulation | pass | r11 final netlist, `make xcheck` |
-| static IR drop | at most 3% per rail | 0.78% on VDD (9.4 mV), 0.50% on VSS, at 57.9 mW (estimates: typical corner, `workload` run) | r11 sign-off |
-| DC current density | technology LEF | worst 35.5% of the limit (VDD, Metal1) | r11, `make em` |
-| DRC, LVS | clean | DRC clean with density and extra rules; LVS 25 of 25 items | r11 sign-off |
-| signal routing layers | Metal1 to Metal5 | every signal and clock net on Metal5 and below, but the 53 bond pad links on TopMetal2 | r11 final layout, `make signal-layers` |
+| bench on the final netlist | every run | pass, 12 runs on each netlist, with the `test_mode` run and the SRAM pin rules | r12 sign-off (`gatesim`, 24 of 24) |
+| RTL coverage | 90% of lines and branches | 99.7% and 98.8% | r12 sign-off |
+| mutants caught | 85% of 30, 70% of 20 in control | 100% and 100% | r12 sign-off |
+| utilization of the final layout | 53% | 53.4% | r12, `make utilization` |
+| scan chains | 4, lengths within 5% | 1,386 to 1,387 flops, shift passes bit for bit, every flop at its listed position | r12 final netlist, `make scan-sim` |
+| no output unknown after reset | four-state simulation | pass | r12 final netlist, `make xcheck` |
+| static IR drop | at most 3% per rail | 0.78% on VDD (9.4 mV), 0.50% on VSS, at 57.8 mW (estimates: typical corner, `workload` run) | r12 sign-off |
+| DC current density | technology LEF | worst 34.0% of the limit (VDD, Metal1) | r12, `make em` |
+| DRC, LVS | clean | DRC clean with density and extra rules; LVS 25 of 25 items | r12 sign-off |
+| signal routing layers | Metal1 to Metal5 | every signal and clock net on Metal5 and below, but the 53 bond pad links on TopMetal2 | r12 final layout, `make signal-layers` |
 | die | west pad row by 53% utilization | 1,977 x 3,046 um | frozen at r07 |
+
+## Release 1.0
+
+Release 1.0 is the layout of run r12, built from flow commit `0d8d160`
+with the RTL frozen at `23bc802`. Its sign-off figures were recorded in
+commit `ee9d7bf`. r12 ran `make signoff SIGNOFF_ARGS=--record` in a fresh
+clone with an empty `build/`, and `signoff run signoff/coswig.toml
+--release` then applied the release bars to the same database and GDS.
+
+The release bars ended `SIGNOFF FAIL coswig (not signed off): 29 passed;
+failed: routing`. Under the release bars an open item fails, and the
+`tool:` row of `top_layer` is the only one. Every other check passed,
+`record` included (20 of 20 figures within 2% of `runs/signoff.csv`), so
+release 1.0 is not a signed-off release, for that one item alone.
+
+What is signed off is every check of the command in the four modes `func`,
+`bist`, `shift` and `capture` at the slow, typical and fast corners: the
+bench on RTL and both netlists, coverage, mutants, equivalence, crossings,
+timing, slew and capacitance, clocks, placement, the power grid, IR drop,
+the command's antenna check, DRC and LVS. What is not is the `routing`
+check's `top_layer` item, a fault of the command for a chip with a pad
+ring. The project's `make signal-layers` stands in for it and passes.
+
+Figures of the release run:
+
+| figure | release run |
+|---|---|
+| setup at the slow corner, `func` and `bist` | +0.192 ns |
+| setup at the slow corner, `shift` and `capture` | +0.835 ns and +0.480 ns |
+| hold, worst (fast corner) | +0.063 ns |
+| endpoints timed, and under an exception | 58,902 and 6,220 |
+| slew, capacitance and fanout | 37 of 37 items pass |
+| clock pins, worst slew at typical | 118.3 ps |
+| `adc_clk` port registers from their mean, slow | 0.226 ns (limit 0.6) |
+| cells after synthesis, placed cell area | 50,593; 793,439 um2 |
+| utilization | 53.4% |
+| die and core | 6,021,942 um2 (1,977 x 3,046 um); 2,763,654 um2 |
+| signal wire | 2,939,513 um |
+| power at typical (estimate) | 57.8 mW |
+| static IR drop (estimate) | 0.78% on VDD, 0.50% on VSS |
+| DRC, LVS | 3 of 3 and 25 of 25 items pass |
+| bench figures | transform 5,205 cycles, latency 6,095, spread 1, dropped 0, BIST 5,136 |
+| coverage, mutants | 99.7% of lines and 98.8% of branches; 30 of 30 and 20 of 20 caught |
+
+The hand-off views are built by `make views` (and by `make signoff`) into
+`build/views/` from the final database, its GDS and the sign-off
+extraction. Nothing of them is committed.
+
+| view | files |
+|---|---|
+| GDS with fill and seal ring | `gds/coswig.gds` |
+| LEF abstract | `lef/coswig.lef` |
+| Liberty timing models in `func` | `lib/coswig_func_slow_1p08V_125C.lib`, `lib/coswig_func_typ_1p20V_25C.lib`, `lib/coswig_func_fast_1p32V_m40C.lib` |
+| netlists | `verilog/coswig.v`, `verilog/coswig_supply.v` (with supply pins) |
+| SPEF | `spef/coswig_slow_1p08V_125C.spef`, `spef/coswig_typ_1p20V_25C.spef`, `spef/coswig_fast_1p32V_m40C.spef` |
+| SDC of each mode | `sdc/coswig_func.sdc`, `sdc/coswig_bist.sdc`, `sdc/coswig_shift.sdc`, `sdc/coswig_capture.sdc`, as written by the timing tool, and the committed files in `sdc/committed/` |
+
+The *Coswig-DSP integration notes* give the corner and mode of each view.
 
 ## Using the repository
 
@@ -69,7 +127,7 @@ command `signoff`, which the project needs and does not contain.
 | `make bad-inputs` | runs each own check on an input that it must reject |
 | `make pictures` | the routed layout and a congestion map of the final database |
 | `make views` | the hand-off views in `build/views`: GDS, LEF, netlists, SPEF, Liberty and SDC |
-| `make pinout PINOUT_RUN=r09` | `doc/pinout.rst` from the final layout; `make pinout-check` compares them |
+| `make pinout PINOUT_RUN=r12` | `doc/pinout.rst` from the final layout; `make pinout-check` compares them |
 | `python3 tests/cases/gen_cases.py` | regenerates the test cases from the model |
 | `python3 model/test_model.py` | the model's self-test |
 
@@ -100,16 +158,15 @@ figure. In short:
   of the command. `make signal-layers` reads every wire, via and port pin
   of the final database and allows only the link from each I/O cell's pad
   pin to its own bond pad, one for each signal pad of the pinout (53 on
-  r11).
-- Setup in `capture` misses by 0.128 ns at the slow corner, from `scan_en`
-  to the falling-edge register `port_clock_q`. The scan hold stage repairs
-  this path with 0.2 ns of margin on placement estimates, and no ECO round
-  times `scan_en`, which is constant in the flow's constraints.
-- One buffer, `fanout10348`, drives 322.8 fF against 300 fF. The last ECO
-  round's setup sizing enlarged its loads after the round's slew and
-  capacitance repair had passed it, so the sizing must come first.
-- The stricter antenna deck of the kit was not run, and neither were the
-  release bars, which fail while any row stands in `signoff/pending`.
+  r12).
+- The stricter antenna deck of the kit is not part of `make signoff`. It
+  was run by hand on r12's GDS (3,059 s), with the kit's deck changed so
+  that a diode that only a higher metal joins earns no credit. It marks
+  three gates whose cumulative metal ratio is over 200: two at 200.2 and
+  200.5, and one at 239.4, at (729.9, 1465.2) um. The last needs a diode
+  in a further ECO round, which was not run. On r11's GDS it had marked
+  one gate at 234.9. The sign-off command's `antenna` check and the kit's
+  own deck in `drc` pass.
 - The chip's timing models (`make views`) relate the result port to `clk`,
   not to the forwarded `res_clk`. Their clock-to-output arcs hold the
   latest delay only, as OpenROAD writes them, so they do not serve a hold
