@@ -258,9 +258,13 @@ The later stages each read the previous database and write their own:
      - repairs setup with buffers allowed and 0.1 ns of margin, then sizes
        and repairs slew and capacitance as in ``eco_3``, on the third
        round's extraction
+   * - ``make eco_5``
+     - ``15_eco.odb``
+     - repeats ``eco_4`` on its extraction
    * - ``make eco``
      - ``final.odb``
-     - repeats ``eco_4`` on its extraction
+     - puts an antenna diode beside each gate pin that the stricter
+       antenna deck listed on r12's layout, and routes those nets again
    * - ``make gds``
      - ``final.gds``
      - streams the layout with the kit's seal ring and Activ, GatPoly and
@@ -288,6 +292,18 @@ drives a long net and has no stronger twin. Two more rounds therefore
 repair setup with buffers as well as slew and capacitance, each on the
 extraction of the round before.
 
+The router's antenna check and the kit's antenna deck both count a
+driver's diffusion as protection even where only a higher metal joins it
+to the gate. A stricter copy of the deck gives that diffusion credit only
+from the layer on which it is joined (``make antenna-strict``). On r12's
+GDS it found three gates over the ratio of 200: two SRAM BIST address
+inputs (239.4 and 200.5), each on a net of 600 to 860 um that one buffer
+drives to two macros, and a buffer input on a 330 um net (200.2). Each of
+these nets reaches its gate on Metal2 to Metal4 and joins its driver only
+on Metal5. The last ECO round puts a diode at each of these three pins.
+The list is by name, so a change that moves the routing calls for the
+stricter deck again and a new list.
+
 The back end runs at 10 threads (``BACKEND_THREADS`` in
 ``flow/backend.mk``), because detailed routing and repair repeat exactly
 only at one thread count. ``make pictures`` draws the routed layout and a
@@ -307,7 +323,7 @@ and an unconnected supply pin.
 ``make utilization`` runs the same script on the final DEF, where the
 utilization must lie within one point of the 53% that froze the width
 (52% to 54%). ``make signoff`` runs it after the sign-off command, with
-four more checks of the final netlist and layout. ``make bad-inputs`` runs
+five more checks of the final netlist and layout. ``make bad-inputs`` runs
 each of them on an input that it must reject.
 
 .. list-table::
@@ -344,6 +360,15 @@ each of them on an input that it must reject.
        ``flow/pinout.tcl`` (53)
      - the final database with a 20 um TopMetal1 segment on one core net,
        written by ``tests/cases/top_metal_segment.tcl``
+   * - ``make antenna-strict``
+     - the kit's antenna deck on ``final.gds``, edited when it runs so
+       that a diffusion protects a gate only on the layers made after it
+       is joined, and without the diode flag, so that every gate is held
+       to Ant.b's cumulative ratio of 200; it lists each gate shape with
+       its largest ratio and fails on any
+     - a 0.13 x 0.5 um gate with a 5 x 5 um Metal2 plate, whose diode
+       joins it only through Metal3 (ratio 386), written by
+       ``tests/cases/antenna_late_diode.py``; the kit's own deck passes it
 
 ``make signal-layers`` stands in for the sign-off command's ``routing``
 check at its ``top_layer`` item. That item counts port pins, and the

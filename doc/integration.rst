@@ -298,7 +298,12 @@ The written ones are flat and stand alone. The Liberty models cover only
 the functional mode. Read them with propagated clocks, because with ideal
 clocks the timer takes the clock tree delay (about 3.5 ns on ``clk``) off
 their output arcs. Their output arcs hold the latest delay only, so they
-do not serve a hold check at the board. Time the test modes
+do not serve a hold check at the board. The models are written with the
+constraints' board drive, a ``sg13g2_buf_4`` at every input and clock
+pin, so each arc includes that buffer's delay and the pad delay at its
+edge rate. Drive them from an ideal source in a board model, or the
+driver is counted twice. On r12's layout, taking the drive out moved the
+fast corner's clock-to-output arcs about 0.12 ns earlier. Time the test modes
 with their SDC on the netlist and SPEF.
 
 What is not signed off

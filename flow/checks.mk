@@ -37,7 +37,11 @@ LAYERS_ODB ?= $(BUILD)/final.odb
 LAYERS_TOP ?= Metal5
 LAYERS_PINOUT ?= $(FLOW_DIR)/pinout.tcl
 
-.PHONY: scan-sim xcheck em utilization signal-layers own-checks bad-inputs
+# Antenna ratios of the final GDS, with no credit for a diode that only a
+# higher metal joins
+ANTENNA_GDS ?= $(BUILD)/final.gds
+
+.PHONY: scan-sim xcheck em utilization signal-layers antenna-strict own-checks bad-inputs
 
 scan-sim: $(SCAN_NETLIST) $(SCAN_CHAINS)
 	@mkdir -p $(CHECKS_DIR) $(BUILD)/logs
@@ -66,8 +70,18 @@ signal-layers: $(LAYERS_ODB)
 	  /usr/bin/time -f "signal-layers: %e s, %M kB" openroad -exit -no_init -threads 1 scripts/signal_layers.tcl \
 	  2>&1 | tee $(BUILD)/logs/signal_layers.log
 
-# Run all six, after the sign-off command has written the IR files
-own-checks: scan-sim xcheck em utilization signal-layers pinout-check
+# Keep a pass mark, since the deck takes most of an hour on the chip
+antenna-strict: $(CHECKS_DIR)/antenna_strict.pass
+
+$(CHECKS_DIR)/antenna_strict.pass: $(ANTENNA_GDS) scripts/antenna_strict.py
+	@mkdir -p $(CHECKS_DIR) $(BUILD)/logs
+	rm -f $@
+	set -o pipefail; /usr/bin/time -f "antenna-strict: %e s, %M kB" python3 scripts/antenna_strict.py --gds $(ANTENNA_GDS) \
+	  --top coswig --work $(CHECKS_DIR)/antenna 2>&1 | tee $(BUILD)/logs/antenna_strict.log
+	touch $@
+
+# Run all seven, after the sign-off command has written the IR files
+own-checks: scan-sim xcheck em utilization signal-layers antenna-strict pinout-check
 
 # Run each of them on a bad input, which it must fail
 bad-inputs: $(SCAN_NETLIST) $(SCAN_CHAINS) $(EM_DEF) $(LAYERS_ODB)

@@ -157,6 +157,16 @@ def main():
     results.append(run("pinout-check", [sys.executable, "scripts/pinout.py", "--def", os.path.join(args.build, "final.def"),
                                         "--interface", "doc/interface.rst", "--check", bad_table]))
 
+    # Judge a gate whose diode joins only on Metal3
+    bad_gds = os.path.join(args.work, "antenna_late_diode.gds")
+    made = subprocess.run([sys.executable, "tests/cases/antenna_late_diode.py", "--out", bad_gds],
+                          capture_output=True, text=True)
+    if made.returncode != 0 or not os.path.isfile(bad_gds):
+        sys.exit(f"bad-inputs: could not write {bad_gds}:\n{made.stdout[-2000:]}{made.stderr[-2000:]}")
+    results.append(run("antenna-strict", [sys.executable, "scripts/antenna_strict.py", "--gds", bad_gds,
+                                          "--top", "antenna_late_diode", "--work", os.path.join(args.work, "antenna")],
+                       expect="Ant.b_Metal2"))
+
     missed = results.count(False)
     print(f"bad-inputs: {len(results) - missed} of {len(results)} checks failed on their bad input")
     sys.exit(1 if missed else 0)
