@@ -190,8 +190,10 @@ Results on the routed layout
 ----------------------------
 
 The review items that name a timing, clock or layout check were read on
-the final r12 layout, in the full sign-off run recorded in
-``runs/signoff.csv`` and ``runs/r12.rst``. Every item below passed there.
+r12's layout, in the full sign-off run recorded in ``runs/r12.rst``.
+Every item below passed there. The final layout, r13, adds three antenna
+diodes to it and passed the same items, with slack within 2 ps of r12's
+(``runs/signoff.csv``, ``runs/r13.rst``).
 
 .. list-table::
    :header-rows: 1

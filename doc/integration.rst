@@ -303,13 +303,13 @@ constraints' board drive, a ``sg13g2_buf_4`` at every input and clock
 pin, so each arc includes that buffer's delay and the pad delay at its
 edge rate. Drive them from an ideal source in a board model, or the
 driver is counted twice. On r12's layout, taking the drive out moved the
-fast corner's clock-to-output arcs about 0.12 ns earlier. Time the test modes
-with their SDC on the netlist and SPEF.
+fast corner's clock-to-output arcs about 0.12 ns earlier. Time the test
+modes with their SDC on the netlist and SPEF.
 
 What is not signed off
 ----------------------
 
-The full sign-off of r12 passed every check in all four modes, DRC and
+The full sign-off of r13 passed every check in all four modes, DRC and
 LVS included, but one item, so the chip is not signed off in full.
 
 .. list-table::
@@ -323,15 +323,12 @@ LVS included, but one item, so the chip is not signed off in full.
      - The limit counts ports, so the 53 signal ports, which the kit's I/O
        cells join to their bond pads on TopMetal2, fail it by construction
        on any chip with a pad ring.
-   * - stricter antenna deck of the kit
-     - open, one gate at 239.4
-     - Run by hand on r12's GDS. Three gates are over the ratio of 200
-       once the deck gives no credit for a diode that only a higher metal
-       joins: two at 200.2 and 200.5, and one at 239.4. The sign-off
-       command's ``antenna`` check and the kit's own deck pass.
 
 For ``top_layer`` the project's own layer check (``make signal-layers``)
 stands in. It requires every signal and clock net on Metal1 to Metal5,
-except the links from the I/O cells to the bond pads, and passed on r12
-with 53 such links. The power and drop figures are estimates. No ATPG
-pattern set exists, as the *Coswig-DSP test description* explains.
+except the links from the I/O cells to the bond pads, and passed on r13
+with 53 such links. The kit's antenna deck, made stricter so that a
+diode protects a gate only from the layer on which it is joined, finds
+no gate over the ratio of 200 in r13's GDS (``make antenna-strict``).
+The power and drop figures are estimates. No ATPG pattern set exists, as
+the *Coswig-DSP test description* explains.

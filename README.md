@@ -16,41 +16,44 @@ ring.
 `23bc802`, see the *RTL freeze* section of the specification) is routed,
 filled and streamed with a seal ring on a die of 1,977 x 3,046 um. Run r12
 built it with `make signoff` from a fresh clone with an empty `build/`
-(flow commit `0d8d160`) and ended SIGNOFF OPEN: every check passes in all
-four modes, DRC and LVS included, except the `routing` check's `top_layer`
-item. That item counts the bond-pad ports on TopMetal2, so no chip with a
-pad ring can pass it, and it stands in `signoff/pending` as a fault of the
-command, with `make signal-layers` checking the signal layers in its
-place. Only SIGNOFF PASS is a full sign-off, and the release bars fail
-while that row stands (see *Release 1.0*).
+(flow commit `0d8d160`). Run r13 (flow commit `2fbe7bc`) added an ECO
+round with three antenna diodes on r12's databases and ended SIGNOFF
+OPEN: every check passes in all four modes, DRC and LVS included, except
+the `routing` check's `top_layer` item. That item counts the bond-pad
+ports on TopMetal2, so no chip with a pad ring can pass it, and it stands
+in `signoff/pending` as a fault of the command, with `make signal-layers`
+checking the signal layers in its place. Only SIGNOFF PASS is a full
+sign-off, and the release bars fail while that row stands (see *Release
+1.0*).
 
 ## Targets and results
 
 Bench figures are from the RTL and the final netlist. Layout and timing
-figures are from the full sign-off run on the final r12 layout, flow
-commit `0d8d160` (`runs/signoff.csv`, `runs/r12.rst`).
+figures are from the full sign-off run on the final r13 layout, flow
+commit `2fbe7bc` (`runs/signoff.csv`, `runs/r13.rst`).
 
 | target | limit | result | run |
 |---|---|---|---|
-| core clock, setup at the slow corner | 8.695 ns (115 MHz) | +0.192 ns in `func` and `bist` | r12 sign-off |
-| hold, every mode at every corner | 0 | +0.063 ns (fast corner) | r12 sign-off |
-| scan shift and capture at 20 MHz | 50 ns | setup +0.835 ns (`shift`), +0.480 ns (`capture`) | r12 sign-off |
-| slew, capacitance, fanout | Liberty and SDC limits | none over; clock pins at most 118.3 ps at typical (limit 150) | r12 sign-off |
+| core clock, setup at the slow corner | 8.695 ns (115 MHz) | +0.191 ns in `func` and `bist` | r13 sign-off |
+| hold, every mode at every corner | 0 | +0.063 ns (fast corner) | r13 sign-off |
+| scan shift and capture at 20 MHz | 50 ns | setup +0.835 ns (`shift`), +0.480 ns (`capture`) | r13 sign-off |
+| slew, capacitance, fanout | Liberty and SDC limits | none over; clock pins at most 118.3 ps at typical (limit 150) | r13 sign-off |
 | transform length | at most 5,300 cycles | 5,205 cycles | bench `workload` |
 | latency, last sample in to last byte out | at most 6,500 cycles | 6,095 cycles | bench `workload` |
 | latency spread | at most 1 cycle | 1 cycle | bench `workload` |
 | dropped sweeps at 20 kHz | 0 | 0 | bench `workload` |
 | BIST length | at most 6,000 cycles | 5,136 cycles | bench `bist` |
-| bench on the final netlist | every run | pass, 12 runs on each netlist, with the `test_mode` run and the SRAM pin rules | r12 sign-off (`gatesim`, 24 of 24) |
-| RTL coverage | 90% of lines and branches | 99.7% and 98.8% | r12 sign-off |
-| mutants caught | 85% of 30, 70% of 20 in control | 100% and 100% | r12 sign-off |
-| utilization of the final layout | 53% | 53.4% | r12, `make utilization` |
-| scan chains | 4, lengths within 5% | 1,386 to 1,387 flops, shift passes bit for bit, every flop at its listed position | r12 final netlist, `make scan-sim` |
-| no output unknown after reset | four-state simulation | pass | r12 final netlist, `make xcheck` |
-| static IR drop | at most 3% per rail | 0.78% on VDD (9.4 mV), 0.50% on VSS, at 57.8 mW (estimates: typical corner, `workload` run) | r12 sign-off |
-| DC current density | technology LEF | worst 34.0% of the limit (VDD, Metal1) | r12, `make em` |
-| DRC, LVS | clean | DRC clean with density and extra rules; LVS 25 of 25 items | r12 sign-off |
-| signal routing layers | Metal1 to Metal5 | every signal and clock net on Metal5 and below, but the 53 bond pad links on TopMetal2 | r12 final layout, `make signal-layers` |
+| bench on the final netlist | every run | pass, 12 runs on each netlist, with the `test_mode` run and the SRAM pin rules | r13 sign-off (`gatesim`, 24 of 24) |
+| RTL coverage | 90% of lines and branches | 99.7% and 98.8% | r13 sign-off |
+| mutants caught | 85% of 30, 70% of 20 in control | 100% and 100% | r13 sign-off |
+| utilization of the final layout | 53% | 53.4% | r13, `make utilization` |
+| scan chains | 4, lengths within 5% | 1,386 to 1,387 flops, shift passes bit for bit, every flop at its listed position | r13 final netlist, `make scan-sim` |
+| no output unknown after reset | four-state simulation | pass | r13 final netlist, `make xcheck` |
+| static IR drop | at most 3% per rail | 0.78% on VDD (9.4 mV), 0.50% on VSS, at 57.8 mW (estimates: typical corner, `workload` run) | r13 sign-off |
+| DC current density | technology LEF | worst 34.0% of the limit (VDD, Metal1) | r13, `make em` |
+| DRC, LVS | clean | DRC clean with density and extra rules; LVS 25 of 25 items | r13 sign-off |
+| antenna ratio without credit for late diodes | 200 (kit rule Ant.b) | no gate over | r13 GDS, `make antenna-strict` |
+| signal routing layers | Metal1 to Metal5 | every signal and clock net on Metal5 and below, but the 53 bond pad links on TopMetal2 | r13 final layout, `make signal-layers` |
 | die | west pad row by 53% utilization | 1,977 x 3,046 um | frozen at r07 |
 
 ## Release 1.0
@@ -123,7 +126,7 @@ command `signoff`, which the project needs and does not contain.
 | `make test` | what CI runs: the bench through `signoff`, synthesis through placement, the early sign-off checks and the floorplan and pinout checks |
 | `make place` | synthesis and the project's stages up to the placed database |
 | `make signoff` | every stage from a clean checkout to the GDS, the full sign-off run, then the project's own checks and the hand-off views; `SIGNOFF_ARGS=--record` renews `runs/signoff.csv` |
-| `make own-checks` | the project's own checks on the final layout: scan shift and chain order (`scan-sim`), unknown outputs after reset (`xcheck`), supply current density (`em`), utilization (`utilization`), signal routing layers (`signal-layers`) and the pinout table (`pinout-check`) |
+| `make own-checks` | the project's own checks on the final layout: scan shift and chain order (`scan-sim`), unknown outputs after reset (`xcheck`), supply current density (`em`), utilization (`utilization`), signal routing layers (`signal-layers`), antenna ratios without credit for late diodes (`antenna-strict`) and the pinout table (`pinout-check`) |
 | `make bad-inputs` | runs each own check on an input that it must reject |
 | `make pictures` | the routed layout and a congestion map of the final database |
 | `make views` | the hand-off views in `build/views`: GDS, LEF, netlists, SPEF, Liberty and SDC |
@@ -158,15 +161,18 @@ figure. In short:
   of the command. `make signal-layers` reads every wire, via and port pin
   of the final database and allows only the link from each I/O cell's pad
   pin to its own bond pad, one for each signal pad of the pinout (53 on
-  r12).
-- The stricter antenna deck of the kit is not part of `make signoff`. It
-  was run by hand on r12's GDS (3,059 s), with the kit's deck changed so
-  that a diode that only a higher metal joins earns no credit. It marks
-  three gates whose cumulative metal ratio is over 200: two at 200.2 and
-  200.5, and one at 239.4, at (729.9, 1465.2) um. The last needs a diode
-  in a further ECO round, which was not run. On r11's GDS it had marked
-  one gate at 234.9. The sign-off command's `antenna` check and the kit's
-  own deck in `drc` pass.
+  r13).
+- The flow does not repeat exactly from an empty `build/`. A rebuild at
+  commit `2fbe7bc` (e13, run record r13) matched r12 through placement,
+  but its tree stage placed one repeater 37 um apart and added one cell,
+  and its routed layout differs from there on. The antenna round's three
+  diodes are listed by pin name from the stricter deck on r12's GDS, so
+  on a layout that differs they can miss a gate, and `make
+  antenna-strict` then fails. r13, which reused r12's databases by their
+  keys, passes it. The router's repair missed those gates because
+  OpenROAD's antenna check leaves out each SRAM's own Metal2 behind its
+  pins (about 53 of the ratio of 200 there) and read the third gate at
+  199.5. A repair by rule with a margin that covers this was not tried.
 - The chip's timing models (`make views`) relate the result port to `clk`,
   not to the forwarded `res_clk`. Their clock-to-output arcs hold the
   latest delay only, as OpenROAD writes them, so they do not serve a hold
