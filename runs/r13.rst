@@ -139,6 +139,26 @@ views`` wrote 25 files, each read back. ``make bad-inputs``' script ran by
 hand on r12's build folder and all eight checks failed on their bad
 inputs, the new late-diode gate of ``antenna-strict`` among them (9 s).
 
+Release bars
+------------
+
+Once r13's figures were committed (``690092e``), ``signoff run
+signoff/coswig.toml --release -j 5`` ran in a clone at that commit on
+r13's database and GDS, beside the e13 rebuild below (51 minutes):
+
+.. code-block:: text
+
+   FAIL  routing      5 of 6 items passed, 1353 s
+   PASS  lvs          25 of 25 items passed, 3038 s
+   PASS  drc          3 of 3 items passed, 3044 s
+   PASS  goals        6 of 6 items passed, 0 s
+   PASS  record       20 of 20 items passed, 0 s
+   SIGNOFF FAIL coswig (not signed off): 29 passed; failed: routing; not applicable: frozen, rebuilt, levels, faults
+
+As on r12, the release bars let nothing stay open, so the ``tool:`` row
+of ``top_layer`` fails them and nothing else does. The release run's
+figures equal the recorded run's.
+
 Timing models
 -------------
 

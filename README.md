@@ -58,17 +58,21 @@ commit `2fbe7bc` (`runs/signoff.csv`, `runs/r13.rst`).
 
 ## Release 1.0
 
-Release 1.0 is the layout of run r12, built from flow commit `0d8d160`
-with the RTL frozen at `23bc802`. Its sign-off figures were recorded in
-commit `ee9d7bf`. r12 ran `make signoff SIGNOFF_ARGS=--record` in a fresh
-clone with an empty `build/`, and `signoff run signoff/coswig.toml
---release` then applied the release bars to the same database and GDS.
+Release 1.0 is the layout of run r13, flow commit `2fbe7bc`, with the RTL
+frozen at `23bc802`. Its sign-off figures were recorded in commit
+`690092e`. r13 ran `make signoff SIGNOFF_ARGS=--record` on the databases
+of run r12, which had been built by `make signoff` in a fresh clone with
+an empty `build/` (flow commit `0d8d160`). Every stage up to the fourth
+ECO round kept its key, and the last two ECO rounds and the GDS ran
+again. `signoff run signoff/coswig.toml --release` then applied the
+release bars to r13's database and GDS, in a clone at `690092e`.
 
 The release bars ended `SIGNOFF FAIL coswig (not signed off): 29 passed;
 failed: routing`. Under the release bars an open item fails, and the
 `tool:` row of `top_layer` is the only one. Every other check passed,
 `record` included (20 of 20 figures within 2% of `runs/signoff.csv`), so
-release 1.0 is not a signed-off release, for that one item alone.
+release 1.0 is not a signed-off release, for that one item alone. The
+same bars on r12's layout had given the same verdict (`runs/r12.rst`).
 
 What is signed off is every check of the command in the four modes `func`,
 `bist`, `shift` and `capture` at the slow, typical and fast corners: the
@@ -76,23 +80,25 @@ bench on RTL and both netlists, coverage, mutants, equivalence, crossings,
 timing, slew and capacitance, clocks, placement, the power grid, IR drop,
 the command's antenna check, DRC and LVS. What is not is the `routing`
 check's `top_layer` item, a fault of the command for a chip with a pad
-ring. The project's `make signal-layers` stands in for it and passes.
+ring. The project's `make signal-layers` stands in for it and passes. The
+project's stricter antenna check (`make antenna-strict`) passes on r13's
+GDS.
 
 Figures of the release run:
 
 | figure | release run |
 |---|---|
-| setup at the slow corner, `func` and `bist` | +0.192 ns |
+| setup at the slow corner, `func` and `bist` | +0.191 ns |
 | setup at the slow corner, `shift` and `capture` | +0.835 ns and +0.480 ns |
 | hold, worst (fast corner) | +0.063 ns |
 | endpoints timed, and under an exception | 58,902 and 6,220 |
 | slew, capacitance and fanout | 37 of 37 items pass |
 | clock pins, worst slew at typical | 118.3 ps |
 | `adc_clk` port registers from their mean, slow | 0.226 ns (limit 0.6) |
-| cells after synthesis, placed cell area | 50,593; 793,439 um2 |
+| cells after synthesis, placed cell area | 50,593; 793,455 um2 |
 | utilization | 53.4% |
 | die and core | 6,021,942 um2 (1,977 x 3,046 um); 2,763,654 um2 |
-| signal wire | 2,939,513 um |
+| signal wire | 2,939,557 um |
 | power at typical (estimate) | 57.8 mW |
 | static IR drop (estimate) | 0.78% on VDD, 0.50% on VSS |
 | DRC, LVS | 3 of 3 and 25 of 25 items pass |
