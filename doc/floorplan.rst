@@ -302,11 +302,16 @@ drives to two macros, and a buffer input on a 330 um net (200.2). Each of
 these nets reaches its gate on Metal2 to Metal4 and joins its driver only
 on Metal5. The last ECO round puts a diode at each of these three pins.
 The list is by name, so a change that moves the routing calls for the
-stricter deck again and a new list.
+stricter deck again and a new list. A rebuild from an empty build folder
+(e13) already routes differently, and two of its gates, on other SRAM
+inputs, were over the ratio (run record r13).
 
 The back end runs at 10 threads (``BACKEND_THREADS`` in
 ``flow/backend.mk``), because detailed routing and repair repeat exactly
-only at one thread count. ``make pictures`` draws the routed layout and a
+only at one thread count. Even so, a rebuild does not always repeat. The
+rebuild e13 matched r12 through placement, but its tree stage, which ran
+while another run's sign-off kept 12 jobs busy on the machine, placed one
+repeater 37 um apart and added one cell (run record r13). ``make pictures`` draws the routed layout and a
 congestion map of the final placement into ``build/coswig``.
 
 Checks

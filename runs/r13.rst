@@ -180,12 +180,33 @@ one more cell, ``clock_repeater8781`` placed 37 um to the west, and 4,701
 hold endpoints found after the tree against 4,697. In the finished
 database e13 has 669 router diodes against r12's 651, and 33 cells
 fewer in all. The flow therefore does not repeat exactly from an empty
-build folder, so the name list of ``eco_6`` can miss a gate of a rebuilt
-layout, and ``antenna-strict`` in ``make signoff`` then fails.
+build folder. e13's tree stage ran while r13's sign-off kept 12 jobs busy
+on the machine.
+
+``eco_6`` put its three diodes at the same pins of e13's layout, but
+``make antenna-strict`` on e13's GDS (2,567 s) failed on two other gates,
+each shown as two gate shapes:
+
+.. code-block:: text
+
+   antenna-strict: gate at (1380.535, 2225.770) to (1380.665, 2226.330) um, ratio 237.3, Ant.b_Metal2, ...
+   antenna-strict: gate at (594.385, 529.010) to (594.515, 529.995) um, ratio 225.9, Ant.b_Metal3, ...
+   antenna-strict: FAIL: 4 gates over the deck's ratios
+
+Both lie inside SRAMs, 30 um from the pin edge: bank 1 of buffer 0 beside
+``A_CLK``, ``A_BIST_MEN`` and ``A_MEN``, and bank 0 of buffer 3 beside
+``A_BIST_ADDR[3]``, a net that one buffer drives to three macros. The
+cause is the one found on r12, in other nets, so a list of pins taken from
+one layout does not carry over to a rebuild. The miss stands in
+``signoff/pending`` under ``antenna-strict``. A repair that does not
+depend on the routing, such as a diode beside every SRAM input that a
+long net reaches, placed before global routing, would need a rebuild and
+was not run. The message of the check now counts gate shapes, not gates.
 
 Not run
 -------
 
 r13 did not start from an empty ``build/``. A repair by rule, such as
 ``repair_antennas`` with a ratio margin that covers the macros' own
-Metal2, was not tried.
+Metal2, or diodes at the SRAM inputs before global routing, was not
+tried.

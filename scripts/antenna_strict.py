@@ -105,7 +105,7 @@ def main():
         fail(f"klayout wrote no report {report}")
     print(f"antenna-strict: deck ran in {seconds:.0f} s", flush=True)
 
-    # List each gate once, with its rules and largest ratio
+    # List each gate shape once, with its rules and largest ratio
     gates = {}
     for rule, box, ratio in read_markers(report):
         entry = gates.setdefault(box, [set(), None])
@@ -114,10 +114,10 @@ def main():
             entry[1] = ratio if entry[1] is None else max(entry[1], ratio)
     for box, (rules, ratio) in sorted(gates.items(), key=lambda item: -(item[1][1] or 0)):
         ratio_text = f"ratio {ratio:.1f}" if ratio is not None else "no ratio"
-        print(f"antenna-strict: gate at ({box[0]:.3f}, {box[1]:.3f}) to ({box[2]:.3f}, {box[3]:.3f}) um, "
+        print(f"antenna-strict: gate shape at ({box[0]:.3f}, {box[1]:.3f}) to ({box[2]:.3f}, {box[3]:.3f}) um, "
               f"{ratio_text}, {', '.join(sorted(rules))}")
     if gates:
-        fail(f"{len(gates)} gates over the deck's ratios")
+        fail(f"{len(gates)} gate shapes over the deck's ratios")
     print("antenna-strict: PASS, no gate over the deck's ratios")
 
 

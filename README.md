@@ -22,8 +22,11 @@ OPEN: every check passes in all four modes, DRC and LVS included, except
 the `routing` check's `top_layer` item. That item counts the bond-pad
 ports on TopMetal2, so no chip with a pad ring can pass it, and it stands
 in `signoff/pending` as a fault of the command, with `make signal-layers`
-checking the signal layers in its place. Only SIGNOFF PASS is a full
-sign-off, and the release bars fail while that row stands (see *Release
+checking the signal layers in its place. A rebuild of the same commit
+from an empty `build/` (e13) does not repeat r13's routing, and the
+project's stricter antenna check fails on two of its gates, which
+`signoff/pending` lists (see *What is open*). Only SIGNOFF PASS is a full
+sign-off, and the release bars fail while any row stands (see *Release
 1.0*).
 
 ## Targets and results
@@ -173,12 +176,14 @@ figure. In short:
   but its tree stage placed one repeater 37 um apart and added one cell,
   and its routed layout differs from there on. The antenna round's three
   diodes are listed by pin name from the stricter deck on r12's GDS, so
-  on a layout that differs they can miss a gate, and `make
-  antenna-strict` then fails. r13, which reused r12's databases by their
-  keys, passes it. The router's repair missed those gates because
+  they missed e13's two gates over 200 (237.3 and 225.9, both SRAM inputs
+  on long BIST nets), and `make antenna-strict` fails there. r13, which
+  reused r12's databases by their keys, passes it. The miss stands in
+  `signoff/pending`. The router's repair misses such gates because
   OpenROAD's antenna check leaves out each SRAM's own Metal2 behind its
-  pins (about 53 of the ratio of 200 there) and read the third gate at
-  199.5. A repair by rule with a margin that covers this was not tried.
+  pins (about 53 of the ratio of 200). Diodes beside the SRAM inputs
+  before global routing would not depend on the routing, but need a
+  rebuild, which was not run.
 - The chip's timing models (`make views`) relate the result port to `clk`,
   not to the forwarded `res_clk`. Their clock-to-output arcs hold the
   latest delay only, as OpenROAD writes them, so they do not serve a hold
