@@ -203,6 +203,52 @@ depend on the routing, such as a diode beside every SRAM input that a
 long net reaches, placed before global routing, would need a rebuild and
 was not run. The message of the check now counts gate shapes, not gates.
 
+e13 then ran ``make signoff SIGNOFF_ARGS="--record -j 12"`` in its own
+clone. Its figures were not committed, since the record is r13's.
+
+.. code-block:: text
+
+   PASS  slack        78 of 78 items passed, 240 s
+   OPEN  routing      5 of 6 items passed, 735 s
+   PASS  lvs          25 of 25 items passed, 2326 s
+   PASS  drc          3 of 3 items passed, 4074 s
+   SIGNOFF OPEN coswig (not signed off): 28 passed; open: routing; not applicable: frozen, rebuilt, levels, faults, record
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - r13
+     - e13
+   * - setup, ``func`` and ``bist``, slow
+     - +0.191 ns
+     - +0.216 ns
+   * - setup, ``capture``, slow
+     - +0.480 ns
+     - +1.356 ns
+   * - hold, fast
+     - +0.063 ns
+     - +0.048 ns, ``bist_address[4]`` to ``A_BIST_ADDR[4]`` of bank 1 of buffer 2
+   * - clock pin slew, typical
+     - 118.3 ps
+     - 99.2 ps
+   * - cell area
+     - 793,455 um2
+     - 793,060 um2
+   * - wire length
+     - 2,939,557 um
+     - 2,947,618 um
+
+Of the own checks, ``scan-sim``, ``xcheck``, ``em``, ``utilization`` and
+``signal-layers`` passed, and ``pinout-check`` passed when run by hand
+afterwards. ``make signoff`` started ``antenna-strict`` again, because
+its first run had failed and left no pass mark, and that second run was
+stopped after 13 s. ``make views`` wrote its 25 views, and ``make signoff`` failed on
+``antenna-strict``. So the sign-off
+command gives e13 the same verdict as r13, and only the project's
+stricter antenna check tells the two apart. e13's hold is 15 ps lower
+than r13's, which the record check's 2% would not allow.
+
 Not run
 -------
 

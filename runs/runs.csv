@@ -22,3 +22,4 @@ r12,2026-12-25,"sign-off (full run from a fresh clone; only routing top_layer op
 r12-release,2026-12-25,"release bars on r12 (routing top_layer fails, since nothing may be open)",+0.192 (func slow),0,+0.063 (fast),0,0 (DRC clean; LVS clean),793439 um2 cells (53.4%)
 r13,2026-12-25,"sign-off (r12's stages by key, antenna round eco_6 added; only routing top_layer open; stricter antenna deck clean)",+0.191 (func slow),0,+0.063 (fast),0,0 (DRC clean; LVS clean),793455 um2 cells (53.4%)
 r13-release,2026-12-25,"release bars on r13 (routing top_layer fails, since nothing may be open; record 20 of 20)",+0.191 (func slow),0,+0.063 (fast),0,0 (DRC clean; LVS clean),793455 um2 cells (53.4%)
+e13,2026-12-25,"sign-off of a rebuild from an empty build/ at 2fbe7bc (only routing top_layer open; stricter antenna deck fails on 2 gates, 237.3 and 225.9)",+0.216 (func slow),0,+0.048 (fast),0,0 (DRC clean; LVS clean),793060 um2 cells (53.4%)
