@@ -243,10 +243,10 @@ Of the own checks, ``scan-sim``, ``xcheck``, ``em``, ``utilization`` and
 ``signal-layers`` passed, and ``pinout-check`` passed when run by hand
 afterwards. ``make signoff`` started ``antenna-strict`` again, because
 its first run had failed and left no pass mark, and that second run was
-stopped after 13 s. ``make views`` wrote its 25 views, and ``make signoff`` failed on
-``antenna-strict``. So the sign-off
-command gives e13 the same verdict as r13, and only the project's
-stricter antenna check tells the two apart. e13's hold is 15 ps lower
+stopped after 13 s. ``make views`` wrote its 25 views, and ``make
+signoff`` failed on ``antenna-strict``. So the sign-off command gives e13
+the same verdict as r13, and only the project's stricter antenna check
+tells the two apart. e13's hold is 15 ps lower
 than r13's, which the record check's 2% would not allow.
 
 Not run
