@@ -2,6 +2,7 @@
 # The round reads $eco_input, makes the repairs in $eco_repair and writes
 # $eco_output, all three set by the stage script that sources this file.
 source $::env(FLOW_DIR)/common.tcl
+source $::env(FLOW_DIR)/antenna.tcl
 set ::clock_tree_built 1
 load_stage $eco_input.odb
 set block [ord::get_db_block]
@@ -96,13 +97,7 @@ global_route -end_incremental -congestion_report_file $reports/${eco_output}_con
 # Route the changed nets and repair antennas
 file delete -force $reports/${eco_output}_route_drc.rpt
 detailed_route -output_drc $reports/${eco_output}_route_drc.rpt -verbose 1
-for {set round 1} {$round <= 3 && [check_antennas] > 0} {incr round} {
-  puts "antenna repair round $round"
-  repair_antennas sg13g2_antennanp
-  global_connect
-  file delete -force $reports/${eco_output}_route_drc.rpt
-  detailed_route -output_drc $reports/${eco_output}_route_drc.rpt -verbose 1
-}
+repair_routed_antennas $reports/${eco_output}_route_drc.rpt
 set violations 0
 if {[file exists $reports/${eco_output}_route_drc.rpt]} {
   set file [open $reports/${eco_output}_route_drc.rpt]

@@ -1,5 +1,6 @@
 # Routing
 source $::env(FLOW_DIR)/common.tcl
+source $::env(FLOW_DIR)/antenna.tcl
 set ::clock_tree_built 1
 load_stage 8_test_hold.odb
 set block [ord::get_db_block]
@@ -59,9 +60,11 @@ detailed_placement
 global_route -end_incremental -congestion_report_file $reports/9_congestion_repair_timing.rpt
 
 # Repair antennas on the global routes
-# Diodes go in with a 30% margin on the ratio, since detailed routes
-# come out longer than their guides.
-repair_antennas sg13g2_antennanp -iterations 5 -ratio_margin 30
+# The tightened rule also covers detailed routes that come out longer
+# than their guides.
+tighten_antenna_rule
+repair_antennas sg13g2_antennanp -iterations 5
+restore_antenna_rule
 check_placement -verbose
 global_connect
 
@@ -80,20 +83,11 @@ save_stage 9_1_grt.odb
 
 # Route in detail
 set drc_report $reports/9_route_drc.rpt
-proc route_detail {drc_report} {
-  file delete -force $drc_report
-  detailed_route -output_drc $drc_report -verbose 1
-}
-route_detail $drc_report
+file delete -force $drc_report
+detailed_route -output_drc $drc_report -verbose 1
 
 # Repair the antennas that detailed routing made
-# Each round reroutes the nets that got a diode.
-for {set round 1} {$round <= 3 && [check_antennas] > 0} {incr round} {
-  puts "antenna repair round $round"
-  repair_antennas sg13g2_antennanp
-  global_connect
-  route_detail $drc_report
-}
+repair_routed_antennas $drc_report
 check_antennas -report_file $reports/9_route_antennas.txt
 
 # Count the router's violations
