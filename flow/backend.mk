@@ -14,8 +14,9 @@ KEY_INPUTS_eco_3 := eco_2 $(FLOW_DIR)/eco_3.tcl $(FLOW_DIR)/eco_electrical.tcl $
 ECO_SETUP := $(FLOW_DIR)/eco_setup.tcl $(FLOW_DIR)/eco_electrical.tcl $(ECO_ROUND)
 KEY_INPUTS_eco_4 := eco_3 $(FLOW_DIR)/eco_4.tcl $(ECO_SETUP)
 KEY_INPUTS_eco_5 := eco_4 $(FLOW_DIR)/eco_5.tcl $(ECO_SETUP)
-KEY_INPUTS_gds := eco_5 $(PROJECT)/scripts/seal_fill_gds.py
-BACKEND_STAGES := cts test_hold route finish eco_1 eco_2 eco_3 eco_4 eco_5 gds
+KEY_INPUTS_eco_6 := eco_5 $(FLOW_DIR)/eco_6.tcl $(FLOW_DIR)/eco_antenna_gates.tcl $(ECO_ROUND)
+KEY_INPUTS_gds := eco_6 $(PROJECT)/scripts/seal_fill_gds.py
+BACKEND_STAGES := cts test_hold route finish eco_1 eco_2 eco_3 eco_4 eco_5 eco_6 gds
 STAGES += $(BACKEND_STAGES)
 $(foreach stage,$(BACKEND_STAGES),$(eval $(call stage_key,$(stage))))
 
@@ -23,8 +24,9 @@ $(foreach stage,$(BACKEND_STAGES),$(eval $(call stage_key,$(stage))))
 # Two timing rounds come first, then a slew and capacitance round and
 # two rounds that repair setup as well. Each later round mends what the
 # routing of the one before it moved or lengthened. Each round ends with
-# an antenna repair of every net, and the last round's database is the
-# final one that sign-off reads.
+# an antenna repair of every net. The last round enlarges the gates that
+# are still over the antenna rule, and its database is the final one that
+# sign-off reads.
 $(eval $(call stage_rule,cts,8_cts.odb,7_place.odb))
 $(eval $(call stage_rule,test_hold,8_test_hold.odb,8_cts.odb))
 $(eval $(call stage_rule,route,9_route.odb,8_test_hold.odb))
@@ -33,13 +35,14 @@ $(eval $(call stage_rule,eco_1,11_eco.odb,10_finish.odb))
 $(eval $(call stage_rule,eco_2,12_eco.odb,11_eco.odb))
 $(eval $(call stage_rule,eco_3,13_eco.odb,12_eco.odb))
 $(eval $(call stage_rule,eco_4,14_eco.odb,13_eco.odb))
-$(eval $(call stage_rule,eco_5,final.odb,14_eco.odb))
+$(eval $(call stage_rule,eco_5,15_eco.odb,14_eco.odb))
+$(eval $(call stage_rule,eco_6,final.odb,15_eco.odb))
 $(BUILD)/final.def $(BUILD)/final.v: $(BUILD)/final.odb
 
 # Pin the back end's thread count
 # Detailed routing and repair repeat exactly only at one thread count.
 BACKEND_THREADS := 10
-$(foreach odb,8_cts 8_test_hold 9_route 10_finish 11_eco 12_eco 13_eco 14_eco final,\
+$(foreach odb,8_cts 8_test_hold 9_route 10_finish 11_eco 12_eco 13_eco 14_eco 15_eco final,\
   $(eval $(BUILD)/$(odb).odb: private THREADS := $(BACKEND_THREADS)))
 
 # Views that the GDS is streamed from
@@ -62,7 +65,7 @@ $(BUILD)/final.gds: $(BUILD)/keys/gds.key | $(BUILD)/final.odb
 	/usr/bin/time -f "gds: %e s, %M kB" $(SEAL_FILL_GDS) --def $(BUILD)/final.def --out $@ \
 	  2>&1 | tee $(BUILD)/logs/final_gds.log
 
-.PHONY: cts test_hold route finish eco_1 eco_2 eco_3 eco_4 eco_5 eco gds clock-slew pictures
+.PHONY: cts test_hold route finish eco_1 eco_2 eco_3 eco_4 eco_5 eco_6 eco gds clock-slew pictures
 cts: $(BUILD)/8_cts.odb
 test_hold: $(BUILD)/8_test_hold.odb
 route: $(BUILD)/9_route.odb
@@ -71,7 +74,8 @@ eco_1: $(BUILD)/11_eco.odb
 eco_2: $(BUILD)/12_eco.odb
 eco_3: $(BUILD)/13_eco.odb
 eco_4: $(BUILD)/14_eco.odb
-eco_5 eco: $(BUILD)/final.odb
+eco_5: $(BUILD)/15_eco.odb
+eco_6 eco: $(BUILD)/final.odb
 gds: $(BUILD)/final.gds
 
 # Clock slew on the final layout, every mode and corner

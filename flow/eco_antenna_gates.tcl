@@ -1,0 +1,82 @@
+# Antenna repair by gate size
+
+# List the gate pins over the kit's rule
+# Each violated ratio in the report follows the line with its value.
+set antenna_report $reports/${eco_output}_antennas_in.txt
+check_antennas -report_file $antenna_report
+set gate_excess {}
+set pin_name ""
+set ratio 0
+set handle [open $antenna_report]
+foreach line [split [read $handle] "\n"] {
+  if {[regexp {^\s*Pin:\s+(\S+)} $line -> pin_name]} {
+    continue
+  }
+  if {[regexp {area ratio:\s+([0-9.]+)} $line -> ratio]} {
+    continue
+  }
+  if {[regexp {Required ratio:\s+([0-9.]+).*\(VIOLATED\)} $line -> required]} {
+    if {$pin_name eq "" || $required <= 0} {
+      utl::error FLW 43 "cannot read the violation before '$line' in $antenna_report"
+    }
+    set excess [expr {$ratio / $required}]
+    if {![dict exists $gate_excess $pin_name] || [dict get $gate_excess $pin_name] < $excess} {
+      dict set gate_excess $pin_name $excess
+    }
+  }
+}
+close $handle
+puts "antenna gates over the kit's rule: [dict size $gate_excess]"
+
+# Read the input gate areas of the standard cells
+set gate_area {}
+set handle [open $platform_dir/lef/sg13g2_stdcell.lef]
+foreach line [split [read $handle] "\n"] {
+  if {[regexp {^MACRO\s+(\S+)} $line -> macro_name]} {
+    continue
+  }
+  if {[regexp {^\s*PIN\s+(\S+)} $line -> lef_pin]} {
+    continue
+  }
+  if {[regexp {ANTENNAGATEAREA\s+([0-9.]+)} $line -> area]} {
+    dict set gate_area $macro_name/$lef_pin $area
+  }
+}
+close $handle
+
+# Resize each gate's cell to the smallest twin that brings it to 80% of the rule
+# The larger input gate divides the same metal area. A macro pin or a
+# cell without such a twin is reported and left, and sign-off's antenna
+# check then fails on it.
+set resized 0
+dict for {pin_name excess} $gate_excess {
+  regexp {^(.*)/([^/]+)$} $pin_name -> inst_name term_name
+  set inst [$block findInst $inst_name]
+  if {$inst eq "NULL"} {
+    utl::error FLW 44 "no cell $inst_name for antenna pin $pin_name"
+  }
+  set master_name [[$inst getMaster] getName]
+  set choice ""
+  if {[regexp {^(.*)_([0-9]+)$} $master_name -> family drive] && [dict exists $gate_area $master_name/$term_name]} {
+    set needed [expr {[dict get $gate_area $master_name/$term_name] * $excess / 0.8}]
+    foreach size {2 4 8 16} {
+      set name ${family}_$size
+      if {$size <= $drive || ![dict exists $gate_area $name/$term_name] ||
+          [lsearch -glob $eco_dont_use $name] >= 0} {
+        continue
+      }
+      if {[dict get $gate_area $name/$term_name] >= $needed} {
+        set choice $name
+        break
+      }
+    }
+  }
+  if {$choice eq ""} {
+    puts "  $pin_name ($master_name): [format %.2f $excess] times the rule, no larger twin"
+    continue
+  }
+  $inst swapMaster [[ord::get_db] findMaster $choice]
+  puts "  $pin_name: [format %.2f $excess] times the rule, $master_name to $choice"
+  incr resized
+}
+puts "antenna repair by gate size: $resized cells"
