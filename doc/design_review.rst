@@ -191,9 +191,10 @@ Results on the routed layout
 
 The review items that name a timing, clock or layout check were read on
 r12's layout, in the full sign-off run recorded in ``runs/r12.rst``.
-Every item below passed there. The final layout, r13, adds three antenna
-diodes to it and passed the same items, with slack within 2 ps of r12's
-(``runs/signoff.csv``, ``runs/r13.rst``).
+Every item below passed there, and the figures below are r12's. The
+final layout, e14, is a rebuild of the final flow from an empty build
+folder. It passed the same items, with setup at +0.148 ns and hold at
++0.060 ns (``runs/signoff.csv``, ``runs/e14.rst``).
 
 .. list-table::
    :header-rows: 1

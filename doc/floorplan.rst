@@ -235,15 +235,15 @@ The later stages each read the previous database and write their own:
    * - ``make route``
      - ``9_route.odb``
      - routes globally, repairs on the global routes, repairs antennas,
-       and routes in detail
+       routes in detail and repairs antennas again on the detailed routes
    * - ``make finish``
      - ``10_finish.odb``
      - places fill cells and metal fill and extracts parasitics
    * - ``make eco_1``
      - ``11_eco.odb``
      - repairs the last setup, hold, slew and capacitance misses on the
-       extracted parasitics, routes the changed nets, fills again and
-       extracts
+       extracted parasitics, routes the changed nets, repairs antennas on
+       every net, fills again and extracts
    * - ``make eco_2``
      - ``12_eco.odb``
      - repeats the round on the first round's extraction, because the
@@ -263,8 +263,9 @@ The later stages each read the previous database and write their own:
      - repeats ``eco_4`` on its extraction
    * - ``make eco``
      - ``final.odb``
-     - puts an antenna diode beside each gate pin that the stricter
-       antenna deck listed on r12's layout, and routes those nets again
+     - swaps each cell whose input the router's check still finds over
+       the kit's antenna rule for a twin with a larger input gate, and
+       routes its nets again
    * - ``make gds``
      - ``final.gds``
      - streams the layout with the kit's seal ring and Activ, GatPoly and
@@ -292,27 +293,54 @@ drives a long net and has no stronger twin. Two more rounds therefore
 repair setup with buffers as well as slew and capacitance, each on the
 extraction of the round before.
 
-The router's antenna check and the kit's antenna deck both count a
-driver's diffusion as protection even where only a higher metal joins it
-to the gate. A stricter copy of the deck gives that diffusion credit only
-from the layer on which it is joined (``make antenna-strict``). On r12's
-GDS it found three gates over the ratio of 200: two SRAM BIST address
-inputs (239.4 and 200.5), each on a net of 600 to 860 um that one buffer
-drives to two macros, and a buffer input on a 330 um net (200.2). Each of
-these nets reaches its gate on Metal2 to Metal4 and joins its driver only
-on Metal5. The last ECO round puts a diode at each of these three pins.
-The list is by name, so a change that moves the routing calls for the
-stricter deck again and a new list. A rebuild from an empty build folder
-(e13) already routes differently, and two of its gates, on other SRAM
-inputs, were over the ratio (run record r13).
+OpenROAD's antenna check takes the kit's cumulative ratio of 200 for
+every metal from the technology LEF, but it leaves out the metal inside
+an SRAM behind each pin, which the SRAM's LEF gives as
+``ANTENNAPARTIALMETALAREA``. At a BIST address input that metal adds up
+to 71 to the ratio. On e13's final layout the check read 191.7 at an
+``A_ADDR`` input and 156.6 at an ``A_BIST_ADDR`` input, each on a long
+Metal2 or Metal3 run that joins its driver only on a higher metal, where
+the stricter deck below read 237.3 and 225.9. The ``-ratio_margin``
+option of ``repair_antennas`` scales only the partial ratios, which the
+kit leaves unset, so it changes nothing in this kit. The flow therefore
+cuts every metal's cumulative ratio to 60% of the kit's (120) for the
+length of each antenna repair (``flow/antenna.tcl``): on the global
+routes and then the detailed routes of the routing stage, and on every
+net at the end of each ECO round. The kit's ratio is put back before a
+database is written. An SRAM input then stays under about 191 once its
+own metal is counted. On e13's final database the tightened check found
+247 nets, and one repair put 679 diodes on them (a trial on that
+database, not a flow run).
+
+A diode helps only where it joins the gate's net on the metal that breaks
+the rule. Where no site beside the gate is free, the repair places its
+diode some way off, the router joins it on a higher metal, and every
+round adds one more. On e14 one ``buf_1`` input (``fanout6750/A``) kept
+a Metal2 ratio of 254 through every repair round from routing to
+``eco_5``, and had 15 diodes on its net, all joined on Metal3. The last round (``flow/eco_6.tcl``)
+therefore reads the router's check at the kit's rule and swaps each such
+cell for the smallest twin of its family whose input gate brings the
+ratio to 80% of the rule (``buf_1`` to ``buf_4`` there). A macro pin or
+a cell without such a twin is reported and left, and sign-off's antenna
+check then fails on it.
+
+The kit's antenna deck counts a driver's diffusion as protection on every
+metal, even where only a higher metal joins it to the gate. A stricter
+copy of the deck gives that credit only from the layer on which it is
+joined (``make antenna-strict``), which is how OpenROAD's check counts
+it. On e14, the rebuild from an empty build folder, the stricter deck
+found one gate over 200 after ``eco_5`` (the ``fanout6750`` input, 254.7)
+and none on the final GDS (run record e14). Every SRAM input was under
+200 in both runs.
 
 The back end runs at 10 threads (``BACKEND_THREADS`` in
 ``flow/backend.mk``), because detailed routing and repair repeat exactly
 only at one thread count. Even so, a rebuild does not always repeat. The
 rebuild e13 matched r12 through placement, but its tree stage, which ran
 while another run's sign-off kept 12 jobs busy on the machine, placed one
-repeater 37 um apart and added one cell (run record r13). ``make pictures`` draws the routed layout and a
-congestion map of the final placement into ``build/coswig``.
+repeater 37 um apart and added one cell (run record r13). ``make
+pictures`` draws the routed layout and a congestion map of the final
+placement into ``build/coswig``.
 
 Checks
 ------

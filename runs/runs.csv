@@ -23,3 +23,5 @@ r12-release,2026-12-25,"release bars on r12 (routing top_layer fails, since noth
 r13,2026-12-25,"sign-off (r12's stages by key, antenna round eco_6 added; only routing top_layer open; stricter antenna deck clean)",+0.191 (func slow),0,+0.063 (fast),0,0 (DRC clean; LVS clean),793455 um2 cells (53.4%)
 r13-release,2026-12-25,"release bars on r13 (routing top_layer fails, since nothing may be open; record 20 of 20)",+0.191 (func slow),0,+0.063 (fast),0,0 (DRC clean; LVS clean),793455 um2 cells (53.4%)
 e13,2026-12-25,"sign-off of a rebuild from an empty build/ at 2fbe7bc (only routing top_layer open; stricter antenna deck fails on 2 gates, 237.3 and 225.9)",+0.216 (func slow),0,+0.048 (fast),0,0 (DRC clean; LVS clean),793060 um2 cells (53.4%)
+e14a,2026-12-25,"eco_5 of a rebuild from an empty build/ at f956c01, antenna repair at a tightened ratio (sign-off stopped: router check and stricter deck both find fanout6750/A at 254)",,,,0,0 routing violations,
+e14,2026-12-25,"sign-off of the rebuild, eco_5 again and eco_6 at 40af220 (only routing top_layer open; stricter antenna deck clean)",+0.148 (func slow),0,+0.060 (fast),0,0 (DRC clean; LVS clean),801070 um2 cells (53.7%)
