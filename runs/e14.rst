@@ -202,5 +202,8 @@ antenna-strict`` on the final GDS beside the sign-off command, so ``make
 signoff`` found its pass mark up to date. ``make views`` wrote 25 files,
 each read back. The whole ``make`` at ``40af220`` took 107 minutes.
 
-Not run: ``make bad-inputs`` on this build, the release bars, and a
-single ``make signoff`` call at the final commit from an empty folder.
+``make bad-inputs`` then ran on e14's build folder, and all eight checks
+failed on their bad inputs (10 minutes beside other runs).
+
+Not run: a single ``make signoff`` call at the final commit from an empty
+folder.

@@ -74,7 +74,8 @@ release 1.0 is not a signed-off release, for that one item alone. The
 same bars on r12's layout had given the same verdict (`runs/r12.rst`).
 
 e14, the later rebuild of the final flow from an empty `build/`, has not
-been through the release bars. `runs/signoff.csv` now holds e14's
+been through the release bars. A release run on it was started and
+stopped after ten minutes, since its DRC alone takes over an hour. `runs/signoff.csv` now holds e14's
 figures, so the bars' `record` item would compare r13's layout against
 e14's figures (setup +0.148 ns against r13's +0.191 ns) if they ran on
 r13 again. A new release would take e14's layout.
