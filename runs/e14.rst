@@ -207,3 +207,9 @@ failed on their bad inputs (10 minutes beside other runs).
 
 Not run: a single ``make signoff`` call at the final commit from an empty
 folder.
+
+A weakness of the new round: ``flow/eco_antenna_gates.tcl`` does not
+compare the number of pins that it read from the report with the count
+that ``check_antennas`` returns. A change of the report's format would
+leave the round doing nothing, and only sign-off's antenna check would
+then show the gate.
