@@ -1,31 +1,13 @@
 # Antenna repair by gate size
 
 # List the gate pins over the kit's rule
-# Each violated ratio in the report follows the line with its value.
+# The report is copied, since each later check_antennas call writes to the
+# same file.
+source $::env(FLOW_DIR)/antenna_report.tcl
 set antenna_report $reports/${eco_output}_antennas_in.txt
-check_antennas -report_file $antenna_report
-set gate_excess {}
-set pin_name ""
-set ratio 0
-set handle [open $antenna_report]
-foreach line [split [read $handle] "\n"] {
-  if {[regexp {^\s*Pin:\s+(\S+)} $line -> pin_name]} {
-    continue
-  }
-  if {[regexp {area ratio:\s+([0-9.]+)} $line -> ratio]} {
-    continue
-  }
-  if {[regexp {Required ratio:\s+([0-9.]+).*\(VIOLATED\)} $line -> required]} {
-    if {$pin_name eq "" || $required <= 0} {
-      utl::error FLW 43 "cannot read the violation before '$line' in $antenna_report"
-    }
-    set excess [expr {$ratio / $required}]
-    if {![dict exists $gate_excess $pin_name] || [dict get $gate_excess $pin_name] < $excess} {
-      dict set gate_excess $pin_name $excess
-    }
-  }
-}
-close $handle
+set violated_nets [check_antennas -report_file $antenna_report]
+file copy -force $antenna_report $reports/${eco_output}_antennas_gates.txt
+set gate_excess [read_antenna_gates $antenna_report $violated_nets]
 puts "antenna gates over the kit's rule: [dict size $gate_excess]"
 
 # Read the input gate areas of the standard cells

@@ -167,6 +167,12 @@ def main():
                                           "--top", "antenna_late_diode", "--work", os.path.join(args.work, "antenna")],
                        expect="Ant.b_Metal2"))
 
+    # Read an antenna report whose violations are reworded
+    environment = dict(os.environ, BAD_REPORT=os.path.join(args.work, "antenna_report_reworded.txt"))
+    results.append(run("antenna-report", ["openroad", "-exit", "-no_init", "-threads", "1",
+                                          "tests/cases/antenna_report_reworded.tcl"],
+                       environment, expect="FLW-0045"))
+
     missed = results.count(False)
     print(f"bad-inputs: {len(results) - missed} of {len(results)} checks failed on their bad input")
     sys.exit(1 if missed else 0)
