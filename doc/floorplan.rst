@@ -322,7 +322,11 @@ therefore reads the router's check at the kit's rule and swaps each such
 cell for the smallest twin of its family whose input gate brings the
 ratio to 80% of the rule (``buf_1`` to ``buf_4`` there). A macro pin or
 a cell without such a twin is reported and left, and sign-off's antenna
-check then fails on it.
+check then fails on it. The round stops (``FLW-0045``) unless the nets
+that it reads from the report match the count that ``check_antennas``
+returns, so that a reworded report can't leave it with nothing to do;
+``make bad-inputs`` shows that stop on e14's report with each
+``(VIOLATED)`` reworded.
 
 The kit's antenna deck counts a driver's diffusion as protection on every
 metal, even where only a higher metal joins it to the gate. A stricter
