@@ -192,9 +192,10 @@ Results on the routed layout
 The review items that name a timing, clock or layout check were read on
 r12's layout, in the full sign-off run recorded in ``runs/r12.rst``.
 Every item below passed there, and the figures below are r12's. The
-final layout, e14, is a rebuild of the final flow from an empty build
-folder. It passed the same items, with setup at +0.148 ns and hold at
-+0.060 ns (``runs/signoff.csv``, ``runs/e14.rst``).
+final layout, e15b, is a rebuild of the final flow from an empty build
+folder whose last ECO round ran again with a hold repair. It passed the
+same items, with setup at +0.116 ns and hold at +0.064 ns
+(``runs/signoff.csv``, ``runs/e15.rst``).
 
 .. list-table::
    :header-rows: 1

@@ -263,9 +263,10 @@ The later stages each read the previous database and write their own:
      - repeats ``eco_4`` on its extraction
    * - ``make eco``
      - ``final.odb``
-     - swaps each cell whose input the router's check still finds over
-       the kit's antenna rule for a twin with a larger input gate, and
-       routes its nets again
+     - gives each fast-corner endpoint under 0.03 ns of hold delay cells
+       at its pin, swaps each cell whose input the router's check still
+       finds over the kit's antenna rule for a twin with a larger input
+       gate, and routes the changed nets again
    * - ``make gds``
      - ``final.gds``
      - streams the layout with the kit's seal ring and Activ, GatPoly and
@@ -292,6 +293,18 @@ to +0.085 ns came out at -0.150 ns once routed, because its ``xnor2_1``
 drives a long net and has no stronger twin. Two more rounds therefore
 repair setup with buffers as well as slew and capacitance, each on the
 extraction of the round before.
+
+Only the first two rounds repaired hold, and the sizing rounds after them
+can take it away. On e15 the slew and capacitance round took one SRAM
+address path from +0.07 ns to -0.012 ns at the fast corner, and sign-off
+failed on it (run record e15). The last round therefore starts with a
+hold repair (``flow/eco_hold.tcl``): each fast-corner endpoint under
+0.03 ns gets up to four delay cells at its pin, each read on the
+extracted parasitics, unless the pin has less than 0.5 ns of setup at the
+slow corner. ``repair_timing -hold`` can't do this in an ECO session: on
+e15's database it tried a move, took it back, and then read the path at
++0.053 ns with no cell changed, since the nets that it had touched had
+lost their extracted parasitics.
 
 OpenROAD's antenna check takes the kit's cumulative ratio of 200 for
 every metal from the technology LEF, but it leaves out the metal inside

@@ -309,7 +309,7 @@ modes with their SDC on the netlist and SPEF.
 What is not signed off
 ----------------------
 
-The full sign-off of e14 passed every check in all four modes, DRC and
+The full sign-off of e15b passed every check in all four modes, DRC and
 LVS included, but one item, so the chip is not signed off in full.
 
 .. list-table::
@@ -326,9 +326,9 @@ LVS included, but one item, so the chip is not signed off in full.
 
 For ``top_layer`` the project's own layer check (``make signal-layers``)
 stands in. It requires every signal and clock net on Metal1 to Metal5,
-except the links from the I/O cells to the bond pads, and passed on e14
+except the links from the I/O cells to the bond pads, and passed on e15b
 with 53 such links. The kit's antenna deck, made stricter so that a
 diode protects a gate only from the layer on which it is joined, finds
-no gate over the ratio of 200 in e14's GDS (``make antenna-strict``).
+no gate over the ratio of 200 in e15b's GDS (``make antenna-strict``).
 The power and drop figures are estimates. No ATPG pattern set exists, as
 the *Coswig-DSP test description* explains.
