@@ -184,10 +184,16 @@ listed position), ``xcheck`` (5,039 samples, none unknown), ``em``
 ``signal-layers`` (53 pad links, no other shape above Metal5) and
 ``pinout-check``. ``make views`` wrote 25 files, each read back.
 
+``make bad-inputs`` then ran on e15b's build folder, and all nine checks
+failed on their bad inputs (286 s). The ninth is new: the gate-size
+antenna round's report reader stops with ``FLW-0045`` on e14's antenna
+report with each ``(VIOLATED)`` reworded, after reading the report as
+written to its one gate (``tests/cases/antenna_report_reworded.tcl``).
+This closes the weakness listed in run record e14.
+
 Not run
 -------
 
 - A single ``make signoff`` call from an empty folder at ``6b24e44``. One
   was started (run e16) at the same time as e15b and had not finished
   when this record was written.
-- ``make bad-inputs`` on e15b's build folder.
