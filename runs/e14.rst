@@ -212,4 +212,5 @@ A weakness of the new round: ``flow/eco_antenna_gates.tcl`` does not
 compare the number of pins that it read from the report with the count
 that ``check_antennas`` returns. A change of the report's format would
 leave the round doing nothing, and only sign-off's antenna check would
-then show the gate.
+then show the gate. Commit ``2506546`` added that comparison
+(``FLW-0045``); run record e15 shows it failing on a reworded report.
