@@ -191,6 +191,26 @@ report with each ``(VIOLATED)`` reworded, after reading the report as
 written to its one gate (``tests/cases/antenna_report_reworded.tcl``).
 This closes the weakness listed in run record e14.
 
+Release bars
+------------
+
+``signoff run signoff/coswig.toml --release --out build/signoff-release``
+ran on e15b's database and GDS in the same clone, with e15b's
+``runs/signoff.csv`` (2,120 s):
+
+.. code-block:: text
+
+   FAIL  routing      5 of 6 items passed, 800 s
+   PASS  drc          3 of 3 items passed, 1994 s
+   PASS  lvs          25 of 25 items passed, 2109 s
+   PASS  record       20 of 20 items passed, 0 s
+   SIGNOFF FAIL coswig (not signed off): 29 passed; failed: routing; not applicable: frozen, rebuilt, levels, faults
+
+Under the release bars the open ``tool:`` row fails, and nothing else
+did. The release's DRC ran the kit's main deck and density, not its extra
+rules ("this is a release of over 10,000 cells"); the sign-off run above
+ran them and passed.
+
 Not run
 -------
 

@@ -25,7 +25,7 @@ pad ring can pass it, and it stands in `signoff/pending` as a fault of the
 command, with `make signal-layers` checking the signal layers in its
 place. Every own check passes, the stricter antenna check included. Only
 SIGNOFF PASS is a full sign-off, and the release bars fail while any row
-stands (see *Release 1.0*).
+stands (see *Releases*).
 
 ## Targets and results
 
@@ -57,29 +57,29 @@ commit `6b24e44` (`runs/signoff.csv`, `runs/e15.rst`).
 | signal routing layers | Metal1 to Metal5 | every signal and clock net on Metal5 and below, but the 53 bond pad links on TopMetal2 | e15b final layout, `make signal-layers` |
 | die | west pad row by 53% utilization | 1,977 x 3,046 um | frozen at r07 |
 
-## Release 1.0
+## Releases
 
-Release 1.0 is the layout of run r13, flow commit `2fbe7bc`, with the RTL
-frozen at `23bc802`. Its sign-off figures were recorded in commit
-`690092e`. r13 ran `make signoff SIGNOFF_ARGS=--record` on the databases
-of run r12, which had been built by `make signoff` in a fresh clone with
-an empty `build/` (flow commit `0d8d160`). Every stage up to the fourth
-ECO round kept its key, and the last two ECO rounds and the GDS ran
-again. `signoff run signoff/coswig.toml --release` then applied the
-release bars to r13's database and GDS, in a clone at `690092e`.
+Release 1.1 is the layout of run e15b, flow commit `6b24e44`, with the
+RTL frozen at `23bc802`. Its sign-off figures were recorded in commit
+`d448c4e`. e15b ran `make signoff SIGNOFF_ARGS=--record` on the build
+folder of run e15, one `make signoff` call in a fresh clone with an empty
+`build/` at `2506546`: `eco_6`, the GDS and everything after it ran
+again, every earlier stage kept its key (`runs/e15.rst`). `signoff run
+signoff/coswig.toml --release` then applied the release bars to e15b's
+database and GDS, in the same clone, with e15b's `runs/signoff.csv`
+(2,120 s).
 
 The release bars ended `SIGNOFF FAIL coswig (not signed off): 29 passed;
 failed: routing`. Under the release bars an open item fails, and the
 `tool:` row of `top_layer` is the only one. Every other check passed,
 `record` included (20 of 20 figures within 2% of `runs/signoff.csv`), so
-release 1.0 is not a signed-off release, for that one item alone. The
-same bars on r12's layout had given the same verdict (`runs/r12.rst`).
+release 1.1 is not a signed-off release, for that one item alone. At
+release size the command's DRC ran the kit's main deck and density, and
+not its extra rules, which the full sign-off run of e15b ran and passed.
 
-The later layouts e14 and e15b have not been through the release bars.
-`runs/signoff.csv` now holds e15b's figures, so the bars' `record` item
-would compare r13's layout against e15b's figures (setup +0.116 ns
-against r13's +0.191 ns) if they ran on r13 again. A new release would
-take e15b's layout.
+Release 1.0 was the layout of run r13 (flow commit `2fbe7bc`, figures
+recorded in `690092e`), under the same verdict (`runs/r13.rst`). Release
+1.1 takes its place.
 
 What is signed off is every check of the command in the four modes `func`,
 `bist`, `shift` and `capture` at the slow, typical and fast corners: the
@@ -88,26 +88,26 @@ timing, slew and capacitance, clocks, placement, the power grid, IR drop,
 the command's antenna check, DRC and LVS. What is not is the `routing`
 check's `top_layer` item, a fault of the command for a chip with a pad
 ring. The project's `make signal-layers` stands in for it and passes. The
-project's stricter antenna check (`make antenna-strict`) passes on r13's,
-e14's and e15b's GDS.
+project's stricter antenna check (`make antenna-strict`) passes on e15b's
+GDS.
 
-Figures of the release run:
+Figures of the release run of release 1.1:
 
 | figure | release run |
 |---|---|
-| setup at the slow corner, `func` and `bist` | +0.191 ns |
-| setup at the slow corner, `shift` and `capture` | +0.835 ns and +0.480 ns |
-| hold, worst (fast corner) | +0.063 ns |
-| endpoints timed, and under an exception | 58,902 and 6,220 |
+| setup at the slow corner, `func` and `bist` | +0.116 ns |
+| setup at the slow corner, `shift` and `capture` | +0.881 ns and +0.881 ns |
+| hold, worst (fast corner) | +0.064 ns |
+| endpoints timed, and under an exception | 58,932 and 6,280 |
 | slew, capacitance and fanout | 37 of 37 items pass |
-| clock pins, worst slew at typical | 118.3 ps |
-| `adc_clk` port registers from their mean, slow | 0.226 ns (limit 0.6) |
-| cells after synthesis, placed cell area | 50,593; 793,455 um2 |
-| utilization | 53.4% |
+| clock pins, worst slew at typical | 102.0 ps |
+| `adc_clk` port registers from their mean, slow | 0.206 ns (limit 0.6) |
+| cells after synthesis, placed cell area | 50,593; 801,883 um2 |
+| utilization | 53.7% |
 | die and core | 6,021,942 um2 (1,977 x 3,046 um); 2,763,654 um2 |
-| signal wire | 2,939,557 um |
-| power at typical (estimate) | 57.8 mW |
-| static IR drop (estimate) | 0.78% on VDD, 0.50% on VSS |
+| signal wire | 2,986,821 um |
+| power at typical (estimate) | 58.0 mW |
+| static IR drop (estimate) | 0.85% on VDD, 0.50% on VSS |
 | DRC, LVS | 3 of 3 and 25 of 25 items pass |
 | bench figures | transform 5,205 cycles, latency 6,095, spread 1, dropped 0, BIST 5,136 |
 | coverage, mutants | 99.7% of lines and 98.8% of branches; 30 of 30 and 20 of 20 caught |
