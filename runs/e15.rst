@@ -214,6 +214,6 @@ ran them and passed.
 Not run
 -------
 
-- A single ``make signoff`` call from an empty folder at ``6b24e44``. One
-  was started (run e16) at the same time as e15b and had not finished
-  when this record was written.
+- A single ``make signoff`` call from an empty folder at ``6b24e44``
+  was not part of this run. Run e16, started at the same time as e15b,
+  is that call (run record e16).

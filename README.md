@@ -15,12 +15,10 @@ ring.
 **Status: SIGNOFF OPEN, not signed off in full.** The frozen RTL (commit
 `23bc802`, see the *RTL freeze* section of the specification) is routed,
 filled and streamed with a seal ring on a die of 1,977 x 3,046 um. Run
-e15 rebuilt it in one `make signoff` call from an empty `build/` in a
-fresh clone (commit `2506546`) and failed sign-off on one hold path
-(-0.012 ns); run e15b repeated its last ECO round with a hold repair
-(commit `6b24e44`) and ended SIGNOFF OPEN: every check passes in all four
-modes, DRC and LVS included, except the `routing` check's `top_layer`
-item. That item counts the bond-pad ports on TopMetal2, so no chip with a
+e16 built it in one `make signoff` call from an empty `build/` in a fresh
+clone at the final flow commit `6b24e44`, and ended SIGNOFF OPEN: every
+check passes in all four modes, DRC and LVS included, except the
+`routing` check's `top_layer` item. That item counts the bond-pad ports on TopMetal2, so no chip with a
 pad ring can pass it, and it stands in `signoff/pending` as a fault of the
 command, with `make signal-layers` checking the signal layers in its
 place. Every own check passes, the stricter antenna check included. Only
@@ -30,31 +28,34 @@ stands (see *Releases*).
 ## Targets and results
 
 Bench figures are from the RTL and the final netlist. Layout and timing
-figures are from the full sign-off run on the final e15b layout, flow
-commit `6b24e44` (`runs/signoff.csv`, `runs/e15.rst`).
+figures are from the full sign-off run of e16, one `make signoff` call
+from an empty `build/` at flow commit `6b24e44` (`runs/signoff.csv`,
+`runs/e16.rst`). Its databases and figures are equal to those of e15b
+(`runs/e15.rst`), whose sign-off recorded `runs/signoff.csv`; e16's call
+recorded the same file.
 
 | target | limit | result | run |
 |---|---|---|---|
-| core clock, setup at the slow corner | 8.695 ns (115 MHz) | +0.116 ns in `func` and `bist` | e15b sign-off |
-| hold, every mode at every corner | 0 | +0.064 ns (fast corner) | e15b sign-off |
-| scan shift and capture at 20 MHz | 50 ns | setup +0.881 ns (`shift`), +0.881 ns (`capture`) | e15b sign-off |
-| slew, capacitance, fanout | Liberty and SDC limits | none over; clock pins at most 102.0 ps at typical (limit 150) | e15b sign-off |
+| core clock, setup at the slow corner | 8.695 ns (115 MHz) | +0.116 ns in `func` and `bist` | e16 sign-off |
+| hold, every mode at every corner | 0 | +0.064 ns (fast corner) | e16 sign-off |
+| scan shift and capture at 20 MHz | 50 ns | setup +0.881 ns (`shift`), +0.881 ns (`capture`) | e16 sign-off |
+| slew, capacitance, fanout | Liberty and SDC limits | none over; clock pins at most 102.0 ps at typical (limit 150) | e16 sign-off |
 | transform length | at most 5,300 cycles | 5,205 cycles | bench `workload` |
 | latency, last sample in to last byte out | at most 6,500 cycles | 6,095 cycles | bench `workload` |
 | latency spread | at most 1 cycle | 1 cycle | bench `workload` |
 | dropped sweeps at 20 kHz | 0 | 0 | bench `workload` |
 | BIST length | at most 6,000 cycles | 5,136 cycles | bench `bist` |
-| bench on the final netlist | every run | pass, 12 runs on each netlist, with the `test_mode` run and the SRAM pin rules | e15b sign-off (`gatesim`, 24 of 24) |
-| RTL coverage | 90% of lines and branches | 99.7% and 98.8% | e15b sign-off |
-| mutants caught | 85% of 30, 70% of 20 in control | 100% and 100% | e15b sign-off |
-| utilization of the final layout | 53% | 53.7% | e15b, `make utilization` |
-| scan chains | 4, lengths within 5% | 1,386 to 1,387 flops, shift passes bit for bit, every flop at its listed position | e15b final netlist, `make scan-sim` |
-| no output unknown after reset | four-state simulation | pass | e15b final netlist, `make xcheck` |
-| static IR drop | at most 3% per rail | 0.85% on VDD (10.2 mV), 0.50% on VSS, at 58.0 mW (estimates: typical corner, `workload` run) | e15b sign-off |
-| DC current density | technology LEF | worst 37.4% of the limit (VSS, Metal1) | e15b, `make em` |
-| DRC, LVS | clean | DRC clean with density and extra rules; LVS 25 of 25 items | e15b sign-off |
-| antenna ratio without credit for late diodes | 200 (kit rule Ant.b) | no gate over | e15b GDS, `make antenna-strict` |
-| signal routing layers | Metal1 to Metal5 | every signal and clock net on Metal5 and below, but the 53 bond pad links on TopMetal2 | e15b final layout, `make signal-layers` |
+| bench on the final netlist | every run | pass, 12 runs on each netlist, with the `test_mode` run and the SRAM pin rules | e16 sign-off (`gatesim`, 24 of 24) |
+| RTL coverage | 90% of lines and branches | 99.7% and 98.8% | e16 sign-off |
+| mutants caught | 85% of 30, 70% of 20 in control | 100% and 100% | e16 sign-off |
+| utilization of the final layout | 53% | 53.7% | e16, `make utilization` |
+| scan chains | 4, lengths within 5% | 1,386 to 1,387 flops, shift passes bit for bit, every flop at its listed position | e16 final netlist, `make scan-sim` |
+| no output unknown after reset | four-state simulation | pass | e16 final netlist, `make xcheck` |
+| static IR drop | at most 3% per rail | 0.85% on VDD (10.2 mV), 0.50% on VSS, at 58.0 mW (estimates: typical corner, `workload` run) | e16 sign-off |
+| DC current density | technology LEF | worst 37.4% of the limit (VSS, Metal1) | e16, `make em` |
+| DRC, LVS | clean | DRC clean with density and extra rules; LVS 25 of 25 items | e16 sign-off |
+| antenna ratio without credit for late diodes | 200 (kit rule Ant.b) | no gate over | e16 GDS, `make antenna-strict` |
+| signal routing layers | Metal1 to Metal5 | every signal and clock net on Metal5 and below, but the 53 bond pad links on TopMetal2 | e16 final layout, `make signal-layers` |
 | die | west pad row by 53% utilization | 1,977 x 3,046 um | frozen at r07 |
 
 ## Releases
@@ -76,6 +77,10 @@ failed: routing`. Under the release bars an open item fails, and the
 release 1.1 is not a signed-off release, for that one item alone. At
 release size the command's DRC ran the kit's main deck and density, and
 not its extra rules, which the full sign-off run of e15b ran and passed.
+
+e16, the later call from an empty `build/` at `6b24e44`, wrote the same
+final DEF and netlist as e15b (`runs/e16.rst`), so release 1.1 is also
+its layout; the release bars did not run on e16's own files.
 
 Release 1.0 was the layout of run r13 (flow commit `2fbe7bc`, figures
 recorded in `690092e`), under the same verdict (`runs/r13.rst`). Release
@@ -174,24 +179,22 @@ figure. In short:
   of the command. `make signal-layers` reads every wire, via and port pin
   of the final database and allows only the link from each I/O cell's pad
   pin to its own bond pad, one for each signal pad of the pinout (53 on
-  e15b).
-- The flow does not repeat exactly from an empty `build/`. A rebuild at
-  commit `2fbe7bc` (e13, run record r13) matched r12 through placement,
-  but its tree stage placed one repeater 37 um apart and added one cell,
-  and its routed layout differed from there on. The antenna repair is
+  e16).
+- The flow has not always repeated exactly from an empty `build/`. A
+  rebuild at commit `2fbe7bc` (e13, run record r13) matched r12 through
+  placement, but its tree stage placed one repeater 37 um apart and added
+  one cell, and its routed layout differed from there on. The antenna repair is
   therefore no longer a list of pins from one layout. Every repair runs
   against a cumulative ratio tightened to 60% of the kit's, because
   OpenROAD's check leaves out each SRAM's own metal behind its pins (up
   to 71 of the ratio of 200), and a last ECO round enlarges any gate that
   is still over the kit's rule (`runs/e14.rst`).
-- No single `make signoff` call at the final commit has run from an empty
-  folder to SIGNOFF OPEN. e15 was such a call at `2506546` and failed on
-  one hold path that the slew round had cut after the last hold repair;
-  e15b ran the last ECO round again with a hold repair, at `6b24e44`, in
-  the same build folder, so `eco_1` to `eco_5` of the final layout come
-  from e15 (their inputs are the same at both commits). A call from an
-  empty folder at `6b24e44` (e16) had not finished when this was written
-  (`runs/e15.rst`).
+- Exact repeats have been seen once, at ten threads: e16 (one call from
+  an empty folder at `6b24e44`) wrote the same DEF as e15 and e15b after
+  every stage from placement to `final`. The cause of the earlier
+  differences was not found. e15, one call at `2506546`, failed sign-off on one
+  hold path that the slew round had cut after the last hold repair; the
+  last round now repairs hold (`runs/e15.rst`).
 - The chip's timing models (`make views`) relate the result port to `clk`,
   not to the forwarded `res_clk`. Their clock-to-output arcs hold the
   latest delay only, as OpenROAD writes them, so they do not serve a hold
