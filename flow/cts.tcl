@@ -171,7 +171,16 @@ proc read_registers {macro} {
       }
     }
   }
-  return [lsort -unique $registers]
+
+  # Order the registers by name
+  # A plain sort orders the object handles, whose text holds memory
+  # addresses, so the branch that a macro is hung on changed with the
+  # memory layout of the run.
+  set by_name {}
+  foreach inst $registers {
+    dict set by_name [$inst getName] $inst
+  }
+  return [lmap name [lsort [dict keys $by_name]] {dict get $by_name $name}]
 }
 
 set clock_pins {A_CLK A_BIST_CLK}
