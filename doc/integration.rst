@@ -6,7 +6,8 @@ with a ring of 73 pads: 53 signal pads and 20 supply pads. The core runs
 from one 115 MHz clock pad, takes ADC data on a forwarded 50 MHz clock,
 is set up over SPI and sends one 16-byte result frame per sweep with a
 forwarded result clock. These notes give what you need to put the chip on
-a board or into a system, in the order in which you bring it up. The pad
+a board or into a system, in the order in which you bring it up. They
+describe release 1.1, the layout that runs e15b and e16 built. The pad
 order is in the *Coswig-DSP pinout*, the ports, registers and board
 budgets are in the *Coswig-DSP interface*, and test is described in the
 *Coswig-DSP test description*.
@@ -48,7 +49,7 @@ assume all six pads of each core net at the supply. The voltages are
 those of the timing corners (``slow_1p08V_125C``, ``typ_1p20V_25C`` and
 ``fast_1p32V_m40C``, with the pad views at 3.0, 3.3 and 3.6 V).
 
-On r12 the sign-off gave a static drop of 0.78% (9.4 mV) on ``VDD`` and
+The sign-off of e16 gave a static drop of 0.85% (10.2 mV) on ``VDD`` and
 0.50% on ``VSS`` against a limit of 3% per rail. These figures rest on the
 typical corner and the estimated power below, so they are estimates. The
 analysis leaves out the pads' own current and does not cover ``IOVDD``
@@ -158,8 +159,11 @@ forwarded to its pad. It runs only while a frame is sent. Byte 0 goes out
 on its first rising edge and each following byte on the next edge, so a
 frame spans eight ``res_clk`` periods (278 ns), while ``res_frame`` is
 high. Take ``res_data`` and ``res_frame`` on both edges of ``res_clk``.
-Each byte is launched 1.5 ``clk`` cycles ahead of its edge and is stable
-about 13.0 ns before and 4.3 ns after it at the chip.
+Each byte is launched 1.5 ``clk`` cycles ahead of its edge, so from the
+clock period alone it is stable about 13.0 ns before and 4.3 ns after it
+at the chip. In the sign-off of e16 (mode ``func``) these outputs met
+their board budget with at least 3.61 ns of setup slack (``res_data[0]``
+at the slow corner) and 2.35 ns of hold slack.
 
 A frame that BIST or a reset cuts short has fewer than 16 bytes under
 ``res_frame``, and you should discard it. The frame format is in the
@@ -167,8 +171,8 @@ Result frame section of the *Coswig-DSP interface*.
 
 Every frame leaves at most 6,500 ``clk`` cycles after its sweep's last
 sample, with the same latency for every sweep within one cycle. The
-``workload`` run of the r12 sign-off measured 6,095 cycles and a spread of
-one cycle.
+``workload`` bench run of the e16 sign-off measured 6,095 cycles and a
+spread of one cycle.
 
 Board timing
 ------------
@@ -182,9 +186,9 @@ its delay tables, which reach 15 pF. A load above 10 pF is outside the
 signed-off budgets. ``sweep_sync``, ``rst_n``, ``spi_cs_n`` and ``irq``
 are asynchronous, so the board needs no timing relation for them.
 
-On r12 every port budget was met at the slow, typical and fast corners
-in every mode. At the slow corner the clock reaches the ADC capture
-registers within 0.226 ns of its mean arrival there.
+In the sign-off of e16 every port budget was met at the slow, typical
+and fast corners in every mode. At the slow corner the clock reaches the
+ADC capture registers within 0.206 ns of its mean arrival there.
 
 Pads
 ----
@@ -224,7 +228,7 @@ Pads sections of the *Coswig-DSP floorplan*.
 Power
 -----
 
-The sign-off of r12 estimated 57.8 mW at the typical corner
+The sign-off of e16 estimated 57.95 mW at the typical corner
 (``typ_1p20V_25C``) in mode ``func``, with the switching activity of the
 ``workload`` run (ten sweeps at 20 kHz after a window load) and the
 parasitics of the typical extraction.
@@ -235,17 +239,17 @@ parasitics of the typical extraction.
    * - part
      - power (mW), estimate
    * - clock network
-     - 18.0
+     - 17.99
    * - registers
-     - 27.4
+     - 27.39
    * - logic
-     - 7.5
+     - 7.61
    * - SRAM macros
-     - 3.2
+     - 3.25
    * - pad cells
-     - 1.7
+     - 1.71
    * - total, of which 0.01 mW leakage
-     - 57.8
+     - 57.95
 
 These figures are estimates. They rest on the typical corner only, on the
 SRAMs' Liberty power, and on activity from a simulation without cell
@@ -296,21 +300,26 @@ The committed SDC files source the shared pieces in ``constraints/`` by
 paths from the project's root, so read them from inside ``sdc/committed``.
 The written ones are flat and stand alone. The Liberty models cover only
 the functional mode. Read them with propagated clocks, because with ideal
-clocks the timer takes the clock tree delay (about 3.5 ns on ``clk``) off
-their output arcs. Their output arcs hold the latest delay only, so they
+clocks the timer takes the clock tree delay off their output arcs. In the
+sign-off of e16 the clock reaches the result port's launch registers
+4.17 ns after the ``clk`` edge at the slow corner and 1.75 ns after it at
+the fast corner. Their output arcs hold the latest delay only, so they
 do not serve a hold check at the board. The models are written with the
 constraints' board drive, a ``sg13g2_buf_4`` at every input and clock
 pin, so each arc includes that buffer's delay and the pad delay at its
 edge rate. Drive them from an ideal source in a board model, or the
-driver is counted twice. On r12's layout, taking the drive out moved the
-fast corner's clock-to-output arcs about 0.12 ns earlier. Time the test
+driver is counted twice. On e16's layout, a fast-corner model written
+without that drive has every clock-to-output arc 0.117 ns earlier at
+every load, and the ``res_clk`` arc 0.174 ns earlier (``res_data[0]``
+rises 3.078 ns after ``clk`` against 3.195 ns, into 1 pF). Time the test
 modes with their SDC on the netlist and SPEF.
 
 What is not signed off
 ----------------------
 
-The full sign-off of e15b passed every check in all four modes, DRC and
-LVS included, but one item, so the chip is not signed off in full.
+The full sign-off runs of e15b and e16, on the same final layout, each
+passed every check in all four modes, DRC and LVS included, but one item,
+so the chip is not signed off in full.
 
 .. list-table::
    :header-rows: 1
@@ -327,8 +336,8 @@ LVS included, but one item, so the chip is not signed off in full.
 For ``top_layer`` the project's own layer check (``make signal-layers``)
 stands in. It requires every signal and clock net on Metal1 to Metal5,
 except the links from the I/O cells to the bond pads, and passed on e15b
-with 53 such links. The kit's antenna deck, made stricter so that a
-diode protects a gate only from the layer on which it is joined, finds
-no gate over the ratio of 200 in e15b's GDS (``make antenna-strict``).
-The power and drop figures are estimates. No ATPG pattern set exists, as
-the *Coswig-DSP test description* explains.
+and on e16 with 53 such links. The kit's antenna deck, made stricter so
+that a diode protects a gate only from the layer on which it is joined,
+finds no gate over the ratio of 200 in the GDS of e15b or of e16
+(``make antenna-strict``). The power and drop figures are estimates. No
+ATPG pattern set exists, as the *Coswig-DSP test description* explains.

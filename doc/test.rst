@@ -52,7 +52,7 @@ Scan chains
    * - chain
      - input
      - output
-     - flops (r12)
+     - flops (e16)
      - falling-edge flops at its head
    * - 0
      - ``scan_in[0]``
@@ -135,12 +135,14 @@ The inputs are driven as by a ``sg13g2_buf_4`` and the outputs load
 on the falling edge, 25 ns after the rising edge that the input timing
 refers to. Loading every chain once takes 1,387 cycles, 69.4 us.
 
-The r12 sign-off passed ``shift`` and ``capture`` at the slow, typical and
-fast corners. At the slow corner the worst setup slack was +0.835 ns in
-``shift`` and +0.480 ns in ``capture``, where ``scan_en`` must reach the
-falling-edge registers within 5 ns of its 20 ns input delay (r11 missed
-that by 0.128 ns). The worst hold slack in both modes was +0.063 ns at the
-fast corner.
+The e16 sign-off passed ``shift`` and ``capture`` at the slow, typical and
+fast corners. At the slow corner the smallest margin in both modes is the
+8 ns bound from ``rst_n`` to the reset pins, met by +0.881 ns. The worst
+clocked setup slack was +2.250 ns in ``shift``, from ``adc_data[8]`` to its
+falling-edge capture register, and +1.372 ns in ``capture``, where
+``scan_en`` must reach the falling-edge registers within 5 ns of its 20 ns
+input delay. The worst hold slack in both modes was +0.064 ns at the fast
+corner.
 
 Clocks and resets in test
 -------------------------
@@ -217,7 +219,7 @@ fails its macro, but the address and bit are not reported.
 
 The march takes 5,120 cycles. The units' drain and the two idle cycles on
 each side of each ``A_BIST_EN`` change add a few more. In the ``bist``
-bench run of the r12 sign-off, BIST took 5,136 cycles (44.7 us) from
+bench run of the e16 sign-off, BIST took 5,136 cycles (44.7 us) from
 ``spi_cs_n`` rising after the command to ``irq`` rising, against a limit
 of 6,000.
 
@@ -273,11 +275,11 @@ Simulations and runs
 
    * - part
      - simulation
-     - result on the final netlist of r12
+     - result on the final netlist of e16
    * - scan shift through every chain
      - ``make scan-sim``
      - 4 chains of 1,386 and 1,387 flops, 4,209 bits each, shifted bit for
-       bit, every flop at its listed position
+       bit, then 22 loads that find every flop at its listed position
    * - memory BIST
      - the sign-off command's ``gatesim`` check, which repeats the bench's
        ``bist`` and ``bist_case`` runs on the final netlist from three
@@ -288,13 +290,14 @@ Simulations and runs
      - 5,039 samples of 16 output bits, ``scan_out`` included, none unknown
    * - shift and capture timing
      - sign-off in modes ``shift`` and ``capture``
-     - both pass at every corner, with setup slack of +0.835 ns and
-       +0.480 ns at the slow corner and hold slack of +0.063 ns at the fast
-       corner
+     - both pass at every corner, with +0.881 ns on the ``rst_n`` bound
+       and clocked setup slack of +2.250 ns and +1.372 ns at the slow
+       corner, and hold slack of +0.064 ns at the fast corner
 
 The ``registers`` bench run also checks that ``BIST_CMD`` ignores wrong
-values, and the gate-level runs of every bench run passed, 24 of 24 on r12. The
-runs are described in the *Coswig-DSP verification*.
+values, and the gate-level runs of every bench run passed in the e16
+sign-off, 24 of 24 (each of the 12 runs on the synthesized and on the
+final netlist). The runs are described in the *Coswig-DSP verification*.
 
 What no run covers
 ------------------
