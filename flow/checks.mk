@@ -6,6 +6,7 @@
 BUILD ?= $(abspath build/coswig)
 THREADS ?= 4
 CHECKS_DIR ?= $(BUILD)/checks
+CHECK_LOGS ?= $(BUILD)/logs
 PLATFORM_LEF := $(FLOW_HOME)/platforms/ihp-sg13g2/lef
 SRAM_LEF := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lef
 
@@ -44,40 +45,40 @@ ANTENNA_GDS ?= $(BUILD)/final.gds
 .PHONY: scan-sim xcheck em utilization signal-layers antenna-strict own-checks bad-inputs
 
 scan-sim: $(SCAN_NETLIST) $(SCAN_CHAINS)
-	@mkdir -p $(CHECKS_DIR) $(BUILD)/logs
+	@mkdir -p $(CHECKS_DIR) $(CHECK_LOGS)
 	set -o pipefail; /usr/bin/time -f "scan-sim: %e s, %M kB" python3 scripts/scan_shift_sim.py --netlist $(SCAN_NETLIST) \
-	  --chains $(SCAN_CHAINS) --work $(CHECKS_DIR)/scan --threads $(THREADS) 2>&1 | tee $(BUILD)/logs/scan_sim.log
+	  --chains $(SCAN_CHAINS) --work $(CHECKS_DIR)/scan --threads $(THREADS) 2>&1 | tee $(CHECK_LOGS)/scan_sim.log
 
 xcheck: $(XCHECK_NETLIST)
-	@mkdir -p $(CHECKS_DIR) $(BUILD)/logs
+	@mkdir -p $(CHECKS_DIR) $(CHECK_LOGS)
 	set -o pipefail; /usr/bin/time -f "xcheck: %e s, %M kB" python3 scripts/xcheck_sim.py --netlist $(XCHECK_NETLIST) \
-	  --work $(CHECKS_DIR)/xcheck 2>&1 | tee $(BUILD)/logs/xcheck.log
+	  --work $(CHECKS_DIR)/xcheck 2>&1 | tee $(CHECK_LOGS)/xcheck.log
 
 em: $(EM_DEF)
-	@mkdir -p $(BUILD)/logs
+	@mkdir -p $(CHECK_LOGS)
 	set -o pipefail; /usr/bin/time -f "em: %e s, %M kB" python3 scripts/em_check.py --ir $(EM_IR) --def $(EM_DEF) \
-	  --tech-lef $(EM_TECH_LEF) --lef $(EM_LEFS) 2>&1 | tee $(BUILD)/logs/em.log
+	  --tech-lef $(EM_TECH_LEF) --lef $(EM_LEFS) 2>&1 | tee $(CHECK_LOGS)/em.log
 
 utilization: $(UTIL_DEF) $(SCAN_CHAINS)
-	@mkdir -p $(BUILD)/logs
+	@mkdir -p $(CHECK_LOGS)
 	set -o pipefail; python3 scripts/check_floorplan.py --def $(UTIL_DEF) --chains $(SCAN_CHAINS) \
 	  --config $(FLOW_DIR)/config.mk --interface doc/interface.rst --utilization $(UTIL_RANGE) \
-	  2>&1 | tee $(BUILD)/logs/utilization.log
+	  2>&1 | tee $(CHECK_LOGS)/utilization.log
 
 signal-layers: $(LAYERS_ODB)
-	@mkdir -p $(BUILD)/logs
+	@mkdir -p $(CHECK_LOGS)
 	set -o pipefail; LAYERS_ODB=$(LAYERS_ODB) LAYERS_TOP=$(LAYERS_TOP) LAYERS_PINOUT=$(LAYERS_PINOUT) \
 	  /usr/bin/time -f "signal-layers: %e s, %M kB" openroad -exit -no_init -threads 1 scripts/signal_layers.tcl \
-	  2>&1 | tee $(BUILD)/logs/signal_layers.log
+	  2>&1 | tee $(CHECK_LOGS)/signal_layers.log
 
 # Keep a pass mark, since the deck takes most of an hour on the chip
 antenna-strict: $(CHECKS_DIR)/antenna_strict.pass
 
 $(CHECKS_DIR)/antenna_strict.pass: $(ANTENNA_GDS) scripts/antenna_strict.py
-	@mkdir -p $(CHECKS_DIR) $(BUILD)/logs
+	@mkdir -p $(CHECKS_DIR) $(CHECK_LOGS)
 	rm -f $@
 	set -o pipefail; /usr/bin/time -f "antenna-strict: %e s, %M kB" python3 scripts/antenna_strict.py --gds $(ANTENNA_GDS) \
-	  --top coswig --work $(CHECKS_DIR)/antenna 2>&1 | tee $(BUILD)/logs/antenna_strict.log
+	  --top coswig --work $(CHECKS_DIR)/antenna 2>&1 | tee $(CHECK_LOGS)/antenna_strict.log
 	touch $@
 
 # Run all seven, after the sign-off command has written the IR files
@@ -85,6 +86,6 @@ own-checks: scan-sim xcheck em utilization signal-layers antenna-strict pinout-c
 
 # Run each of them on a bad input, which it must fail
 bad-inputs: $(SCAN_NETLIST) $(SCAN_CHAINS) $(EM_DEF) $(LAYERS_ODB)
-	@mkdir -p $(CHECKS_DIR) $(BUILD)/logs
+	@mkdir -p $(CHECKS_DIR) $(CHECK_LOGS)
 	set -o pipefail; python3 tests/cases/bad_inputs.py --build $(BUILD) --ir $(EM_IR) \
-	  --work $(CHECKS_DIR)/bad --threads $(THREADS) 2>&1 | tee $(BUILD)/logs/bad_inputs.log
+	  --work $(CHECKS_DIR)/bad --threads $(THREADS) 2>&1 | tee $(CHECK_LOGS)/bad_inputs.log
