@@ -7,6 +7,9 @@ frame, what each reset does, and the outcome wherever two requests meet on
 one register or resource. The processing behind it is in the
 *Coswig-DSP specification*.
 
+It describes release 1.2. Release 1.1 differs only in the check byte of
+the frame and in the value of ``ID``, as given under Result frame.
+
 Ports
 -----
 
@@ -180,15 +183,109 @@ fields are little-endian.
    * - 13, 14
      - laser B phase change, signed
    * - 15
-     - XOR of bytes 0 to 14
+     - check byte, the complement of the XOR of bytes 0 to 14
 
 A frame is formed a few ``clk`` cycles before its first byte is sent.
 The previous-sweep-lost flag is set when the last sweep to end before this
 one was dropped. A phase change that is not usable is sent as 0.
 
-A frame that is cut by BIST has fewer than 16 bytes under ``res_frame``,
-and you should discard it. ``res_clk`` then returns low at once, so its
-last high phase can be one ``clk`` period long.
+Check byte
+~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - release
+     - byte 15
+     - ``ID``
+   * - 1.1
+     - XOR of bytes 0 to 14
+     - 0xC05A
+   * - 1.2
+     - complement of the XOR of bytes 0 to 14
+     - 0xC05B
+
+Read ``ID`` once after reset and accept only the check byte of that
+release. A ``res_data`` line that is stuck puts the same bit in all 16
+bytes, and fifteen equal bits XOR to that same bit, so the release 1.1
+check passes such a frame whenever the marker bit of that line has the
+stuck value. With the complement, byte 15 disagrees with the other
+fifteen bytes in the stuck bit, so every stuck line fails the check in
+every frame.
+
+As an example, a frame with sequence number 0, no flags, nothing dropped,
+range 17,311 (0x00439F), peak positions 0x2D2E and 0x2CFC and no phase
+change is sent as these bytes.
+
+.. list-table::
+   :header-rows: 1
+
+   * - bytes
+     - values
+   * - 0 to 7
+     - 0xA5 0x00 0x00 0x00 0x9F 0x43 0x00 0x2E
+   * - 8 to 15
+     - 0x2D 0xFC 0x2C 0x00 0x00 0x00 0x00 0x55
+
+The zero bytes leave the XOR unchanged. 0xA5 XOR 0x9F gives 0x3A, then
+XOR 0x43 gives 0x79, XOR 0x2E gives 0x57, XOR 0x2D gives 0x7A, XOR 0xFC
+gives 0x86 and XOR 0x2C gives 0xAA. Byte 15 is the complement of 0xAA,
+which is 0x55. Release 1.1 sends 0xAA in its place.
+
+Frames cut by BIST
+~~~~~~~~~~~~~~~~~~
+
+A ``BIST_CMD`` write stops a frame that is being sent. Count the ``clk``
+cycles of a frame from the edge on which ``res_frame`` rises, or would
+rise, which is cycle 0. Byte *j* is launched in cycle 2\ *j*, and its ``res_clk`` edge
+comes 1.5 cycles later. From the cycle in which BIST reaches the result
+port, no further byte is launched, ``res_frame`` falls one cycle later,
+and ``res_clk`` falls at once if it is high, on whatever byte is still on
+``res_data``. You therefore see an even number of ``res_clk`` edges under
+``res_frame``, and their bytes are bytes 0, 1, 2 and so on of the frame,
+except in one case. When BIST arrives in the cycle that would launch an
+odd-numbered byte, the last edge comes one ``clk`` period after the rising
+edge before it and repeats that edge's byte.
+
+.. list-table::
+   :header-rows: 1
+
+   * - BIST arrives in cycle
+     - ``res_frame`` high for
+     - ``res_clk`` edges
+     - bytes you receive
+   * - 0 or earlier
+     - stays low
+     - 0
+     - none, the frame is lost
+   * - 1
+     - 2 cycles
+     - 0
+     - none
+   * - 4\ *k* + 2, for *k* = 0 to 7
+     - 4\ *k* + 3 cycles
+     - 2\ *k* + 2
+     - bytes 0 to 2\ *k*, then byte 2\ *k* again
+   * - 4\ *k* + 3 to 4\ *k* + 5, for *k* = 0 to 6
+     - one cycle more than the cycle number
+     - 2\ *k* + 2
+     - bytes 0 to 2\ *k* + 1
+   * - 31, 32 or 33
+     - 32, 33 or 32 cycles
+     - 16
+     - the whole frame, without the frame-sent flag
+   * - 34 or later
+     - 32 cycles
+     - 16
+     - the whole frame, with the frame-sent flag
+
+BIST that arrives in cycle 30, as byte 15 would be launched, gives 16
+edges with byte 15 a copy of byte 14. Bytes 0 to 14 are genuine, and the
+check rejects the frame unless bytes 0 to 13 XOR to 0xFF (to 0x00 under
+the release 1.1 rule). Discard a frame with fewer than 16 bytes, and one
+whose last ``res_clk`` high phase is shorter than two ``clk`` periods. A
+frame that BIST stops in cycles 31 to 33 reaches you whole and passes the
+check, but ``IRQ_FLAGS`` bit 0 is not set for it.
 
 SPI protocol
 ------------
@@ -229,8 +326,8 @@ Registers
    * - 0x00
      - ``ID``
      - R
-     - 0xC05A
-     - chip identifier
+     - 0xC05B
+     - chip identifier, 0xC05A in release 1.1
    * - 0x01
      - ``CTRL``
      - RW
@@ -365,11 +462,12 @@ Requests that meet
   ``CTRL.enable`` and ``MIN_SWEEP`` act on the next sweep start, the scales
   on the next range step.
 * ``BIST_CMD`` while sweeps run: the sweep in progress and all work in
-  flight are dropped without frames, a frame being sent is cut, and BIST
-  starts two cycles after the macros have gone idle. The next frame is
-  that of the first sweep after BIST. Work that BIST stops is not counted
-  as dropped, so ``DROPPED``, ``IRQ_FLAGS`` bit 1 and byte 3 leave it out.
-  Sweeps dropped before BIST are counted as usual: byte 3 of the first
+  flight are dropped without frames, a frame being sent is cut (see
+  Frames cut by BIST), and BIST starts two cycles after the macros have
+  gone idle. The next frame is that of the first sweep after BIST. Work
+  that BIST stops is not counted as dropped, so ``DROPPED``,
+  ``IRQ_FLAGS`` bit 1 and byte 3 leave it out. Sweeps dropped before BIST
+  are counted as usual: byte 3 of the first
   frame after BIST counts those dropped since the last frame was formed,
   and that frame carries the previous-sweep-lost flag if the last sweep to
   end before BIST was dropped. A frame that BIST cuts takes its own count

@@ -420,6 +420,13 @@ description. ``res_clk`` starts a fixed number of cycles after the range
 step, so every sweep has the same latency within the one ``clk`` cycle that
 the FIFO crossing adds.
 
+Byte 15 is the complement of the XOR of bytes 0 to 14 in release 1.2,
+and the XOR itself in release 1.1, whose ``ID`` differs to match. The
+complement makes every stuck ``res_data`` line fail the check. The
+*Coswig-DSP interface* gives the rule, its reason and a worked frame under
+Result frame, and what you see of a frame that BIST cuts under Frames cut
+by BIST.
+
 Buffers and their rotation
 --------------------------
 

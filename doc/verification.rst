@@ -365,6 +365,15 @@ Design review findings
      - ``workload``, ``jitter``, ``reset_case``
      - Phase changes, slips of either laser's record and reseeds compared
        with the model, including the sweeps after a reset.
+   * - E2
+     - ``workload`` and every run with frames (release 1.2)
+     - The example frame of the interface, typed into the testbench, and
+       the receiver's own check of byte 15. The planted fault
+       ``check_byte_xnor`` must fail them.
+   * - E5
+     - ``bist_case`` (release 1.2)
+     - BIST at every ``clk`` cycle of a frame, with what a host sees checked
+       against the interface.
 
 Interface cases
 ---------------
@@ -565,6 +574,156 @@ One reading stays the testbench's own. A reset voids the 1 us gap between
 transfers, so the first access after ``rst_n`` starts 100 ns after the
 release. After a cut transfer with no complete word, a new transfer
 follows 50 ns after ``spi_cs_n`` rises.
+
+Release 1.2 frame check
+-----------------------
+
+Release 1.2 changes the check byte and ``ID`` (*Coswig-DSP interface*,
+Result frame). Its testbench, model and case changes are the patch
+``eco/bench.patch``, which ``make eco-src`` applies with the RTL change to
+a copy in ``build/eco``. They were written from the changed interface
+without reading the RTL change, so that a mistake in the RTL is not
+repeated in the testbench. You run the patched testbench with:
+
+.. code-block:: sh
+
+   make eco-src
+   signoff run signoff/coswig_eco.toml --only lock,design,bench
+
+The runs are the twelve listed above. Against release 1.1 the testbench
+changes as follows.
+
+.. list-table::
+   :header-rows: 1
+
+   * - change
+     - runs
+   * - The receiver checks byte 15 against the complement of the XOR of
+       bytes 0 to 14.
+     - every run with frames
+   * - ``ID`` must read 0xC05B.
+     - ``registers``, ``spi``, ``resets``
+   * - Cases are read from ``build/eco/tests/cases``. The patched model
+       gives them through ``tests/cases/gen_cases.py``, and only byte 15 of
+       each frame in ``frames.hex`` changes.
+     - every model run
+   * - Frame 0 of the workload case is compared byte for byte with the
+       example frame of the interface, typed into the testbench.
+     - ``workload``
+   * - BIST is started at every ``clk`` cycle of a frame.
+     - ``bist_case``
+
+The model and the cases come from one reading of the interface. If that
+reading and the RTL change shared a mistake in the check byte, every
+comparison with the model would still pass. The testbench therefore holds
+the example frame as constants, byte 15 included, and the receiver checks
+byte 15 by its own rule. Neither comes from the model.
+
+The model test (``python3 build/eco/model/test_model.py``) adds a test of
+stuck ``res_data`` lines. It forces each of the 8 lines to 0 and to 1 in
+the 10 frames of the workload case and applies each release's marker and
+check byte. Release 1.1's check passes 8 of the 16 cases in every frame,
+exactly those in which the marker bit has the stuck value, and fails the
+other 8 in every frame. Release 1.2's check passes none of the 160
+frames. Every stuck case changes all 10 frames.
+
+Frames cut by BIST
+~~~~~~~~~~~~~~~~~~
+
+The ``bist_case`` run goes on after its case with the tone source. Each
+step sends a short sweep A, ended after 200 sets by sweep B, whose
+reference tones then stand still so that B never ends. The tones restart
+from their first phase before A, so every step sends the same frame apart
+from its sequence number. A first step sends that frame whole as the
+reference. A starts on an ``adc_clk`` edge at a fixed phase of ``clk``,
+which keeps the frame's first launch on the same ``clk`` edge after B's
+``sweep_sync`` edge. In each step the final ``spi_sck`` edge of a
+``BIST_CMD`` write is held and released between two ``clk`` edges, one
+cycle later than in the step before. BIST leaves the window at zero, and
+each step loads 16 coefficients before sweep A, so that the range and peak
+positions of the frame come from a spectrum that is not empty.
+
+The cycle in which BIST reached the result port is counted from the rise of
+``res_frame``. The first step measures the lag from the command to the
+result port, since ``res_frame`` then stays high until one cycle after
+BIST arrives. Every later step must agree with that lag, and its
+``res_frame`` length, ``res_clk`` edges, bytes, last ``res_clk`` high phase
+and ``IRQ_FLAGS`` frame-sent bit must be those that the interface gives
+under Frames cut by BIST, each byte compared with the reference frame.
+The run fails unless steps land in every cycle from 1 to 33, and at
+least one before the frame and one after it. A missed cycle is tried again,
+up to 8 times.
+
+On the RTL (seed 1) BIST reached the result port 6 ``clk`` edges after the
+last one before its final ``spi_sck`` edge. The run made 36 steps, one at
+each cycle from -1 to 34, and all agreed with the interface. These lines
+are from its log.
+
+.. code-block:: text
+
+   cut: BIST at frame cycle 1: res_frame high 2 cycles, 0 bytes, frame-sent flag 0
+   cut: BIST at frame cycle 2: res_frame high 3 cycles, 2 bytes a5 a5, the last a copy of the one before, frame-sent flag 0
+   cut: BIST at frame cycle 30: res_frame high 31 cycles, 16 bytes a5 51 0e 00 0b 19 00 53 0b b8 0d 00 00 00 00 00, the last a copy of the one before, frame-sent flag 0
+   cut: BIST at frame cycle 31: res_frame high 32 cycles, 16 bytes a5 53 0e 00 0b 19 00 53 0b b8 0d 00 00 00 00 f8, frame-sent flag 0
+   cut: BIST at frame cycle 34: res_frame high 32 cycles, 16 bytes a5 59 0e 00 0b 19 00 53 0b b8 0d 00 00 00 00 f2, frame-sent flag 1
+
+The steps add about 5 ms of simulated time. In the run of
+``lock,design,bench,coverage,mutants`` listed below, ``bist_case`` took
+4.9 s of the 12.7 s of all twelve runs (``rtl_simulation_s``). Release
+1.1's twelve runs took 8.8 s in the run of its own testbench listed
+below.
+
+Planted fault
+~~~~~~~~~~~~~
+
+``signoff/coswig_eco.toml`` plants one fault of its own. The patch
+``tests/faults/check_byte_xnor.patch`` writes byte 15 in
+``build/eco/rtl/range_tracker.sv`` as a chain of XNORs, byte 0 XNOR byte 1,
+XNOR byte 2 and so on. Its fourteen complements cancel, so the chip sends
+the release 1.1 check byte under ``ID`` 0xC05B. The same patch makes the
+model in ``build/eco`` and every ``frames.hex`` there repeat the mistake.
+``tests/faults/gen_check_byte_xnor.py`` writes the patch from
+``build/eco``, so run it again after ``make eco-src`` whenever the RTL
+change moves the lines that it edits.
+
+.. code-block:: text
+
+   PASS  faults       1 of 1 items passed, 216 s
+           pass check_byte_xnor: caught by bench:run/test=workload: BENCH FAIL: 11 errors in run workload, after: ERROR at 543413.040 ns: frame checksum 0xaa, expected 0x55
+
+With the fault, 11 of the 12 runs fail, all but ``spi``, which sends no
+frame. No comparison with the model failed. In the ``workload`` run the
+receiver's rule failed every frame, and the example frame failed on byte
+15 (``workload frame 0 byte 15: 0xaa, the interface's example gives
+0x55``).
+
+What was run
+~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - command
+     - result
+   * - ``signoff run signoff/coswig_eco.toml --only lock,design,bench,coverage,mutants``
+     - lock, design and bench pass (12 of 12 runs). Lines 99.696% (1,310
+       of 1,314), branches 98.763% (559 of 566). Mutants 30 of 30 over all
+       modules and 20 of 20 in control logic, after 2 control mutants were
+       proved equivalent and replaced.
+   * - ``signoff run signoff/coswig_eco.toml --only faults``
+     - 1 of 1, as above
+   * - ``python3 build/eco/model/test_model.py``
+     - 73 passed, 0 failed
+   * - ``python3 build/eco/tests/cases/gen_cases.py`` into an empty folder
+     - all 35 case files equal to those in ``build/eco/tests/cases``
+   * - ``signoff run signoff/coswig.toml --only lock,design,bench``
+     - release 1.1's testbench on the unchanged RTL, 12 of 12 runs pass
+
+The lines and branches not reached are the clamps of the range in
+``range_tracker``, three mask branches in ``buffer_control`` and the
+saturation of the sample counter in ``resampler``. The sign-off's
+``gatesim`` check has not been run on the patched design, so the cut
+steps have not run on a netlist.
 
 Not checked
 -----------

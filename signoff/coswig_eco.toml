@@ -30,3 +30,10 @@ max = 0
 [[goal]]
 figure = "cells_removed"
 max = 0
+
+# Byte 15 as a chain of XNORs, repeated by the model and the cases
+# Byte 15 written as a chain of XNORs, which sends release 1.1's check
+# byte, with the model and cases repeating the mistake
+[[fault]]
+patch = "tests/faults/check_byte_xnor.patch"
+fails = "bench"
