@@ -117,7 +117,7 @@ check: $(BUILD)/7_place.odb
 bench:
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants --out build/signoff-bench
 
-test: bench eco-bench ci-flow early check
+test: bench eco-bench eco-bad-input ci-flow early check
 
 # The full run rebuilds the finished database and its GDS first. The
 # project's own checks and the hand-off views follow the sign-off command,

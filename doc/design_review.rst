@@ -186,6 +186,69 @@ A run or check that has not passed yet is listed in ``tb/pending`` or
      - Both synchronizer stages and the history flop reset to 1.
      - bench run ``resets``
 
+Release 1.2 frame check ECO
+---------------------------
+
+The frame check change of release 1.2 (*Coswig-DSP interface*, Check
+byte) was read against the requirements, the plan and the released
+interface in the same way, and gave these cases.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 8 32 20
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - E1
+     - The final database has a filler cell in every free site, so the
+       first new cell lands on a filler, which gives an overlap or a
+       removed cell that the frozen placement forbids.
+     - high
+     - The ECO round takes out every filler and the metal fill before
+       its new cells are placed, and fills again after routing. Every
+       other cell is locked while the new ones are legalized. The frozen
+       check leaves filler cells out, so its start is release 1.1's final
+       database as built.
+     - sign-off ``frozen`` and goals ``cells_moved`` and
+       ``cells_removed`` on ``coswig_eco``
+   * - E2
+     - An RTL change that writes byte 15 as a chain of XNORs sends release
+       1.1's byte under ``ID`` 0xC05B, and a model changed the same way
+       passes the bench and equivalence.
+     - medium
+     - The bench, model and cases were written from the changed interface
+       apart from the RTL change, and the bench checks one frame whose
+       bytes are typed into the interface.
+     - bench run ``workload`` (typed-in frame), planted fault
+       ``check_byte_xnor`` (sign-off ``faults``)
+   * - E3
+     - A configuration under another name was thought to fail the lock
+       check, which wants the locked limits included.
+     - not a fault
+     - None. ``signoff/coswig_eco.toml`` includes the locked limits and
+       passes the lock check.
+     - sign-off ``lock`` on ``coswig_eco``
+   * - E4
+     - The plan said that a release 1.2 chip with a stuck line sends
+       frames that look like release 1.1 frames. With line 3 stuck the
+       XOR of all 16 bytes is 0xF7, which neither rule accepts.
+     - low
+     - Reason corrected: ``ID`` tells the host the one check byte to
+       accept.
+     - model test of the sixteen stuck lines (release 1.1 passes 8,
+       release 1.2 fails every frame)
+   * - E5
+     - BIST seen at the launch of byte 15 lets ``res_clk`` fall once more
+       with ``res_frame`` high and byte 14 on ``res_data``, while the
+       interface said that a cut frame has fewer than 16 bytes.
+     - low
+     - The interface gives what a host sees for BIST in each cycle of a
+       frame.
+     - bench run ``bist_case`` (BIST started in every cycle of a frame)
+
 Results on the routed layout
 ----------------------------
 

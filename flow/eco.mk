@@ -123,3 +123,13 @@ own-checks-eco: $(ECO_BUILD)/final.gds
 
 views-eco: $(ECO_BUILD)/final.gds
 	$(MAKE) --no-print-directory views $(ECO_VIEW_VARS)
+
+# Routed layout and congestion pictures of the ECO's database
+.PHONY: pictures-eco
+pictures-eco: $(ECO_BUILD)/final.odb
+	BUILD_DIR=$(ECO_BUILD) $(OPENROAD) $(FLOW_DIR)/pictures.tcl 2>&1 | tee $(ECO_BUILD)/logs/pictures.log
+
+# The netlist change script on a change that it must refuse
+.PHONY: eco-bad-input
+eco-bad-input: eco-src
+	python3 tests/cases/eco_patch_bad_input.py
