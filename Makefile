@@ -26,12 +26,15 @@ export FLOW_DIR SDC_FILE CORE_WIDTH
 export QT_QPA_PLATFORM := offscreen
 
 OPENROAD = openroad -exit -no_init -threads $(THREADS)
-ORFS := $(MAKE) --no-print-directory -C $(FLOW_HOME) -f $(FLOW_HOME)/Makefile \
+
+# The stock flow, for a build folder and its RTL files
+orfs = $(MAKE) --no-print-directory -C $(FLOW_HOME) -f $(FLOW_HOME)/Makefile \
   DESIGN_CONFIG=$(FLOW_DIR)/config.mk \
-  VERILOG_FILES="$(VERILOG_FILES)" SDC_FILE=$(SDC_FILE) \
-  WORK_HOME=$(BUILD)/orfs RESULTS_DIR=$(BUILD) LOG_DIR=$(BUILD)/logs \
-  REPORTS_DIR=$(BUILD)/reports OBJECTS_DIR=$(BUILD)/objects \
+  VERILOG_FILES="$(2)" SDC_FILE=$(SDC_FILE) \
+  WORK_HOME=$(1)/orfs RESULTS_DIR=$(1) LOG_DIR=$(1)/logs \
+  REPORTS_DIR=$(1)/reports OBJECTS_DIR=$(1)/objects \
   NUM_CORES=$(THREADS) OPENROAD_EXE=$(shell command -v openroad) YOSYS_EXE=$(shell command -v yosys)
+ORFS := $(call orfs,$(BUILD),$(VERILOG_FILES))
 
 # Stage keys
 # Each stage's output depends on a key file that holds a hash of its

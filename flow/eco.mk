@@ -36,12 +36,7 @@ eco-bench: eco-src
 ECO_BUILD := $(PROJECT)/build/coswig_eco
 ECO_DESIGN_FILES := $(shell python3 -c 'import json; print(" ".join(json.load(open("eco/design.json"))["files"]))')
 ECO_VERILOG_FILES := $(addprefix $(PROJECT)/,$(ECO_DESIGN_FILES))
-ORFS_ECO := $(MAKE) --no-print-directory -C $(FLOW_HOME) -f $(FLOW_HOME)/Makefile \
-  DESIGN_CONFIG=$(FLOW_DIR)/config.mk \
-  VERILOG_FILES="$(ECO_VERILOG_FILES)" SDC_FILE=$(SDC_FILE) \
-  WORK_HOME=$(ECO_BUILD)/orfs RESULTS_DIR=$(ECO_BUILD) LOG_DIR=$(ECO_BUILD)/logs \
-  REPORTS_DIR=$(ECO_BUILD)/reports OBJECTS_DIR=$(ECO_BUILD)/objects \
-  NUM_CORES=$(THREADS) OPENROAD_EXE=$(shell command -v openroad) YOSYS_EXE=$(shell command -v yosys)
+ORFS_ECO := $(call orfs,$(ECO_BUILD),$(ECO_VERILOG_FILES))
 
 # Keys of the ECO's steps
 # As for the frozen stages, a key changes only with the content of its
