@@ -28,3 +28,4 @@ e14,2026-12-25,"sign-off of the rebuild, eco_5 again and eco_6 at 40af220 (only 
 e15,2026-12-25,"sign-off of one make call from an empty build/ at 2506546 (failed: slack, hold -0.012 at fast on u_buffer2_bank1 A_ADDR[0] after the slew round; routing top_layer open; stricter antenna deck clean)",+0.116 (func slow),0,-0.012 (fast),0,0 (DRC clean; LVS clean),801867 um2 cells (53.7%)
 e15b,2026-12-26,"sign-off after eco_6 again with the hold repair at 6b24e44, on e15's build (only routing top_layer open; stricter antenna deck clean)",+0.116 (func slow),0,+0.064 (fast),0,0 (DRC clean; LVS clean),801883 um2 cells (53.7%)
 e16,2026-12-26,"sign-off of one make call from an empty build/ at 6b24e44 (only routing top_layer open; stricter antenna deck clean; every stage's DEF equal to e15 and e15b)",+0.116 (func slow),0,+0.064 (fast),0,0 (DRC clean; LVS clean),801883 um2 cells (53.7%)
+e17,2026-12-26,"cts (stopped: a fresh clone at 6099e46 wrote e16's 7_place.def; stage replays on e16's inputs found the tree stage ordering registers by memory address, fixed in 17e25c0)",,,,,,
