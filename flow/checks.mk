@@ -14,8 +14,9 @@ SRAM_LEF := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lef
 SCAN_NETLIST ?= $(BUILD)/final.v
 SCAN_CHAINS ?= $(BUILD)/scan_chains.txt
 
-# Unknown outputs after reset
+# Unknown outputs after reset, and the ID that the release reads
 XCHECK_NETLIST ?= $(BUILD)/final.v
+XCHECK_ID ?= c05a
 
 # Supply current density
 # The currents come from the sign-off run's IR step, on the final layout.
@@ -52,7 +53,7 @@ scan-sim: $(SCAN_NETLIST) $(SCAN_CHAINS)
 xcheck: $(XCHECK_NETLIST)
 	@mkdir -p $(CHECKS_DIR) $(CHECK_LOGS)
 	set -o pipefail; /usr/bin/time -f "xcheck: %e s, %M kB" python3 scripts/xcheck_sim.py --netlist $(XCHECK_NETLIST) \
-	  --work $(CHECKS_DIR)/xcheck 2>&1 | tee $(CHECK_LOGS)/xcheck.log
+	  --chip-id $(XCHECK_ID) --work $(CHECKS_DIR)/xcheck 2>&1 | tee $(CHECK_LOGS)/xcheck.log
 
 em: $(EM_DEF)
 	@mkdir -p $(CHECK_LOGS)

@@ -106,7 +106,7 @@ eco-gds: $(ECO_BUILD)/final.gds
 
 # The project's own checks and the hand-off views on the ECO's layout
 ECO_CHECK_VARS := SCAN_NETLIST=$(ECO_BUILD)/final.v SCAN_CHAINS=$(ECO_BUILD)/scan_chains.txt \
-  XCHECK_NETLIST=$(ECO_BUILD)/final.v EM_IR=build/signoff/coswig_eco/ir EM_DEF=$(ECO_BUILD)/final.def \
+  XCHECK_NETLIST=$(ECO_BUILD)/final.v XCHECK_ID=c05b EM_IR=build/signoff/coswig_eco/ir EM_DEF=$(ECO_BUILD)/final.def \
   UTIL_DEF=$(ECO_BUILD)/final.def LAYERS_ODB=$(ECO_BUILD)/final.odb ANTENNA_GDS=$(ECO_BUILD)/final.gds \
   PINOUT_DEF=$(ECO_BUILD)/final.def CHECKS_DIR=$(ECO_BUILD)/checks CHECK_LOGS=$(ECO_BUILD)/logs
 ECO_VIEW_VARS := VIEWS_DIR=$(PROJECT)/build/views_eco VIEWS_ODB=$(ECO_BUILD)/final.odb \

@@ -51,6 +51,7 @@ def main():
     parser.add_argument("--work", required=True, help="folder for models, build and log")
     parser.add_argument("--reset-ns", type=float, default=100.0, help="rst_n low time, 0 for none")
     parser.add_argument("--run-ns", type=float, default=5000.0)
+    parser.add_argument("--chip-id", default="c05a", help="ID register value that the release reads, in hex")
     args = parser.parse_args()
     os.makedirs(args.work, exist_ok=True)
     start = time.time()
@@ -84,17 +85,20 @@ def main():
     print(f"xcheck: compiled in {time.time() - start:.0f} s", flush=True)
 
     # Simulate
-    process = subprocess.Popen(["vvp", "-n", binary, f"+reset_ns={args.reset_ns}", f"+run_ns={args.run_ns}"],
+    process = subprocess.Popen(["vvp", "-n", binary, f"+reset_ns={args.reset_ns}", f"+run_ns={args.run_ns}",
+                                f"+chip_id={args.chip_id}"],
                                stdout=subprocess.PIPE, stderr=subprocess.STDOUT, text=True)
     verdict = None
+    reason = None
     for line in process.stdout:
         print(line, end="", flush=True)
         if line.startswith("XCHECK PASS") or line.startswith("XCHECK FAIL"):
             verdict = line.split()[1].rstrip(":")
+            reason = line.split(":", 1)[1].strip()
     process.wait()
     print(f"xcheck: finished in {time.time() - start:.0f} s", flush=True)
     if process.returncode != 0 or verdict != "PASS":
-        fail("an output was unknown after reset" if verdict else "the simulation gave no verdict")
+        fail(reason if verdict else "the simulation gave no verdict")
     print("xcheck: PASS, res_data, res_clk, res_frame, spi_miso, irq and scan_out known from reset to the end")
 
 

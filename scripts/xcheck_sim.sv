@@ -7,7 +7,6 @@ module xcheck_sim;
   localparam real ADC_PERIOD_NS = 20.0;
   localparam real SPI_PERIOD_NS = 50.0;
   localparam int CHECK_AFTER_CYCLES = 10;
-  localparam logic [15:0] CHIP_ID = 16'hc05a;
 
   logic clk;
   logic adc_clk;
@@ -78,6 +77,7 @@ module xcheck_sim;
 
   real reset_ns;
   real run_ns;
+  logic [15:0] chip_id;
   real check_from_ns;
   int samples;
   int unknown;
@@ -125,6 +125,9 @@ module xcheck_sim;
     if (!$value$plusargs("reset_ns=%f", reset_ns)) begin
       reset_ns = 100.0;
     end
+    if (!$value$plusargs("chip_id=%h", chip_id)) begin
+      chip_id = 16'hc05a;
+    end
     if (!$value$plusargs("run_ns=%f", run_ns)) begin
       run_ns = 5000.0;
     end
@@ -167,10 +170,9 @@ module xcheck_sim;
       $display("xcheck: %0.0f ns, %0d samples, %0d unknown", $realtime, samples, unknown);
     end
 
-    if (read_value !== CHIP_ID) begin
-      $display("xcheck: ID read %h, expected %h", read_value, CHIP_ID);
-    end
-    if (samples > 0 && unknown == 0 && read_value === CHIP_ID) begin
+    if (read_value !== chip_id) begin
+      $display("XCHECK FAIL: ID read %h, expected %h", read_value, chip_id);
+    end else if (samples > 0 && unknown == 0) begin
       $display("XCHECK PASS: %0d samples of 16 output bits, none unknown", samples);
     end else begin
       $display("XCHECK FAIL: %0d of %0d samples hold an unknown output", unknown, samples);

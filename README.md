@@ -141,14 +141,17 @@ command `signoff`, which the project needs and does not contain.
 
 | command | what it does |
 |---|---|
-| `make test` | what CI runs: the bench through `signoff`, synthesis through placement, the early sign-off checks and the floorplan and pinout checks |
+| `make test` | what CI runs: the bench of both releases through `signoff` (release 1.2's with its planted fault), the ECO patch script's bad input, synthesis through placement, the early sign-off checks and the floorplan and pinout checks |
 | `make place` | synthesis and the project's stages up to the placed database |
-| `make signoff` | every stage from a clean checkout to the GDS, the full sign-off run, then the project's own checks and the hand-off views; `SIGNOFF_ARGS=--record` renews `runs/signoff.csv` |
+| `make signoff` | every stage of release 1.1 from a clean checkout to the GDS, then the ECO stage of release 1.2 and its GDS; the full sign-off run of each, the project's own checks and the hand-off views of each, and a digest of every stage's DEF; `SIGNOFF_ARGS=--record` renews `runs/signoff.csv` |
+| `make eco-src`, `make eco`, `make eco-gds` | the patched copy of the sources in `build/eco`, the ECO's database in `build/coswig_eco`, and its GDS |
+| `make own-checks-eco`, `make views-eco`, `make pictures-eco` | the own checks, hand-off views (`build/views_eco`) and pictures of release 1.2 |
+| `make digest`, `make digest-eco` | the md5 of every stage's DEF and of the final netlist, with the host's processor |
 | `make own-checks` | the project's own checks on the final layout: scan shift and chain order (`scan-sim`), unknown outputs after reset (`xcheck`), supply current density (`em`), utilization (`utilization`), signal routing layers (`signal-layers`), antenna ratios without credit for late diodes (`antenna-strict`) and the pinout table (`pinout-check`) |
 | `make bad-inputs` | runs each own check on an input that it must reject |
 | `make pictures` | the routed layout and a congestion map of the final database |
 | `make views` | the hand-off views in `build/views`: GDS, LEF, netlists, SPEF, Liberty and SDC |
-| `make pinout PINOUT_RUN=r12` | `doc/pinout.rst` from the final layout; `make pinout-check` compares them |
+| `make pinout PINOUT_RUN=e18a` | `doc/pinout.rst` from the final layout; `make pinout-check` compares them |
 | `python3 tests/cases/gen_cases.py` | regenerates the test cases from the model |
 | `python3 model/test_model.py` | the model's self-test |
 
