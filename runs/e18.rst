@@ -83,3 +83,65 @@ host reported the same two counts, but its final DEF
 it can be compared here.
 
 The GDS files are not compared, since the stream records its write time.
+
+Release 1.1 sign-off (e18a)
+---------------------------
+
+The sign-off command (signoff 1.6d) on release 1.1's rebuilt layout ended:
+
+.. code-block:: text
+
+   PASS  slack        78 of 78 items passed, 433 s
+   OPEN  routing      5 of 6 items passed, 1119 s
+   PASS  lvs          25 of 25 items passed, 3541 s
+   PASS  drc          3 of 3 items passed, 5332 s
+   SIGNOFF OPEN coswig (not signed off): 27 passed; open: routing; not applicable: lock, frozen, rebuilt, levels, faults, record
+
+``lock`` does not apply in a clone outside the project's own folder, and
+``record`` does not apply under ``--record``, which renewed
+``runs/signoff.csv``. The only open item is the ``tool:`` row of
+``top_layer``, with the same 53 bond-pad ports as e16. Every own check
+passed: ``antenna-strict`` (3,269 s, run by hand with the same make rule
+beside the sign-off, as for e16), ``scan-sim``, ``xcheck``, ``em`` (worst
+37.2% of the limit, Metal1 of ``VSS``), ``utilization`` (53.7%),
+``signal-layers`` (53 pad links) and ``pinout-check``. ``make views`` wrote
+25 files.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - e16 (release 1.1 as first handed off)
+     - e18a (release 1.1 rebuilt)
+   * - setup, ``func`` and ``bist``, slow
+     - +0.116 ns
+     - +0.129 ns
+   * - setup, ``shift`` and ``capture``, slow
+     - +0.881 ns
+     - +1.004 ns
+   * - hold, fast
+     - +0.064 ns
+     - +0.070 ns
+   * - clock pin slew, typical
+     - 102.0 ps
+     - 116.2 ps
+   * - endpoints timed, and under an exception
+     - 58,932 and 6,280
+     - 58,958 and 6,332
+   * - placed cells, cell area
+     - 54,036, 801,883 um2
+     - 53,892, 800,760 um2
+   * - wire length
+     - 2,986,821 um
+     - 2,990,634 um
+   * - static IR drop, ``VDD`` (estimate)
+     - 0.85%
+     - 0.79%
+   * - power at typical (estimate)
+     - 58.0 mW
+     - 57.9 mW
+
+The rebuilt layout keeps e16's placement and differs from the tree stage
+on, as run record e17 explains. The counts of timed and excepted endpoints
+move with the tree and its repairs: 58,958 and 6,332 here, 58,954 and
+6,324 in the AVX-512 host's rebuild, and 58,932 and 6,280 in e16.

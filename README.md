@@ -12,18 +12,22 @@ ring.
 
 ![routed layout](runs/layout.png)
 
-**Status: SIGNOFF OPEN, not signed off in full.** The frozen RTL (commit
-`23bc802`, see the *RTL freeze* section of the specification) is routed,
-filled and streamed with a seal ring on a die of 1,977 x 3,046 um. Run
-e16 built it in one `make signoff` call from an empty `build/` in a fresh
-clone at the final flow commit `6b24e44`, and ended SIGNOFF OPEN: every
-check passes in all four modes, DRC and LVS included, except the
-`routing` check's `top_layer` item. That item counts the bond-pad ports on TopMetal2, so no chip with a
-pad ring can pass it, and it stands in `signoff/pending` as a fault of the
-command, with `make signal-layers` checking the signal layers in its
-place. Every own check passes, the stricter antenna check included. Only
-SIGNOFF PASS is a full sign-off, and the release bars fail while any row
-stands (see *Releases*).
+**Status: SIGNOFF OPEN, not signed off in full.** Release 1.2 changes
+the frame's check byte to the complement of the XOR of bytes 0 to 14 and
+`ID` to 0xC05B, as an ECO of release 1.1's layout (see *Releases*). Run
+e18a built both from an empty `build/` in one `make signoff` call at flow
+commit `859564e`: release 1.1 from the frozen RTL (commit `23bc802`, see
+the *RTL freeze* section of the specification), then the ECO stage on its
+final database, each routed, filled and streamed with a seal ring on a die
+of 1,977 x 3,046 um. A second call, e18b, wrote the same DEF after every
+stage. Both layouts sign off OPEN: every check passes in all four modes,
+DRC and LVS included, except the `routing` check's `top_layer` item. That
+item counts the bond-pad ports on TopMetal2, so no chip with a pad ring can
+pass it, and it stands in `signoff/pending` as a fault of the command,
+with `make signal-layers` checking the signal layers in its place. Every
+own check passes on both layouts, the stricter antenna check included.
+Only SIGNOFF PASS is a full sign-off, and the release bars fail while any
+row stands.
 
 ## Targets and results
 
