@@ -7,7 +7,12 @@ from one 115 MHz clock pad, takes ADC data on a forwarded 50 MHz clock,
 is set up over SPI and sends one 16-byte result frame per sweep with a
 forwarded result clock. These notes give what you need to put the chip on
 a board or into a system, in the order in which you bring it up. They
-describe release 1.1, the layout that runs e15b and e16 built. The pad
+describe release 1.2, the frame check ECO that run e18a made on release
+1.1's final database, and give release 1.1 where it differs. The two
+releases differ only in frame byte 15 and in ``ID`` (see the Check byte
+section of the *Coswig-DSP interface*), and share their pins, pads,
+board timing and test structure. Release 1.1 figures are from run e16,
+whose layout was handed off as release 1.1. The pad
 order is in the *Coswig-DSP pinout*, the ports, registers and board
 budgets are in the *Coswig-DSP interface*, and test is described in the
 *Coswig-DSP test description*.
@@ -49,11 +54,12 @@ assume all six pads of each core net at the supply. The voltages are
 those of the timing corners (``slow_1p08V_125C``, ``typ_1p20V_25C`` and
 ``fast_1p32V_m40C``, with the pad views at 3.0, 3.3 and 3.6 V).
 
-The sign-off of e16 gave a static drop of 0.85% (10.2 mV) on ``VDD`` and
-0.50% on ``VSS`` against a limit of 3% per rail. These figures rest on the
-typical corner and the estimated power below, so they are estimates. The
-analysis leaves out the pads' own current and does not cover ``IOVDD``
-and ``IOVSS``.
+The sign-off of release 1.2 (run e18c) gave a static drop of 0.79%
+(9.43 mV) on ``VDD`` and 0.50% (5.96 mV) on ``VSS`` against a limit of 3%
+per rail. On release 1.1's layout, e16 gave 0.85% (10.2 mV) and 0.50%.
+These figures rest on the typical corner and the estimated power below,
+so they are estimates. The analysis leaves out the pads' own current
+and does not cover ``IOVDD`` and ``IOVSS``.
 
 Power-up and reset
 ------------------
@@ -92,8 +98,10 @@ Bring the chip up as follows:
    ``scan_en`` and ``scan_in`` driven low. Every input pin must be driven.
 #. Start ``clk`` and release ``rst_n`` after the supplies are stable and
    at least 100 ns after it fell.
-#. Wait 100 ns, then read ``ID`` over SPI (0xC05A). Optionally run memory
-   BIST, as the *Coswig-DSP test description* shows.
+#. Wait 100 ns, then read ``ID`` over SPI (0xC05B, or 0xC05A on a
+   release 1.1 chip), and accept only that release's check byte.
+   Optionally run memory BIST, as the *Coswig-DSP test description*
+   shows.
 #. Load the 512 window coefficients through ``WIN_ADDR`` and ``WIN_DATA``,
    which takes about 410 us at 20 MHz, then set ``CTRL.window_valid``.
 #. Write the scales, ``MIN_SWEEP`` and ``IRQ_ENABLE`` as needed, start
@@ -161,18 +169,21 @@ frame spans eight ``res_clk`` periods (278 ns), while ``res_frame`` is
 high. Take ``res_data`` and ``res_frame`` on both edges of ``res_clk``.
 Each byte is launched 1.5 ``clk`` cycles ahead of its edge, so from the
 clock period alone it is stable about 13.0 ns before and 4.3 ns after it
-at the chip. In the sign-off of e16 (mode ``func``) these outputs met
-their board budget with at least 3.61 ns of setup slack (``res_data[0]``
-at the slow corner) and 2.35 ns of hold slack.
+at the chip. In the sign-off of release 1.2 (run e18c, mode ``func``)
+these outputs met their board budget with at least 3.59 ns of setup
+slack (``res_data[0]`` at the slow corner) and 3.35 ns of hold slack
+(``res_data[6]`` at the slow corner).
+In e16, on release 1.1's layout, the figures were 3.61 ns and 2.35 ns.
 
 A frame that BIST or a reset cuts short has fewer than 16 bytes under
 ``res_frame``, and you should discard it. The frame format is in the
-Result frame section of the *Coswig-DSP interface*.
+Result frame section of the *Coswig-DSP interface*. Byte 15 is the only
+byte in which the releases differ.
 
 Every frame leaves at most 6,500 ``clk`` cycles after its sweep's last
 sample, with the same latency for every sweep within one cycle. The
-``workload`` bench run of the e16 sign-off measured 6,095 cycles and a
-spread of one cycle.
+``workload`` bench run of the e18c sign-off measured 6,095 cycles and a
+spread of one cycle on release 1.2, the same as e16 on release 1.1.
 
 Board timing
 ------------
@@ -186,9 +197,10 @@ its delay tables, which reach 15 pF. A load above 10 pF is outside the
 signed-off budgets. ``sweep_sync``, ``rst_n``, ``spi_cs_n`` and ``irq``
 are asynchronous, so the board needs no timing relation for them.
 
-In the sign-off of e16 every port budget was met at the slow, typical
-and fast corners in every mode. At the slow corner the clock reaches the
-ADC capture registers within 0.206 ns of its mean arrival there.
+In the sign-off of release 1.2 (run e18c) every port budget was met at
+the slow, typical and fast corners in every mode. At the slow corner the
+clock reaches the ADC capture registers within 0.191 ns of its mean
+arrival there, against 0.206 ns in e16 on release 1.1's layout.
 
 Pads
 ----
@@ -228,27 +240,35 @@ Pads sections of the *Coswig-DSP floorplan*.
 Power
 -----
 
-The sign-off of e16 estimated 57.95 mW at the typical corner
-(``typ_1p20V_25C``) in mode ``func``, with the switching activity of the
-``workload`` run (ten sweeps at 20 kHz after a window load) and the
-parasitics of the typical extraction.
+The sign-off of release 1.2 (run e18c) estimated 57.92 mW at the
+typical corner (``typ_1p20V_25C``) in mode ``func``, with the switching
+activity of the ``workload`` run (ten sweeps at 20 kHz after a window
+load) and the parasitics of the typical extraction. The e16 figures of
+release 1.1's layout are given beside them.
 
 .. list-table::
    :header-rows: 1
 
    * - part
-     - power (mW), estimate
+     - release 1.2, e18c (mW, estimate)
+     - release 1.1, e16 (mW, estimate)
    * - clock network
+     - 17.97
      - 17.99
    * - registers
+     - 27.40
      - 27.39
    * - logic
+     - 7.60
      - 7.61
    * - SRAM macros
      - 3.25
+     - 3.25
    * - pad cells
      - 1.71
+     - 1.71
    * - total, of which 0.01 mW leakage
+     - 57.92
      - 57.95
 
 These figures are estimates. They rest on the typical corner only, on the
@@ -258,7 +278,9 @@ delays, so glitch power is left out.
 Hand-off views
 --------------
 
-``make views`` writes the views of the final layout into ``build/views/``.
+``make views-eco`` writes the views of release 1.2's layout into
+``build/views_eco/``, and ``make views`` writes those of release 1.1 into
+``build/views/``. Both sets have the files below. Run e18a wrote both.
 
 .. list-table::
    :header-rows: 1
@@ -294,32 +316,40 @@ Hand-off views
        ``sdc/coswig_shift.sdc``, ``sdc/coswig_capture.sdc``, and the
        committed files under ``sdc/committed/``
      - the constraints of each mode as the timing tool writes them on the
-       final netlist, with propagated clocks, and as committed
+       final netlist, with propagated clocks, and as committed. Release
+       1.2 has the same constraints.
 
 The committed SDC files source the shared pieces in ``constraints/`` by
 paths from the project's root, so read them from inside ``sdc/committed``.
 The written ones are flat and stand alone. The Liberty models cover only
 the functional mode. Read them with propagated clocks, because with ideal
 clocks the timer takes the clock tree delay off their output arcs. In the
-sign-off of e16 the clock reaches the result port's launch registers
-4.17 ns after the ``clk`` edge at the slow corner and 1.75 ns after it at
-the fast corner. Their output arcs hold the latest delay only, so they
-do not serve a hold check at the board. The models are written with the
+sign-off of release 1.2 (run e18c) the clock reaches the result port's
+launch registers 4.23 ns after the ``clk`` edge at the slow corner
+and 1.77 ns after it at the fast corner (4.17 ns and 1.75 ns in e16).
+Their output arcs hold the latest delay only, so they do not serve a hold
+check at the board. The models are written with the
 constraints' board drive, a ``sg13g2_buf_4`` at every input and clock
 pin, so each arc includes that buffer's delay and the pad delay at its
 edge rate. Drive them from an ideal source in a board model, or the
-driver is counted twice. On e16's layout, a fast-corner model written
-without that drive has every clock-to-output arc 0.117 ns earlier at
-every load, and the ``res_clk`` arc 0.174 ns earlier (``res_data[0]``
-rises 3.078 ns after ``clk`` against 3.195 ns, into 1 pF). Time the test
-modes with their SDC on the netlist and SPEF.
+driver is counted twice. This was measured only on e16's layout of
+release 1.1. There, a fast-corner model written without that drive has
+every clock-to-output arc 0.117 ns earlier at every load, and the
+``res_clk`` arc 0.174 ns earlier (``res_data[0]`` rises 3.078 ns after
+``clk`` against 3.195 ns, into 1 pF). Time the test modes with their SDC
+on the netlist and SPEF.
 
 What is not signed off
 ----------------------
 
-The full sign-off runs of e15b and e16, on the same final layout, each
-passed every check in all four modes, DRC and LVS included, but one item,
-so the chip is not signed off in full.
+The sign-off of release 1.2 (run e18c, on e18a's ECO layout, signoff
+1.6d) ended SIGNOFF OPEN. It passed every check in all four modes, DRC
+and LVS included. Its ``frozen`` check found no change to the ports,
+pins, pin order, outline, clock tree or placement of release 1.1, and
+its ``cells_moved`` and ``cells_removed`` targets were both 0. Only the
+item below stays open. The full sign-off runs of e15b and e16 on release
+1.1's layout each passed every check in all four modes, DRC and LVS
+included, but the same item, so neither release is signed off in full.
 
 .. list-table::
    :header-rows: 1
@@ -335,9 +365,12 @@ so the chip is not signed off in full.
 
 For ``top_layer`` the project's own layer check (``make signal-layers``)
 stands in. It requires every signal and clock net on Metal1 to Metal5,
-except the links from the I/O cells to the bond pads, and passed on e15b
-and on e16 with 53 such links. The kit's antenna deck, made stricter so
-that a diode protects a gate only from the layer on which it is joined,
-finds no gate over the ratio of 200 in the GDS of e15b or of e16
-(``make antenna-strict``). The power and drop figures are estimates. No
-ATPG pattern set exists, as the *Coswig-DSP test description* explains.
+except the links from the I/O cells to the bond pads, and passed on
+release 1.2's layout of e18a and on e15b and e16 with 53 such links. The
+kit's antenna deck, made stricter so that a diode protects a gate only
+from the layer on which it is joined, finds no gate over the ratio of 200
+in the GDS of release 1.2 from e18a, nor in those of e15b and e16
+(``make antenna-strict``). The ``VDD`` and ``VSS`` wires and vias of
+release 1.2 are within the technology LEF's current limits (``make em``).
+The power and drop figures are estimates. No ATPG pattern set exists,
+as the *Coswig-DSP test description* explains.

@@ -8,7 +8,11 @@ are tested by a March C- memory BIST that you start over SPI and that
 runs at 115 MHz on all nine at once. This document tells you how to use
 both, what the gate-level simulations behind them show, and what no run
 covers. The pins are listed in the Ports section of the *Coswig-DSP
-interface* and placed in the *Coswig-DSP pinout*.
+interface* and placed in the *Coswig-DSP pinout*. It describes release
+1.2, the frame check ECO that run e18a made on release 1.1's layout. The
+ECO added no flop and kept every cell of release 1.1 in place, so the
+test mode, chains, BIST and pins are the same in both releases. Release
+1.1 figures are from run e16.
 
 Test mode
 ---------
@@ -52,7 +56,7 @@ Scan chains
    * - chain
      - input
      - output
-     - flops (e16)
+     - flops (e16, e18a)
      - falling-edge flops at its head
    * - 0
      - ``scan_in[0]``
@@ -92,7 +96,8 @@ would hold one bit fewer than its flops. Each chain ends on a flop that
 and never on the first stage of a synchronizer. The stage stops if the
 chains differ by more than 5% in length.
 
-The order is written to ``build/coswig/scan_chains.txt``, one line per
+The order is written to ``build/coswig/scan_chains.txt``, and the ECO
+stage copies it to ``build/coswig_eco/scan_chains.txt``, one line per
 flop with the chain, its position from ``scan_in``, the instance name and
 its clock edge (``rise`` or ``fall``). Position 0 is the flop next to
 ``scan_in``.
@@ -135,14 +140,15 @@ The inputs are driven as by a ``sg13g2_buf_4`` and the outputs load
 on the falling edge, 25 ns after the rising edge that the input timing
 refers to. Loading every chain once takes 1,387 cycles, 69.4 us.
 
-The e16 sign-off passed ``shift`` and ``capture`` at the slow, typical and
-fast corners. At the slow corner the smallest margin in both modes is the
-8 ns bound from ``rst_n`` to the reset pins, met by +0.881 ns. The worst
-clocked setup slack was +2.250 ns in ``shift``, from ``adc_data[8]`` to its
-falling-edge capture register, and +1.372 ns in ``capture``, where
-``scan_en`` must reach the falling-edge registers within 5 ns of its 20 ns
-input delay. The worst hold slack in both modes was +0.064 ns at the fast
-corner.
+The sign-off of release 1.2 (run e18c) passed ``shift`` and ``capture``
+at the slow, typical and fast corners. At the slow corner the smallest
+margin in both modes is the 8 ns bound from ``rst_n`` to the reset pins,
+met by +1.003 ns. The worst clocked setup slack was +2.257 ns in
+``shift``, from ``adc_data[8]`` to its falling-edge capture register, and
++1.220 ns in ``capture``, where ``scan_en`` must reach the falling-edge
+registers within 5 ns of its 20 ns input delay. The worst hold slack in
+both modes was +0.070 ns at the fast corner. The e16 sign-off of release
+1.1 gave +0.881, +2.250, +1.372 and +0.064 ns.
 
 Clocks and resets in test
 -------------------------
@@ -186,7 +192,9 @@ cycles later as the chain has flops. The simulation shifts 4,209 bits into
 each chain over 5,596 cycles and compares all 4,209 at each output. It
 prints ``SCAN PASS`` when no bit differs. It uses cell models made from
 the Liberty functions without delays, drives each input 5 ns after a
-falling edge and samples each output 5 ns before one.
+falling edge and samples each output 5 ns before one. On release 1.2's
+final netlist (run e18c) it compared 34,723 bits at each output,
+the three segments and the 22 loads below, and printed ``SCAN PASS``.
 
 The simulation then checks the order of the chain file. Twenty-two more
 loads shift in each bit of every flop's position from ``scan_in``, and its
@@ -219,9 +227,9 @@ fails its macro, but the address and bit are not reported.
 
 The march takes 5,120 cycles. The units' drain and the two idle cycles on
 each side of each ``A_BIST_EN`` change add a few more. In the ``bist``
-bench run of the e16 sign-off, BIST took 5,136 cycles (44.7 us) from
-``spi_cs_n`` rising after the command to ``irq`` rising, against a limit
-of 6,000.
+bench run of the e18c sign-off of release 1.2, BIST took 5,136 cycles
+(44.7 us) from ``spi_cs_n`` rising after the command to ``irq`` rising,
+against a limit of 6,000, as e16 measured on release 1.1.
 
 While BIST runs, ``STATUS`` bit 2 is set. At the end ``BIST_STATUS`` shows
 done (bit 15), fail (bit 14) and one fail bit for each macro (bits 8:0),
@@ -275,7 +283,7 @@ Simulations and runs
 
    * - part
      - simulation
-     - result on the final netlist of e16
+     - result on release 1.2's final netlist (e18a, checked in e18c)
    * - scan shift through every chain
      - ``make scan-sim``
      - 4 chains of 1,386 and 1,387 flops, 4,209 bits each, shifted bit for
@@ -284,20 +292,22 @@ Simulations and runs
      - the sign-off command's ``gatesim`` check, which repeats the bench's
        ``bist`` and ``bist_case`` runs on the final netlist from three
        random start states and an all-ones one
-     - pass, done without fail
+     - pass, done without fail, 5,136 cycles from every start state
    * - no output unknown after reset
      - ``make xcheck``, a four-state simulation (Icarus) in normal use
-     - 5,039 samples of 16 output bits, ``scan_out`` included, none unknown
+     - 5,039 samples of 16 output bits, ``scan_out`` included, none
+       unknown, with ``ID`` 0xC05B
    * - shift and capture timing
      - sign-off in modes ``shift`` and ``capture``
-     - both pass at every corner, with +0.881 ns on the ``rst_n`` bound
-       and clocked setup slack of +2.250 ns and +1.372 ns at the slow
-       corner, and hold slack of +0.064 ns at the fast corner
+     - both pass at every corner, with +1.003 ns on the ``rst_n`` bound
+       and clocked setup slack of +2.257 ns and +1.220 ns at the slow
+       corner, and hold slack of +0.070 ns at the fast corner
 
 The ``registers`` bench run also checks that ``BIST_CMD`` ignores wrong
-values, and the gate-level runs of every bench run passed in the e16
-sign-off, 24 of 24 (each of the 12 runs on the synthesized and on the
-final netlist). The runs are described in the *Coswig-DSP verification*.
+values, and the gate-level runs of every bench run passed in the e18c
+sign-off of release 1.2, 24 of 24 (each of the 12 runs on the
+synthesized and on the final netlist), as they did in e16 on release
+1.1. The runs are described in the *Coswig-DSP verification*.
 
 What no run covers
 ------------------

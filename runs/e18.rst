@@ -145,3 +145,103 @@ The rebuilt layout keeps e16's placement and differs from the tree stage
 on, as run record e17 explains. The counts of timed and excepted endpoints
 move with the tree and its repairs: 58,958 and 6,332 here, 58,954 and
 6,324 in the AVX-512 host's rebuild, and 58,932 and 6,280 in e16.
+
+Release 1.2 in e18a
+-------------------
+
+The ECO stage (``frame_check``, 1,377 s at ten threads) read e18a's final
+database and found 5,546 flip-flops by register name. The patch from
+``scripts/eco_patch.py`` changed the next state of ``checksum_q[7:0]`` and
+``reg_read_data[0]``. Its lines:
+
+.. code-block:: text
+
+   eco-patch: changed: register u_core.u_range.checksum_q
+   eco-patch: changed: register u_core.u_regs.reg_read_data
+   eco-patch: 9 register bits change, 8 cells, 15 leaf signals
+   patch: 17 cells added, 9 register bits patched
+   ECO changed 41 nets
+   antenna repair round 1: 1 nets, 1 diodes
+   routing violations: 0
+
+The difference of ``checksum_q`` is its load enable, the AND of
+``combine_q`` and a decode of ``combine_step_q``, and that of
+``reg_read_data[0]`` is a register read of address 0x00. Each feeds an
+XOR in front of its registers' D pins. After extraction, the paths
+through the new cells kept +3.80 ns of setup (``reg_read_data[0]``, slow)
+and +0.30 ns of hold (``checksum_q[0]``, fast) in the stage's own timing
+session, so no timing repair ran.
+
+e18a's sign-off of release 1.2 passed every check that had ended, the
+``frozen`` check among them, but failed ``routing`` on the
+``top_layer`` item, whose ``tool:`` row then named only ``coswig``. The
+command was then killed by the kernel for lack of memory (``Out of
+memory: Killed process 25046 (python3)``) while its DRC ran, when a second
+sign-off of the same layout started beside it. Its own checks stopped on
+``xcheck``, which held ``ID`` to release 1.1's value:
+
+.. code-block:: text
+
+   xcheck: ID read c05b, expected c05a
+   XCHECK FAIL: 0 of 5039 samples hold an unknown output
+
+The row was widened to ``coswig*`` (commit ``810ce15``) and ``xcheck``
+takes the release's ID as an argument (commit ``c5d3cd2``), which make
+gives as 0xC05B for the ECO.
+
+Release 1.2 sign-off (e18c)
+---------------------------
+
+e18c is ``signoff run signoff/coswig_eco.toml --record`` at commit
+``810ce15``, in the project's checkout with ``build/coswig`` and
+``build/coswig_eco`` linked to e18a's folders. It ended:
+
+.. code-block:: text
+
+   PASS  frozen       6 of 6 items passed, 818 s
+   OPEN  routing      5 of 6 items passed, 1137 s
+   PASS  lvs          25 of 25 items passed, 2927 s
+   PASS  drc          3 of 3 items passed, 4842 s
+   PASS  goals        8 of 8 items passed
+   PASS  faults       1 of 1 items passed, 233 s
+   SIGNOFF OPEN coswig_eco (not signed off): 30 passed; open: routing; not applicable: rebuilt, levels, record
+
+The frozen figures were ``cells_added`` 17, ``cells_moved`` 0,
+``cells_removed`` 0, ``cells_resized`` 0 and ``nets_rerouted`` 54. Setup
+was +0.129 ns in ``func`` and ``bist``, +1.003 ns in ``shift`` and
+``capture``, and hold +0.070 ns, all equal to release 1.1's in e18a but
+for the test modes' bound (1.004 ns there). The own checks ran at
+``c5d3cd2`` on e18a's ECO files with the make variables of
+``own-checks-eco``: ``scan-sim``, ``xcheck`` (``ID`` 0xC05B),
+``em`` (worst 37.2%, Metal1 of ``VSS``), ``utilization`` (53.7%),
+``signal-layers`` (53 pad links) and ``pinout-check`` passed. The
+``antenna-strict`` pass is that of e18a's GDS, run by hand with the same
+make rule beside e18a's sign-off (3,231 s, no gate over the deck's
+ratios). ``make views-eco`` wrote 25 files in e18a.
+
+The release bars, ``signoff run signoff/coswig_eco.toml --release``,
+started beside e18c and are recorded below if they ended before this
+record was written.
+
+Weaknesses
+----------
+
+- The planted fault ``check_byte_xnor`` is caught by the bench's own
+  check of byte 15 as well as by the typed-in example frame. That the
+  typed-in frame alone catches it was not shown.
+- The bench's run of BIST at every cycle of a frame rests on the frame
+  starting on one fixed ``clk`` edge after sweep B's ``sweep_sync`` edge.
+  A later change that moves it fails the run without a fault in the chip.
+- The fault's patch is generated from ``build/eco`` by
+  ``tests/faults/gen_check_byte_xnor.py`` and must be made again if
+  ``eco/rtl.patch`` moves the lines that it edits.
+- The patches apply in name order, ``bench.patch`` before ``rtl.patch``.
+  They touch different files.
+- BIST that reaches the result port in cycles 31 to 33 of a frame lets the
+  whole frame out without ``IRQ_FLAGS`` bit 0, in both releases. The
+  interface says so and the bench checks it.
+- The ECO stage reports the paths through its cells and does not stop on
+  a negative slack there. Sign-off judges them.
+- ``scripts/eco_patch.py`` patches register D inputs alone. A change of a
+  reset, an output or a macro input stops it (shown on a changed reset
+  value by ``make eco-bad-input``).

@@ -29,3 +29,6 @@ e15,2026-12-25,"sign-off of one make call from an empty build/ at 2506546 (faile
 e15b,2026-12-26,"sign-off after eco_6 again with the hold repair at 6b24e44, on e15's build (only routing top_layer open; stricter antenna deck clean)",+0.116 (func slow),0,+0.064 (fast),0,0 (DRC clean; LVS clean),801883 um2 cells (53.7%)
 e16,2026-12-26,"sign-off of one make call from an empty build/ at 6b24e44 (only routing top_layer open; stricter antenna deck clean; every stage's DEF equal to e15 and e15b)",+0.116 (func slow),0,+0.064 (fast),0,0 (DRC clean; LVS clean),801883 um2 cells (53.7%)
 e17,2026-12-26,"cts (stopped: a fresh clone at 6099e46 wrote e16's 7_place.def; stage replays on e16's inputs found the tree stage ordering registers by memory address, fixed in 17e25c0)",,,,,,
+e18a,2026-12-26,"one make signoff call from an empty build/ at 859564e: release 1.1 rebuilt, SIGNOFF OPEN on the routing tool row alone; release 1.2's ECO stage clean, its sign-off killed out of memory and its xcheck holding ID to 0xC05A",+0.129 (func slow),0,+0.070 (fast),0,0 (DRC clean; LVS clean),800760 um2 cells (53.7%)
+e18b,2026-12-26,"a second call beside e18a at 859564e, stopped after the ECO's final DEF: every stage's DEF equal to e18a's",,,,0,,
+e18c,2026-12-26,"sign-off of release 1.2 on e18a's build at 810ce15 (only routing top_layer open; frozen 17 added, 0 moved, 0 removed; own checks pass)",+0.129 (func slow),0,+0.070 (fast),0,0 (DRC clean; LVS clean),800974 um2 cells (53.7%)

@@ -31,98 +31,129 @@ row stands.
 
 ## Targets and results
 
-Bench figures are from the RTL and the final netlist. Layout and timing
-figures are from the full sign-off run of e16, one `make signoff` call
-from an empty `build/` at flow commit `6b24e44` (`runs/signoff.csv`,
-`runs/e16.rst`). Its databases and figures are equal to those of e15b
-(`runs/e15.rst`), whose sign-off recorded `runs/signoff.csv`; e16's call
-recorded the same file.
+The figures are those of release 1.2. Bench figures are from the patched
+RTL and the final netlist. Layout and timing figures are from the
+sign-off of release 1.2's layout in run e18c, the sign-off command run
+again at commit `810ce15` on the build folder of e18a, one `make signoff`
+call from an empty `build/` at flow commit `859564e` (`runs/e18.rst`,
+`runs/signoff.csv`). The own checks ran on the same files.
 
 | target | limit | result | run |
 |---|---|---|---|
-| core clock, setup at the slow corner | 8.695 ns (115 MHz) | +0.116 ns in `func` and `bist` | e16 sign-off |
-| hold, every mode at every corner | 0 | +0.064 ns (fast corner) | e16 sign-off |
-| scan shift and capture at 20 MHz | 50 ns | setup +0.881 ns (`shift`), +0.881 ns (`capture`) | e16 sign-off |
-| slew, capacitance, fanout | Liberty and SDC limits | none over; clock pins at most 102.0 ps at typical (limit 150) | e16 sign-off |
+| core clock, setup at the slow corner | 8.695 ns (115 MHz) | +0.129 ns in `func` and `bist` | e18c sign-off |
+| hold, every mode at every corner | 0 | +0.070 ns (fast corner) | e18c sign-off |
+| scan shift and capture at 20 MHz | 50 ns | +1.003 ns in `shift` and `capture` (the 8.0 ns bound on `rst_n`) | e18c sign-off |
+| slew, capacitance, fanout | Liberty and SDC limits | none over; clock pins at most 116.2 ps at typical (limit 150) | e18c sign-off |
 | transform length | at most 5,300 cycles | 5,205 cycles | bench `workload` |
 | latency, last sample in to last byte out | at most 6,500 cycles | 6,095 cycles | bench `workload` |
 | latency spread | at most 1 cycle | 1 cycle | bench `workload` |
 | dropped sweeps at 20 kHz | 0 | 0 | bench `workload` |
 | BIST length | at most 6,000 cycles | 5,136 cycles | bench `bist` |
-| bench on the final netlist | every run | pass, 12 runs on each netlist, with the `test_mode` run and the SRAM pin rules | e16 sign-off (`gatesim`, 24 of 24) |
-| RTL coverage | 90% of lines and branches | 99.7% and 98.8% | e16 sign-off |
-| mutants caught | 85% of 30, 70% of 20 in control | 100% and 100% | e16 sign-off |
-| utilization of the final layout | 53% | 53.7% | e16, `make utilization` |
-| scan chains | 4, lengths within 5% | 1,386 to 1,387 flops, shift passes bit for bit, every flop at its listed position | e16 final netlist, `make scan-sim` |
-| no output unknown after reset | four-state simulation | pass | e16 final netlist, `make xcheck` |
-| static IR drop | at most 3% per rail | 0.85% on VDD (10.2 mV), 0.50% on VSS, at 58.0 mW (estimates: typical corner, `workload` run) | e16 sign-off |
-| DC current density | technology LEF | worst 37.4% of the limit (VSS, Metal1) | e16, `make em` |
-| DRC, LVS | clean | DRC clean with density and extra rules; LVS 25 of 25 items | e16 sign-off |
-| antenna ratio without credit for late diodes | 200 (kit rule Ant.b) | no gate over | e16 GDS, `make antenna-strict` |
-| signal routing layers | Metal1 to Metal5 | every signal and clock net on Metal5 and below, but the 53 bond pad links on TopMetal2 | e16 final layout, `make signal-layers` |
+| bench on the final netlist | every run | pass, 12 runs on each netlist, with the `test_mode` run and the SRAM pin rules | e18c sign-off (`gatesim`, 24 of 24) |
+| RTL coverage | 90% of lines and branches | 99.7% and 98.8% | e18c sign-off |
+| mutants caught | 85% of 30, 70% of 20 in control | 100% and 100% | e18c sign-off |
+| ECO: cells moved and removed | 0 and 0 | 0 and 0; 17 added, 0 resized, 54 nets rerouted | e18c sign-off (`frozen`, `goals`) |
+| utilization of the final layout | 53% | 53.7% | e18c, `make utilization` |
+| scan chains | 4, lengths within 5% | 1,386 to 1,387 flops, shift passes bit for bit, every flop at its listed position | e18a ECO netlist, `make scan-sim` |
+| no output unknown after reset | four-state simulation | pass, `ID` reads 0xC05B | e18a ECO netlist, `make xcheck` |
+| static IR drop | at most 3% per rail | 0.79% on VDD (9.4 mV), 0.50% on VSS, at 57.9 mW (estimates: typical corner, `workload` run) | e18c sign-off |
+| DC current density | technology LEF | worst 37.2% of the limit (VSS, Metal1) | e18c, `make em` |
+| DRC, LVS | clean | DRC clean with density and extra rules; LVS 25 of 25 items | e18c sign-off |
+| antenna ratio without credit for late diodes | 200 (kit rule Ant.b) | no gate over | e18a ECO GDS, `make antenna-strict` |
+| signal routing layers | Metal1 to Metal5 | every signal and clock net on Metal5 and below, but the 53 bond pad links on TopMetal2 | e18a ECO layout, `make signal-layers` |
 | die | west pad row by 53% utilization | 1,977 x 3,046 um | frozen at r07 |
 
 ## Releases
 
-Release 1.1 is the layout of run e15b, flow commit `6b24e44`, with the
-RTL frozen at `23bc802`. Its sign-off figures were recorded in commit
-`d448c4e`. e15b ran `make signoff SIGNOFF_ARGS=--record` on the build
-folder of run e15, one `make signoff` call in a fresh clone with an empty
-`build/` at `2506546`: `eco_6`, the GDS and everything after it ran
-again, every earlier stage kept its key (`runs/e15.rst`). `signoff run
-signoff/coswig.toml --release` then applied the release bars to e15b's
-database and GDS, in the same clone, with e15b's `runs/signoff.csv`
-(2,120 s).
+### Release 1.2
 
-The release bars ended `SIGNOFF FAIL coswig (not signed off): 29 passed;
-failed: routing`. Under the release bars an open item fails, and the
-`tool:` row of `top_layer` is the only one. Every other check passed,
-`record` included (20 of 20 figures within 2% of `runs/signoff.csv`), so
-release 1.1 is not a signed-off release, for that one item alone. At
-release size the command's DRC ran the kit's main deck and density, and
-not its extra rules, which the full sign-off run of e15b ran and passed.
+Release 1.2 complements the frame's check byte and sets `ID` to 0xC05B.
+A `res_data` line that is stuck puts one bit value in all 16 bytes, and
+the XOR of fifteen equal bits has that same value, so release 1.1's check
+byte passed such frames whenever the marker 0xA5 held the stuck value
+(eight of the sixteen stuck cases). With the complement every stuck line
+fails the check in every frame, and `ID` tells the host which one check
+byte to accept (*Coswig-DSP interface*, Check byte).
 
-e16, the later call from an empty `build/` at `6b24e44`, wrote the same
-final DEF and netlist as e15b (`runs/e16.rst`), so release 1.1 is also
-its layout; the release bars did not run on e16's own files.
+The change is made as an ECO of release 1.1's layout. `rtl/` and `tb/`
+stay as release 1.1 has them, and `eco/rtl.patch` (RTL) and
+`eco/bench.patch` (bench, model and cases, written from the changed
+interface apart from the RTL change) are applied by `make eco-src` to a
+copy in `build/eco`. `scripts/eco_patch.py` derives the netlist change
+from the frozen and the patched RTL: the registers whose next state
+changes, and for each a difference signal mapped to kit cells. The ECO
+stage (`flow/eco_frame_check.tcl` with `flow/eco_patch.tcl`) is one round
+on release 1.1's final database. It takes out the fill, puts an XOR of the
+old input and the difference in front of each changed register with every
+other cell locked, routes the touched nets incrementally, repairs
+antennas, fills again and writes the database, and `make eco-gds` streams
+it with fill and seal ring. `signoff/coswig_eco.toml` signs it off with
+the same locked limits, the patched RTL's synthesis as `files.synth`, a
+`[frozen]` table against release 1.1's final database, and goals of zero
+moved and removed cells.
 
-Release 1.0 was the layout of run r13 (flow commit `2fbe7bc`, figures
-recorded in `690092e`), under the same verdict (`runs/r13.rst`). Release
-1.1 takes its place.
+Release 1.2 is the layout that e18a's ECO stage wrote, at flow commit
+`859564e` with `eco/rtl.patch`; e18b wrote the same DEF. Its sign-off in
+e18a was killed for lack of memory, so e18c ran it again on e18a's build
+folder at commit `810ce15` and ended `SIGNOFF OPEN coswig_eco (not signed
+off): 30 passed; open: routing`. The release bars
+(`signoff run signoff/coswig_eco.toml --release`) fail while the `tool:`
+row of `top_layer` stands, since under them an open item fails.
 
-What is signed off is every check of the command in the four modes `func`,
-`bist`, `shift` and `capture` at the slow, typical and fast corners: the
-bench on RTL and both netlists, coverage, mutants, equivalence, crossings,
-timing, slew and capacitance, clocks, placement, the power grid, IR drop,
-the command's antenna check, DRC and LVS. What is not is the `routing`
-check's `top_layer` item, a fault of the command for a chip with a pad
-ring. The project's `make signal-layers` stands in for it and passes. The
-project's stricter antenna check (`make antenna-strict`) passes on e15b's
-GDS.
-
-Figures of the release run of release 1.1:
-
-| figure | release run |
+| figure | release 1.2 (e18c) |
 |---|---|
-| setup at the slow corner, `func` and `bist` | +0.116 ns |
-| setup at the slow corner, `shift` and `capture` | +0.881 ns and +0.881 ns |
-| hold, worst (fast corner) | +0.064 ns |
-| endpoints timed, and under an exception | 58,932 and 6,280 |
+| setup at the slow corner, `func` and `bist` | +0.129 ns |
+| setup at the slow corner, `shift` and `capture` | +1.003 ns |
+| hold, worst (fast corner) | +0.070 ns |
+| paths through the ECO's cells | +4.04 ns of setup (slow), +0.30 ns of hold (fast) |
+| cells added, moved, removed, resized | 17, 0, 0, 0 (9 XOR gates, 8 gates of the two difference signals) |
+| nets rerouted | 54 |
+| endpoints timed, and under an exception | 58,958 and 6,332 |
 | slew, capacitance and fanout | 37 of 37 items pass |
-| clock pins, worst slew at typical | 102.0 ps |
-| `adc_clk` port registers from their mean, slow | 0.206 ns (limit 0.6) |
-| cells after synthesis, placed cell area | 50,593; 801,883 um2 |
+| clock pins, worst slew at typical | 116.2 ps |
+| cells after synthesis of the patched RTL, placed cell area | 50,609; 800,974 um2 |
 | utilization | 53.7% |
-| die and core | 6,021,942 um2 (1,977 x 3,046 um); 2,763,654 um2 |
-| signal wire | 2,986,821 um |
-| power at typical (estimate) | 58.0 mW |
-| static IR drop (estimate) | 0.85% on VDD, 0.50% on VSS |
+| signal wire | 2,992,609 um |
+| power at typical (estimate) | 57.9 mW |
+| static IR drop (estimate) | 0.79% on VDD, 0.50% on VSS |
 | DRC, LVS | 3 of 3 and 25 of 25 items pass |
+| planted fault (byte 15 as a chain of XNORs) | caught by the bench |
 | bench figures | transform 5,205 cycles, latency 6,095, spread 1, dropped 0, BIST 5,136 |
 | coverage, mutants | 99.7% of lines and 98.8% of branches; 30 of 30 and 20 of 20 caught |
 
-The hand-off views are built by `make views` (and by `make signoff`) into
-`build/views/` from the final database, its GDS and the sign-off
+The frozen check leaves filler cells out, so it compares with release
+1.1's final database as built; the ECO takes out every filler and fills
+again. The worst paths of each mode are in `runs/release-1.2.rst`.
+
+### Release 1.1
+
+Release 1.1 is the frozen RTL of commit `23bc802`. Its layout was first
+handed off as that of runs e15b and e16 (flow commit `6b24e44`,
+`runs/release-1.1.rst`). That layout can't be built again: the tree stage
+ordered each macro's read registers by the memory address of their
+handles, so the tree followed the memory layout of the run, and a rebuild
+on another host came out with another tree and a failing `record` item
+(`runs/e17.rst`). From flow commit `17e25c0` on, the registers are
+ordered by name, and a rebuild gives e16's placement with another tree and
+routing, the same in every call (`runs/e18.rst`). Release 1.1 as `make`
+builds it now, and as release 1.2 starts from it, is e18a's layout. It
+signs off OPEN on the `routing` tool row alone, like e16, with setup
++0.129 ns, hold +0.070 ns and every own check passing. Release 1.0 was the
+layout of run r13 (`runs/r13.rst`).
+
+What is signed off, for both releases, is every check of the command in
+the four modes `func`, `bist`, `shift` and `capture` at the slow, typical
+and fast corners: the bench on RTL and both netlists, coverage, mutants,
+equivalence, crossings, timing, slew and capacitance, clocks, placement,
+the power grid, IR drop, the command's antenna check, DRC and LVS, and for
+release 1.2 the frozen check and the planted fault. What is not is the
+`routing` check's `top_layer` item, a fault of the command for a chip with
+a pad ring. The project's `make signal-layers` stands in for it and passes
+on both layouts.
+
+The hand-off views are built by `make views` and `make views-eco` (and by
+`make signoff`) into `build/views/` (release 1.1) and `build/views_eco/`
+(release 1.2) from the final database, its GDS and the sign-off
 extraction. Nothing of them is committed.
 
 | view | files |
@@ -186,22 +217,21 @@ figure. In short:
   of the command. `make signal-layers` reads every wire, via and port pin
   of the final database and allows only the link from each I/O cell's pad
   pin to its own bond pad, one for each signal pad of the pinout (53 on
-  e16).
-- The flow has not always repeated exactly from an empty `build/`. A
-  rebuild at commit `2fbe7bc` (e13, run record r13) matched r12 through
-  placement, but its tree stage placed one repeater 37 um apart and added
-  one cell, and its routed layout differed from there on. The antenna repair is
-  therefore no longer a list of pins from one layout. Every repair runs
-  against a cumulative ratio tightened to 60% of the kit's, because
-  OpenROAD's check leaves out each SRAM's own metal behind its pins (up
-  to 71 of the ratio of 200), and a last ECO round enlarges any gate that
-  is still over the kit's rule (`runs/e14.rst`).
-- Exact repeats have been seen once, at ten threads: e16 (one call from
-  an empty folder at `6b24e44`) wrote the same DEF as e15 and e15b after
-  every stage from placement to `final`. The cause of the earlier
-  differences was not found. e15, one call at `2506546`, failed sign-off on one
-  hold path that the slew round had cut after the last hold repair; the
-  last round now repairs hold (`runs/e15.rst`).
+  both layouts of e18a).
+- The flow repeats exactly, now that the tree stage orders registers by
+  name: e18a and e18b, two calls from empty folders at `859564e`, wrote
+  the same DEF after every stage and the same final netlists, for both
+  releases (`runs/e18.rst`). Both ran on one host, an AMD EPYC without
+  AVX-512. The replays of run record e17 found no other stage that
+  depends on the host or the memory layout, but a rebuild on an AVX-512
+  host has not been tried since the fix. Release 1.1's first layout
+  (e15b, e16) can't be rebuilt (see *Releases*).
+- e18a's own call did not end clean for release 1.2. Its ECO sign-off was
+  killed by the kernel for lack of memory when a second sign-off started
+  beside it, and its `xcheck` held `ID` to release 1.1's 0xC05A. The
+  sign-off ran again on e18a's build folder as e18c, and the own checks
+  with the ID argument (`runs/e18.rst`). A single `make signoff` call at
+  the final commit has not run from an empty folder.
 - The chip's timing models (`make views`) relate the result port to `clk`,
   not to the forwarded `res_clk`. Their clock-to-output arcs hold the
   latest delay only, as OpenROAD writes them, so they do not serve a hold
