@@ -219,9 +219,24 @@ for the test modes' bound (1.004 ns there). The own checks ran at
 make rule beside e18a's sign-off (3,231 s, no gate over the deck's
 ratios). ``make views-eco`` wrote 25 files in e18a.
 
-The release bars, ``signoff run signoff/coswig_eco.toml --release``,
-started beside e18c and are recorded below if they ended before this
-record was written.
+The release bars, ``signoff run signoff/coswig_eco.toml --release``
+(e18d), ran in the project's checkout at ``810ce15`` on the same files,
+beside e18c, and compared the figures with the ``coswig_eco`` rows that
+e18c had recorded:
+
+.. code-block:: text
+
+   FAIL  routing      5 of 6 items passed, 832 s
+   PASS  drc          3 of 3 items passed, 2544 s
+   PASS  lvs          25 of 25 items passed, 2610 s
+   PASS  faults       1 of 1 items passed, 262 s
+   PASS  record       20 of 20 items passed, 0 s
+   SIGNOFF FAIL coswig_eco (not signed off): 31 passed; failed: routing; not applicable: rebuilt, levels
+
+Under the release bars an open item fails, and the ``tool:`` row of
+``top_layer`` is the only one, so release 1.2 is not a signed-off
+release, for that item alone. The release bars did not run on release
+1.1's rebuilt layout.
 
 Weaknesses
 ----------

@@ -97,8 +97,11 @@ Release 1.2 is the layout that e18a's ECO stage wrote, at flow commit
 e18a was killed for lack of memory, so e18c ran it again on e18a's build
 folder at commit `810ce15` and ended `SIGNOFF OPEN coswig_eco (not signed
 off): 30 passed; open: routing`. The release bars
-(`signoff run signoff/coswig_eco.toml --release`) fail while the `tool:`
-row of `top_layer` stands, since under them an open item fails.
+(`signoff run signoff/coswig_eco.toml --release`, run e18d on the same
+files) ended `SIGNOFF FAIL coswig_eco (not signed off): 31 passed;
+failed: routing`, with `record` 20 of 20. Under the release bars an open
+item fails, and the `tool:` row of `top_layer` is the only one, so release
+1.2 is not a signed-off release, for that item alone.
 
 | figure | release 1.2 (e18c) |
 |---|---|
