@@ -29,6 +29,12 @@ in ``eco/`` applied to a copy.
        unknown-output check ran at ``c5d3cd2``, which gives it the ``ID``
        of each release.
      - this record
+   * - e19
+     - one ``make signoff`` call from an empty ``build/`` in a fresh clone
+       at ``02e3557``. Every stage's DEF equals e18a's. Both sign-offs
+       ended OPEN on the ``top_layer`` item alone, and every own check
+       passed on both layouts.
+     - run record e19
 
 The ECO stage added 17 cells named ``eco_patch_*`` beside their loads
 and drivers, which change the D inputs of

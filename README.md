@@ -15,12 +15,13 @@ ring.
 **Status: SIGNOFF OPEN, not signed off in full.** Release 1.2 changes
 the frame's check byte to the complement of the XOR of bytes 0 to 14 and
 `ID` to 0xC05B, as an ECO of release 1.1's layout (see *Releases*). Run
-e18a built both from an empty `build/` in one `make signoff` call at flow
-commit `859564e`: release 1.1 from the frozen RTL (commit `23bc802`, see
-the *RTL freeze* section of the specification), then the ECO stage on its
-final database, each routed, filled and streamed with a seal ring on a die
-of 1,977 x 3,046 um. A second call, e18b, wrote the same DEF after every
-stage. Both layouts sign off OPEN: every check passes in all four modes,
+e19 built and signed off both from an empty `build/` in one `make signoff`
+call at commit `02e3557`: release 1.1 from the frozen RTL (commit
+`23bc802`, see the *RTL freeze* section of the specification), then the
+ECO stage on its final database, each routed, filled and streamed with a
+seal ring on a die of 1,977 x 3,046 um. The calls e18a and e18b at
+`859564e` wrote the same DEF after every stage. Both layouts sign off
+OPEN: every check passes in all four modes,
 DRC and LVS included, except the `routing` check's `top_layer` item. That
 item counts the bond-pad ports on TopMetal2, so no chip with a pad ring can
 pass it, and it stands in `signoff/pending` as a fault of the command,
@@ -36,7 +37,9 @@ RTL and the final netlist. Layout and timing figures are from the
 sign-off of release 1.2's layout in run e18c, the sign-off command run
 again at commit `810ce15` on the build folder of e18a, one `make signoff`
 call from an empty `build/` at flow commit `859564e` (`runs/e18.rst`,
-`runs/signoff.csv`). The own checks ran on the same files.
+`runs/signoff.csv`). The own checks ran on the same files. Run e19, one
+`make signoff` call from an empty `build/` at `02e3557`, wrote the same
+DEFs and gave every figure below again (`runs/e19.rst`).
 
 | target | limit | result | run |
 |---|---|---|---|
@@ -93,12 +96,18 @@ the same locked limits, the patched RTL's synthesis as `files.synth`, a
 moved and removed cells.
 
 Release 1.2 is the layout that e18a's ECO stage wrote, at flow commit
-`859564e` with `eco/rtl.patch`; e18b wrote the same DEF. Its sign-off in
-e18a was killed for lack of memory, so e18c ran it again on e18a's build
-folder at commit `810ce15` and ended `SIGNOFF OPEN coswig_eco (not signed
-off): 30 passed; open: routing`. The release bars
-(`signoff run signoff/coswig_eco.toml --release`, run e18d on the same
-files) ended `SIGNOFF FAIL coswig_eco (not signed off): 31 passed;
+`859564e` with `eco/rtl.patch`; e18b and e19 wrote the same DEF. Its
+sign-off in e18a was killed for lack of memory, so e18c ran it again on
+e18a's build folder at commit `810ce15` and ended `SIGNOFF OPEN
+coswig_eco (not signed off): 30 passed; open: routing`. Run e19, one
+`make signoff` call from an empty `build/` at `02e3557`, ended both
+sign-offs OPEN on that item alone (`SIGNOFF OPEN coswig (not signed off):
+27 passed; open: routing` and `SIGNOFF OPEN coswig_eco (not signed off):
+29 passed; open: routing`, with `lock` not applicable outside the
+project's folder), passed every own check on both layouts, wrote both
+sets of views and exited 0 after 4 h 10 min (`runs/e19.rst`). The
+release bars (`signoff run signoff/coswig_eco.toml --release`, run e18d
+on e18a's files) ended `SIGNOFF FAIL coswig_eco (not signed off): 31 passed;
 failed: routing`, with `record` 20 of 20. Under the release bars an open
 item fails, and the `tool:` row of `top_layer` is the only one, so release
 1.2 is not a signed-off release, for that item alone.
@@ -220,21 +229,21 @@ figure. In short:
   of the command. `make signal-layers` reads every wire, via and port pin
   of the final database and allows only the link from each I/O cell's pad
   pin to its own bond pad, one for each signal pad of the pinout (53 on
-  both layouts of e18a).
+  both layouts of e18a and e19). The item, tried again alone on e18a's
+  layout before e19, still counts the same 53 ports.
 - The flow repeats exactly, now that the tree stage orders registers by
-  name: e18a and e18b, two calls from empty folders at `859564e`, wrote
-  the same DEF after every stage and the same final netlists, for both
-  releases (`runs/e18.rst`). Both ran on one host, an AMD EPYC without
-  AVX-512. The replays of run record e17 found no other stage that
+  name: e18a and e18b, two calls from empty folders at `859564e`, and
+  e19 at `02e3557` wrote the same DEF after every stage and the same
+  final netlists, for both releases (`runs/e18.rst`, `runs/e19.rst`).
+  All three ran on one host, an AMD EPYC without AVX-512. The replays of run record e17 found no other stage that
   depends on the host or the memory layout, but a rebuild on an AVX-512
   host has not been tried since the fix. Release 1.1's first layout
   (e15b, e16) can't be rebuilt (see *Releases*).
-- e18a's own call did not end clean for release 1.2. Its ECO sign-off was
-  killed by the kernel for lack of memory when a second sign-off started
-  beside it, and its `xcheck` held `ID` to release 1.1's 0xC05A. The
-  sign-off ran again on e18a's build folder as e18c, and the own checks
-  with the ID argument (`runs/e18.rst`). A single `make signoff` call at
-  the final commit has not run from an empty folder.
+- e19's call ran the strict antenna check of each layout by hand beside
+  the sign-off, with the call's own make rule, to save about 50 minutes;
+  a call left alone runs it after the sign-off. The release bars ran on
+  e18a's release 1.2 files (e18d), which equal e19's DEF, and not again
+  on e19's.
 - The chip's timing models (`make views`) relate the result port to `clk`,
   not to the forwarded `res_clk`. Their clock-to-output arcs hold the
   latest delay only, as OpenROAD writes them, so they do not serve a hold
