@@ -21,8 +21,7 @@ call at commit `02e3557`: release 1.1 from the frozen RTL (commit
 ECO stage on its final database, each routed, filled and streamed with a
 seal ring on a die of 1,977 x 3,046 um. The calls e18a and e18b at
 `859564e` wrote the same DEF after every stage. Both layouts sign off
-OPEN: every check passes in all four modes,
-DRC and LVS included, except the `routing` check's `top_layer` item. That
+OPEN: every check passes in all four modes, DRC and LVS included, except the `routing` check's `top_layer` item. That
 item counts the bond-pad ports on TopMetal2, so no chip with a pad ring can
 pass it, and it stands in `signoff/pending` as a fault of the command,
 with `make signal-layers` checking the signal layers in its place. Every
@@ -235,9 +234,11 @@ figure. In short:
   name: e18a and e18b, two calls from empty folders at `859564e`, and
   e19 at `02e3557` wrote the same DEF after every stage and the same
   final netlists, for both releases (`runs/e18.rst`, `runs/e19.rst`).
-  All three ran on one host, an AMD EPYC without AVX-512. The replays of run record e17 found no other stage that
-  depends on the host or the memory layout, but a rebuild on an AVX-512
-  host has not been tried since the fix. Release 1.1's first layout
+  All three ran on one host, an AMD EPYC without AVX-512. The replays of
+  run record e17 found no other stage that depends on the host or the
+  memory layout, but a rebuild on an AVX-512 host has not been tried
+  since the fix. Only e19 ran at the last commit that changed the make
+  files; e18a and e18b ran at `859564e`, with the same stage scripts. Release 1.1's first layout
   (e15b, e16) can't be rebuilt (see *Releases*).
 - e19's call ran the strict antenna check of each layout by hand beside
   the sign-off, with the call's own make rule, to save about 50 minutes;
