@@ -21,9 +21,9 @@ call at commit `02e3557`: release 1.1 from the frozen RTL (commit
 ECO stage on its final database, each routed, filled and streamed with a
 seal ring on a die of 1,977 x 3,046 um. The calls e18a and e18b at
 `859564e` wrote the same DEF after every stage. Both layouts sign off
-OPEN: every check passes in all four modes, DRC and LVS included, except the `routing` check's `top_layer` item. That
-item counts the bond-pad ports on TopMetal2, so no chip with a pad ring can
-pass it, and it stands in `signoff/pending` as a fault of the command,
+OPEN: every check passes in all four modes, DRC and LVS included,
+except the `routing` check's `top_layer` item. That item counts the
+bond-pad ports on TopMetal2, so no chip with a pad ring can pass it, and it stands in `signoff/pending` as a fault of the command,
 with `make signal-layers` checking the signal layers in its place. Every
 own check passes on both layouts, the stricter antenna check included.
 Only SIGNOFF PASS is a full sign-off, and the release bars fail while any
