@@ -161,6 +161,46 @@ model check read every corner's model back. The machine's available memory,
 read every 30 s from 16:03 to 16:32 while both DRC runs went on, was
 never under 9 GB.
 
+Release bars on e19's layouts (e19r)
+------------------------------------
+
+After the call, the release bars ran on e19's files of both releases, in
+the project's checkout at ``4cb7560`` with ``build/coswig`` and
+``build/coswig_eco`` linked to e19's folders, side by side:
+``signoff run signoff/coswig.toml --release`` and
+``signoff run signoff/coswig_eco.toml --release``, each with its own
+``--out``. They compare the figures with ``runs/signoff.csv``.
+
+Release 1.1:
+
+.. code-block:: text
+
+   FAIL  routing      5 of 6 items passed, 834 s
+   PASS  drc          3 of 3 items passed, 2347 s
+   PASS  lvs          25 of 25 items passed, 2448 s
+   PASS  goals        6 of 6 items passed, 0 s
+   PASS  record       20 of 20 items passed, 0 s
+   SIGNOFF FAIL coswig (not signed off): 29 passed; failed: routing; not applicable: frozen, rebuilt, levels, faults
+
+Release 1.2:
+
+.. code-block:: text
+
+   FAIL  routing      5 of 6 items passed, 929 s
+   PASS  drc          3 of 3 items passed, 2480 s
+   PASS  lvs          25 of 25 items passed, 2578 s
+   PASS  goals        8 of 8 items passed, 0 s
+   PASS  faults       1 of 1 items passed, 193 s
+   PASS  record       20 of 20 items passed, 0 s
+   SIGNOFF FAIL coswig_eco (not signed off): 31 passed; failed: routing; not applicable: rebuilt, levels
+
+Under the release bars an open item fails. Each run fails on the
+``top_layer`` item of ``routing`` alone, the ``tool:`` row, and passes
+every other check, ``lock`` and ``record`` included. Neither release is a
+signed-off release, for that item alone. The two runs took 2,787 s side by
+side with nothing else running, so their DRC took about half the time it
+took in the call, where two strict antenna checks ran beside it.
+
 The routing tool row tried again
 --------------------------------
 

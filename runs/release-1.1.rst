@@ -36,6 +36,13 @@ The release bars on e15b ended SIGNOFF FAIL on that row alone, with
 ``record`` 20 of 20. Release 1.1 is therefore not a signed-off release.
 It replaces release 1.0, the layout of r13.
 
+Release 1.1 as the flow builds it now, since the tree stage's fix, is the
+layout of e18a, e18b and e19 (run records e18 and e19), with e16's
+placement and another tree. e19's call signed it off OPEN on the same
+row alone, and the release bars on e19's files (e19r) ended
+``SIGNOFF FAIL coswig (not signed off): 29 passed; failed: routing``,
+with ``record`` 20 of 20.
+
 Worst paths
 -----------
 

@@ -35,6 +35,11 @@ in ``eco/`` applied to a copy.
        ended OPEN on the ``top_layer`` item alone, and every own check
        passed on both layouts.
      - run record e19
+   * - e19r
+     - the release bars on e19's files of both releases: each
+       ``SIGNOFF FAIL`` on the ``top_layer`` item alone, ``record`` 20 of
+       20.
+     - run record e19
 
 The ECO stage added 17 cells named ``eco_patch_*`` beside their loads
 and drivers, which change the D inputs of

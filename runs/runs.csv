@@ -34,3 +34,4 @@ e18b,2026-12-26,"a second call beside e18a at 859564e, stopped after the ECO's f
 e18c,2026-12-26,"sign-off of release 1.2 on e18a's build at 810ce15 (only routing top_layer open; frozen 17 added, 0 moved, 0 removed; own checks pass)",+0.129 (func slow),0,+0.070 (fast),0,0 (DRC clean; LVS clean),800974 um2 cells (53.7%)
 e18d,2026-12-26,"release bars on release 1.2 (e18a's ECO layout) at 810ce15: SIGNOFF FAIL on the routing tool row alone, record 20 of 20",+0.129 (func slow),0,+0.070 (fast),0,0 (DRC clean; LVS clean),800974 um2 cells (53.7%)
 e19,2026-12-26,"one make signoff call from an empty build/ at 02e3557: release 1.1 and release 1.2 both SIGNOFF OPEN on the routing tool row alone; every stage DEF equal to e18a and e18b; every own check passes on both layouts; views of both written",+0.129 (func slow),0,+0.070 (fast),0,0 (DRC clean; LVS clean),800974 um2 cells (53.7%)
+e19r,2026-12-26,"release bars on e19's layouts at 4cb7560: release 1.1 and release 1.2 each SIGNOFF FAIL on the routing tool row alone, record 20 of 20 each",+0.129 (func slow),0,+0.070 (fast),0,0 (DRC clean; LVS clean),800974 um2 cells (53.7%)

@@ -105,9 +105,12 @@ sign-offs OPEN on that item alone (`SIGNOFF OPEN coswig (not signed off):
 29 passed; open: routing`, with `lock` not applicable outside the
 project's folder), passed every own check on both layouts, wrote both
 sets of views and exited 0 after 4 h 10 min (`runs/e19.rst`). The
-release bars (`signoff run signoff/coswig_eco.toml --release`, run e18d
-on e18a's files) ended `SIGNOFF FAIL coswig_eco (not signed off): 31 passed;
-failed: routing`, with `record` 20 of 20. Under the release bars an open
+release bars (`signoff run signoff/coswig_eco.toml --release`) ended
+`SIGNOFF FAIL coswig_eco (not signed off): 31 passed; failed: routing`,
+with `record` 20 of 20, on e18a's files (e18d) and again on e19's
+(e19r). On release 1.1's rebuilt layout of e19 they ended `SIGNOFF FAIL
+coswig (not signed off): 29 passed; failed: routing`, with `record` 20
+of 20. Under the release bars an open
 item fails, and the `tool:` row of `top_layer` is the only one, so release
 1.2 is not a signed-off release, for that item alone.
 
@@ -149,7 +152,9 @@ ordered by name, and a rebuild gives e16's placement with another tree and
 routing, the same in every call (`runs/e18.rst`). Release 1.1 as `make`
 builds it now, and as release 1.2 starts from it, is e18a's layout. It
 signs off OPEN on the `routing` tool row alone, like e16, with setup
-+0.129 ns, hold +0.070 ns and every own check passing. Release 1.0 was the
++0.129 ns, hold +0.070 ns and every own check passing; e19 built and
+signed off the same layout from an empty `build/` at `02e3557`, and the
+release bars on it (e19r) fail on that row alone. Release 1.0 was the
 layout of run r13 (`runs/r13.rst`).
 
 What is signed off, for both releases, is every check of the command in
@@ -242,9 +247,9 @@ figure. In short:
   (e15b, e16) can't be rebuilt (see *Releases*).
 - e19's call ran the strict antenna check of each layout by hand beside
   the sign-off, with the call's own make rule, to save about 50 minutes;
-  a call left alone runs it after the sign-off. The release bars ran on
-  e18a's release 1.2 files (e18d), which equal e19's DEF, and not again
-  on e19's.
+  a call left alone runs it after the sign-off. The release bars ran
+  after the call on its files, as run e19r, and fail on both releases on
+  the `tool:` row alone.
 - The chip's timing models (`make views`) relate the result port to `clk`,
   not to the forwarded `res_clk`. Their clock-to-output arcs hold the
   latest delay only, as OpenROAD writes them, so they do not serve a hold
