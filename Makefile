@@ -92,7 +92,6 @@ $(eval $(call stage_rule,place,7_place.odb,6_pdn.odb))
 include $(FLOW_DIR)/backend.mk
 include $(FLOW_DIR)/checks.mk
 include $(FLOW_DIR)/views.mk
-include $(FLOW_DIR)/eco.mk
 
 .PHONY: synth floorplan pads macros scan pdn place
 synth: $(BUILD)/1_synth.odb
@@ -118,9 +117,9 @@ check: $(BUILD)/7_place.odb
 	$(MAKE) --no-print-directory pinout-check PINOUT_DEF=$(BUILD)/7_place.def
 
 bench:
-	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants --out build/signoff-bench
+	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants,faults --out build/signoff-bench
 
-test: bench eco-bench eco-bad-input ci-flow early check
+test: bench ci-flow early check
 
 # The full run rebuilds the finished database and its GDS first. The
 # project's own checks and the hand-off views follow the sign-off command,
@@ -128,33 +127,19 @@ test: bench eco-bench eco-bad-input ci-flow early check
 # the views copy, and make fails if any of them failed.
 # SIGNOFF_ARGS=--record renews runs/signoff.csv after a change that moves
 # the figures.
-# Release 1.1 and its ECO, release 1.2, are signed off side by side
-# once each GDS is written.
 SIGNOFF_ARGS ?=
-.PHONY: signoff-release signoff-eco digest digest-eco
-signoff: signoff-release signoff-eco
-
-signoff-release: $(BUILD)/final.gds
+.PHONY: digest
+signoff: $(BUILD)/final.gds
 	status=0; signoff run $(SIGNOFF_CONFIG) $(SIGNOFF_ARGS) || status=1; \
 	  $(MAKE) own-checks || status=1; \
 	  $(MAKE) views || status=1; \
 	  $(MAKE) digest || status=1; exit $$status
-
-signoff-eco: $(ECO_BUILD)/final.gds $(ECO_BUILD)/1_synth.odb
-	status=0; signoff run $(ECO_CONFIG) $(SIGNOFF_ARGS) || status=1; \
-	  $(MAKE) own-checks-eco || status=1; \
-	  $(MAKE) views-eco || status=1; \
-	  $(MAKE) digest-eco || status=1; exit $$status
 
 # Digests of every stage's DEF, to compare builds
 STAGE_DATABASES := 7_place 8_cts 8_test_hold 9_route 10_finish 11_eco 12_eco 13_eco 14_eco 15_eco final
 digest: $(BUILD)/final.odb
 	@mkdir -p $(BUILD)/logs
 	scripts/stage_digest.sh $(BUILD) $(STAGE_DATABASES) | tee $(BUILD)/logs/digest.txt
-
-digest-eco: $(ECO_BUILD)/final.odb
-	@mkdir -p $(ECO_BUILD)/logs
-	scripts/stage_digest.sh $(ECO_BUILD) 0_start final | tee $(ECO_BUILD)/logs/digest.txt
 
 .PHONY: clean
 clean:

@@ -16,7 +16,7 @@ SCAN_CHAINS ?= $(BUILD)/scan_chains.txt
 
 # Unknown outputs after reset, and the ID that the release reads
 XCHECK_NETLIST ?= $(BUILD)/final.v
-XCHECK_ID ?= c05a
+XCHECK_ID ?= c05b
 
 # Supply current density
 # The currents come from the sign-off run's IR step, on the final layout.

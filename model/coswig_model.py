@@ -46,6 +46,7 @@ WIN_ADDR = 0x10
 WIN_DATA = 0x11
 
 REGISTER_RESET = {
+    ID: 0xC05B,
     CTRL: 0x0000,
     IRQ_ENABLE: 0x0000,
     MIN_SWEEP: 0x0800,
@@ -465,15 +466,20 @@ def refine_range(coarse, previous_range, change_a, change_b, phase_scale, track_
 
 
 def frame_bytes(sequence, flags, dropped, range_value, position_a, position_b, change_a, change_b):
-    """The 16 frame bytes with the XOR checksum in byte 15."""
+    """The 16 frame bytes, closed by the complement of the XOR of bytes 0 to 14."""
     data = [FRAME_MARKER, sequence & 0xFF, flags & 0xFF, min(255, dropped)]
     data += [(range_value >> shift) & 0xFF for shift in (0, 8, 16)]
     for value in (position_a, position_b, change_a, change_b):
         data += [value & 0xFF, (value >> 8) & 0xFF]
+    return data + [check_byte(data)]
+
+
+def check_byte(data):
+    """Byte 15 of a frame from bytes 0 to 14."""
     checksum = 0
-    for byte in data:
+    for byte in data[:15]:
         checksum ^= byte
-    return data + [checksum]
+    return checksum ^ 0xFF
 
 
 class Tracker:

@@ -189,7 +189,7 @@ def test_tracker():
     checksum = 0
     for byte in data:
         checksum ^= byte
-    check("frame layout and checksum", checksum == 0 and data[3] == 255 and data[4:7] == [0x56, 0x34, 0x12]
+    check("frame layout and check byte", checksum == 0xFF and data[3] == 255 and data[4:7] == [0x56, 0x34, 0x12]
           and data[11:13] == [0xFE, 0xFF], str(data))
 
 
@@ -228,8 +228,8 @@ def test_chip():
     check("chip: second and third frames refined",
           [frame.data[2] for frame in frames] == [0, model.FLAG_REFINED, model.FLAG_REFINED],
           str([frame.data[2] for frame in frames]))
-    checks = [frame.data[15] == np.bitwise_xor.reduce(frame.data[:15]) for frame in frames]
-    check("chip: checksums", all(checks))
+    checks = [frame.data[15] == 0xFF ^ np.bitwise_xor.reduce(frame.data[:15]) for frame in frames]
+    check("chip: check bytes", all(checks))
     first_cross = [n for n in range(starts[0] + 1, 14000)
                    if (stream["ref_a"][n] < 0) != (stream["ref_a"][n - 1] < 0)][1023]
     check("chip: last sample from the 1,024th crossing", frames[0].last >= first_cross + 1,
@@ -282,6 +282,66 @@ def test_bist_drops():
           after[2] & model.FLAG_PREVIOUS_LOST != 0 and after[2] & model.FLAG_WINDOW_INVALID != 0, hex(after[2]))
 
 
+# Stuck result lines
+
+def read_frames(folder):
+    """Frames of a case as lists of 16 bytes, byte 0 first."""
+    lines = model._data_lines(os.path.join(folder, "frames.hex"))
+    return [list(bytes.fromhex(line))[::-1] for line in lines]
+
+
+def xor_byte(data):
+    value = 0
+    for byte in data[:15]:
+        value ^= byte
+    return value
+
+
+def stuck(data, line, level):
+    """Bytes as a host receives them with one res_data line stuck."""
+    mask = 1 << line
+    return [(byte | mask) if level else (byte & ~mask) for byte in data]
+
+
+def test_stuck_lines():
+    folder = os.path.join(CASES, "workload")
+    if not os.path.isdir(folder):
+        check("workload case present for the stuck-line test", False, "missing; run tests/cases/gen_cases.py")
+        return
+    frames = read_frames(folder)
+    check("workload frames close with the complement of the XOR",
+          all(data[15] == xor_byte(data) ^ 0xFF for data in frames))
+    rules = {
+        "release 1.1": lambda data: data[15] == xor_byte(data),
+        "release 1.2": lambda data: data[15] == xor_byte(data) ^ 0xFF,
+    }
+    passing = {}
+    for release, rule in rules.items():
+        sent = [data[:15] + [xor_byte(data) ^ (0xFF if release == "release 1.2" else 0)] for data in frames]
+        passing[release] = []
+        for line in range(8):
+            for level in (0, 1):
+                received = [stuck(data, line, level) for data in sent]
+                accepted = sum(data[0] == model.FRAME_MARKER and rule(data) for data in received)
+                changed = sum(data != original for data, original in zip(received, sent))
+                passing[release].append(accepted)
+                print("      %s, res_data[%d] stuck at %d: %d of %d frames changed, %d pass the marker and check byte"
+                      % (release, line, level, changed, len(sent), accepted))
+    old = passing["release 1.1"]
+    new = passing["release 1.2"]
+    print("      release 1.1: %d of 16 stuck cases pass in every frame, %d fail in every frame"
+          % (old.count(len(frames)), old.count(0)))
+    print("      release 1.2: %d of 16 stuck cases pass in any frame, %d of %d frames pass"
+          % (sum(count > 0 for count in new), sum(new), 16 * len(frames)))
+    check("release 1.1 check passes eight stuck cases in every frame and fails the others in every frame",
+          old.count(len(frames)) == 8 and old.count(0) == 8, str(old))
+    marker_cases = [(line, level) for line in range(8) for level in (0, 1)
+                    if (model.FRAME_MARKER >> line) & 1 == level]
+    check("release 1.1 passes exactly where the marker bit equals the stuck level",
+          [index for index, count in enumerate(old) if count] == [2 * line + level for line, level in marker_cases])
+    check("release 1.2 check fails every frame of every stuck case", sum(new) == 0, str(new))
+
+
 # Generated cases
 
 def test_cases():
@@ -295,7 +355,7 @@ def test_cases():
 
 def main():
     for test in (test_tables, test_resampler, test_window, test_fft, test_peak, test_cordic,
-                 test_tracker, test_chip, test_register_writes, test_bist_drops, test_cases):
+                 test_tracker, test_chip, test_register_writes, test_bist_drops, test_stuck_lines, test_cases):
         print("running %s" % test.__name__)
         test()
     print("%d passed, %d failed" % (results["passed"], results["failed"]))

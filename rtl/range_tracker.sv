@@ -366,7 +366,9 @@ module range_tracker (
     end
   end
 
-  // Close the frame with the checksum
+  // Close the frame with the complement of the checksum
+  // A stuck res_data line puts one bit value in all 16 bytes, and the
+  // plain XOR of fifteen equal bits has that same value, so it would pass.
   assign checksum = FRAME_MARKER
                   ^ sequence_q
                   ^ flags_q
@@ -385,7 +387,7 @@ module range_tracker (
 
   always_ff @(posedge clk) begin
     if (combine_q && (combine_step_q == COMBINE_LAST)) begin
-      checksum_q <= checksum;
+      checksum_q <= ~checksum;
     end
   end
 

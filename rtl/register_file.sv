@@ -53,7 +53,7 @@ module register_file (
   localparam logic [6:0] ADDRESS_WIN_ADDR = 7'h10;
   localparam logic [6:0] ADDRESS_WIN_DATA = 7'h11;
 
-  localparam logic [15:0] CHIP_ID = 16'hC05A;
+  localparam logic [15:0] CHIP_ID = 16'hC05B;
   localparam logic [15:0] BIST_KEY = 16'hB157;
 
   logic        enable_q;

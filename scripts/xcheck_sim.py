@@ -51,7 +51,7 @@ def main():
     parser.add_argument("--work", required=True, help="folder for models, build and log")
     parser.add_argument("--reset-ns", type=float, default=100.0, help="rst_n low time, 0 for none")
     parser.add_argument("--run-ns", type=float, default=5000.0)
-    parser.add_argument("--chip-id", default="c05a", help="ID register value that the release reads, in hex")
+    parser.add_argument("--chip-id", default="c05b", help="ID register value that the release reads, in hex")
     args = parser.parse_args()
     os.makedirs(args.work, exist_ok=True)
     start = time.time()

@@ -126,7 +126,7 @@ module xcheck_sim;
       reset_ns = 100.0;
     end
     if (!$value$plusargs("chip_id=%h", chip_id)) begin
-      chip_id = 16'hc05a;
+      chip_id = 16'hc05b;
     end
     if (!$value$plusargs("run_ns=%f", run_ns)) begin
       run_ns = 5000.0;

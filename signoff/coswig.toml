@@ -8,3 +8,9 @@ patience = 4
 synth = "build/coswig/1_2_yosys.v"
 odb = "build/coswig/final.odb"
 gds = "build/coswig/final.gds"
+
+# Byte 15 written as a chain of XNORs, which sends release 1.1's check
+# byte, with the model and cases repeating the mistake
+[[fault]]
+patch = "tests/faults/check_byte_xnor.patch"
+fails = "bench"

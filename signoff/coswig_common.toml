@@ -1,4 +1,4 @@
-# Coswig-DSP sign-off settings of release 1.1 and its ECO
+# Coswig-DSP sign-off settings
 
 [[mode]]
 name = "func"

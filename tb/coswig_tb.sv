@@ -217,6 +217,15 @@ module coswig_tb;
   real phase_beat_a = 0.0;
   real phase_beat_b = 0.5;
   bit  sync_level = 1'b0;
+  bit  references_held = 1'b0;
+
+  // Start every tone again from its first phase
+  function automatic void restart_tones();
+    phase_reference_a = 0.0;
+    phase_reference_b = 0.25;
+    phase_beat_a = 0.0;
+    phase_beat_b = 0.5;
+  endfunction
 
   function automatic logic [11:0] sample_of(real amplitude, real phase);
     real value;
@@ -237,8 +246,10 @@ module coswig_tb;
     reference_b = sample_of(1400.0, phase_reference_b);
     beat_value_a = sample_of(900.0, phase_beat_a);
     beat_value_b = sample_of(700.0, phase_beat_b);
-    phase_reference_a = wrap_phase(phase_reference_a + tone_a);
-    phase_reference_b = wrap_phase(phase_reference_b + tone_b);
+    if (!references_held) begin
+      phase_reference_a = wrap_phase(phase_reference_a + tone_a);
+      phase_reference_b = wrap_phase(phase_reference_b + tone_b);
+    end
     phase_beat_a = wrap_phase(phase_beat_a + beat_a);
     phase_beat_b = wrap_phase(phase_beat_b + beat_b);
     return {3'b000, sync_level, beat_value_b, beat_value_a, reference_b, reference_a};
@@ -520,7 +531,7 @@ module coswig_tb;
 
   function automatic logic [15:0] reset_value(logic [6:0] address);
     case (address)
-      REG_ID:           return 16'hC05A;
+      REG_ID:           return 16'hC05B;
       REG_MIN_SWEEP:    return 16'h0800;
       REG_RANGE_SCALE:  return 16'h0100;
       REG_PHASE_SCALE:  return 16'h0100;
@@ -571,14 +582,20 @@ module coswig_tb;
     return frame[8 * index +: 8];
   endfunction
 
+  // Byte 15 is the complement of the XOR of bytes 0 to 14
   function automatic logic [7:0] checksum(logic [127:0] frame);
     logic [7:0] sum;
     sum = '0;
     for (int i = 0; i < 15; i++) begin
       sum ^= frame[8 * i +: 8];
     end
-    return sum;
+    return ~sum;
   endfunction
+
+  // In the cut steps the receiver keeps the bytes as a host sees them
+  bit         step_mode = 1'b0;
+  logic [7:0] step_bytes[$];
+  realtime    step_last_high = 0.0;
 
   // Data and frame must hold around each res_clk edge
   always @(res_data or res_frame) begin
@@ -616,15 +633,28 @@ module coswig_tb;
   endfunction
 
   function automatic void receive_edge();
+    realtime high_time;
     if ($realtime - res_change_time < RES_SETUP_MIN && res_frame) begin
       report_error($sformatf("res_data or res_frame moved %0.2f ns before a res_clk edge", $realtime - res_change_time));
     end
-    if (frame_byte_count > 0 && !cut_edge() && ($realtime - res_edge_time > 2.0 * clk_period + 0.01 || $realtime - res_edge_time < 2.0 * clk_period - 0.01)) begin
+    if ((frame_byte_count > 0 || step_bytes.size() > 0) && !cut_edge() && ($realtime - res_edge_time > 2.0 * clk_period + 0.01 || $realtime - res_edge_time < 2.0 * clk_period - 0.01)) begin
       report_error($sformatf("res_clk half period %0.3f ns inside a frame, expected two clk periods", $realtime - res_edge_time));
     end
+    high_time = $realtime - res_edge_time;
     res_edge_time = $realtime;
     edge_in_frame = res_frame;
-    if (res_frame) begin
+    if (res_frame && step_mode) begin
+      if (step_bytes.size() == 0 && !res_clk) begin
+        report_error("frame starts on a falling edge of res_clk");
+      end
+      if (step_bytes.size() == 16) begin
+        report_error("more than 16 res_clk edges under res_frame");
+      end
+      step_bytes.push_back(res_data);
+      if (!res_clk) begin
+        step_last_high = high_time;
+      end
+    end else if (res_frame) begin
       if (frame_byte_count == 0 && !res_clk) begin
         report_error("frame starts on a falling edge of res_clk");
       end
@@ -837,6 +867,23 @@ module coswig_tb;
     $display("case %s: set 0 is adc_clk period %0d", case_name, stream_origin);
   endtask
 
+  // Frame 0 of the workload case as the interface gives it, byte 0 first.
+  // Byte 15 is typed in too, so that a model and cases that repeat a
+  // mistake in the check byte cannot pass.
+  localparam logic [7:0] EXAMPLE_FRAME [16] = '{8'hA5, 8'h00, 8'h00, 8'h00, 8'h9F, 8'h43, 8'h00, 8'h2E,
+                                                8'h2D, 8'hFC, 8'h2C, 8'h00, 8'h00, 8'h00, 8'h00, 8'h55};
+  bit example_checked = 1'b0;
+
+  function automatic void check_example_frame(logic [127:0] frame);
+    $display("workload frame 0 against the interface's example frame");
+    for (int i = 0; i < 16; i++) begin
+      if (frame_byte(frame, i) !== EXAMPLE_FRAME[i]) begin
+        report_error($sformatf("workload frame 0 byte %0d: 0x%02h, the interface's example gives 0x%02h", i, frame_byte(frame, i), EXAMPLE_FRAME[i]));
+      end
+    end
+    example_checked = 1'b1;
+  endfunction
+
   function automatic void check_case_frame(logic [127:0] frame, realtime last_edge);
     int          index;
     logic [31:0] sweep;
@@ -859,6 +906,9 @@ module coswig_tb;
           $display("  byte %0d: 0x%02h, expected 0x%02h", i, frame_byte(frame, i), frame_byte(expected_frames[index], i));
         end
       end
+    end
+    if (test_name == "workload" && index == 0) begin
+      check_example_frame(frame);
     end
     last_sample = int'(sweep[27:0]);
     latency = $rtoi($ceil((last_edge - reference_time[last_sample]) / clk_period));
@@ -1087,6 +1137,9 @@ module coswig_tb;
     end else begin
       report_error("the workload case expects no frames");
     end
+    if (!example_checked) begin
+      report_error("the interface's example frame was not checked");
+    end
   endtask
 
   task automatic test_case_with_drops(bit drops_expected);
@@ -1129,7 +1182,7 @@ module coswig_tb;
 
     $display("registers: bits after the data");
     spi_read_extended(REG_ID, value, 16);
-    check_value("ID with trailing bits", value, 16'hC05A);
+    check_value("ID with trailing bits", value, 16'hC05B);
 
     $display("registers: unused addresses");
     unused = '{7'h12, 7'h13, 7'h1F, 7'h40, 7'h55, 7'h7F};
@@ -1329,7 +1382,7 @@ module coswig_tb;
     append_bits(bits, BIST_START, 16);
     spi_cut_transfer(bits, 5);
     spi_end_time = $realtime - SPI_GAP + spi_period;
-    expect_register(REG_ID, 16'hC05A, "ID read at once after a cut command");
+    expect_register(REG_ID, 16'hC05B, "ID read at once after a cut command");
     spi_cut_transfer(bits, 23);
     spi_end_time = $realtime - SPI_GAP + spi_period;
     expect_register(REG_STATUS, 16'h0000, "STATUS after a cut BIST command");
@@ -1339,7 +1392,7 @@ module coswig_tb;
     append_bits(bits, 16'h0000, 16);
     spi_cut_transfer(bits, 12);
     spi_end_time = $realtime - SPI_GAP + spi_period;
-    expect_register(REG_ID, 16'hC05A, "ID read at once after a cut read");
+    expect_register(REG_ID, 16'hC05B, "ID read at once after a cut read");
 
     spi_write(REG_WIN_ADDR, 16'h0000);
     bits = {};
@@ -1355,7 +1408,7 @@ module coswig_tb;
     spi_write(REG_TRACK_WINDOW, 16'h5AA5);
     expect_register(REG_TRACK_WINDOW, 16'h5AA5, "TRACK_WINDOW at 2.5 MHz");
     spi_period = 50.0;
-    expect_register(REG_ID, 16'hC05A, "ID back at 20 MHz");
+    expect_register(REG_ID, 16'hC05B, "ID back at 20 MHz");
   endtask
 
   // Reset with spi_abort cutting any transfer in progress
@@ -1523,7 +1576,7 @@ module coswig_tb;
       #(real'(k) * 1.37);
       offset = real'(k) * clk_period / 2.0;
       read_against_reset(offset);
-      expect_register(REG_ID, 16'hC05A, $sformatf("ID read first after reset at offset %0.2f ns", offset));
+      expect_register(REG_ID, 16'hC05B, $sformatf("ID read first after reset at offset %0.2f ns", offset));
       expect_register(REG_TRACK_WINDOW, 16'h0400, $sformatf("TRACK_WINDOW after reset at offset %0.2f ns", offset));
     end
 
@@ -1762,8 +1815,11 @@ module coswig_tb;
   int      frame_start_edge = 0;
   realtime frame_start_time = 0.0;
   int      frame_starts = 0;
+  int      frame_end_edge = 0;
   logic    frame_sampled = 1'b0;
   realtime sync_rise_time = 0.0;
+  int      sync_rise_edge = 0;
+  realtime sync_rise_clk_time = 0.0;
   int      request_lag = -1;
 
   // Count clk edges
@@ -1788,6 +1844,8 @@ module coswig_tb;
         frame_start_edge = clk_edges;
         frame_start_time = clk_rise_time;
         frame_starts++;
+      end else begin
+        frame_end_edge = clk_edges;
       end
       frame_sampled = res_frame;
     end
@@ -1795,6 +1853,8 @@ module coswig_tb;
 
   always @(posedge sweep_sync) begin
     sync_rise_time = $realtime;
+    sync_rise_edge = clk_edges;
+    sync_rise_clk_time = clk_rise_time;
   end
 
   function automatic void clear_irq_changes();
@@ -2333,6 +2393,283 @@ module coswig_tb;
   endtask
 
   // ------------------------------------------------------------------
+  // BIST at every clk cycle of a frame
+
+  // Sweep A runs CUT_SWEEP_SETS sets of the tones from their first phase and
+  // is ended by sweep B, whose references then stand still, so B never ends
+  // and BIST stops it. Every step therefore sends the same frame but for its
+  // sequence number. A starts on an adc_clk edge at a fixed phase of clk,
+  // which keeps the frame on the same clk edge after B's sweep_sync edge.
+  localparam int      CUT_SWEEP_SETS = 200;
+  localparam realtime CUT_SYNC_PHASE = 3.0;
+  localparam int      CUT_FIRST_STEP = -1;
+  localparam int      CUT_LAST_STEP  = 34;
+  localparam int      CUT_LAG_GUESS  = 8;
+  localparam int      CUT_RETRIES    = 8;
+
+  logic [127:0] cut_reference;
+  int           cut_reference_offset = 0;
+  int           cut_lag = CUT_LAG_GUESS;
+
+  task automatic start_cut_sweeps();
+    realtime phase;
+    references_held = 1'b0;
+
+    // Find an adc_clk edge nine periods ahead at the chosen phase
+    do begin
+      @(posedge adc_clk);
+      #(1.0);
+      phase = $realtime - 1.0 + 9.0 * ADC_PERIOD - clk_rise_time;
+      phase = phase - clk_edge_period * $floor(phase / clk_edge_period);
+    end while (phase < CUT_SYNC_PHASE || phase >= CUT_SYNC_PHASE + 1.0);
+
+    // Restart the tones eight sets ahead of sweep A
+    restart_tones();
+    repeat (8) @(posedge adc_clk);
+    #(1.0);
+    sync_level = 1'b1;
+    repeat (4) @(posedge adc_clk);
+    #(1.0);
+    sync_level = 1'b0;
+
+    // Start sweep B and hold its references
+    repeat (CUT_SWEEP_SETS - 4) @(posedge adc_clk);
+    #(1.0);
+    references_held = 1'b1;
+    sync_level = 1'b1;
+    repeat (4) @(posedge adc_clk);
+    #(1.0);
+    sync_level = 1'b0;
+  endtask
+
+  // Expected frame of a step, with its own sequence number
+  function automatic logic [127:0] cut_frame(int sequence_number);
+    logic [127:0] frame;
+    frame = cut_reference;
+    frame[8 +: 8] = 8'(sequence_number);
+    frame[120 +: 8] = checksum(frame);
+    return frame;
+  endfunction
+
+  // Run one step with BIST aimed at cycle target of the frame. Cycle 0 is
+  // the clk edge that launches byte 0. The offset given back counts the clk
+  // edges from the frame's first launch, or its predicted one if no frame
+  // came, to the last clk edge before the command's final spi_sck edge.
+  // BIST reaches the result port cut_lag edges after that edge.
+  task automatic cut_step(input int target, output int offset, output bit seen, output int held, output bit frame_sent);
+    bit          bits[$];
+    int          starts;
+    int          predicted_start;
+    int          release_edge;
+    int          edges_before;
+    logic [15:0] flags;
+    realtime     command_end;
+
+    load_window_ramp(16);
+    step_bytes.delete();
+    step_last_high = 0.0;
+    starts = frame_starts;
+    start_cut_sweeps();
+    predicted_start = sync_rise_edge + cut_reference_offset;
+
+    // Release the command between two clk edges
+    append_bits(bits, {9'd0, 1'b1, REG_BIST_CMD}, 8);
+    append_bits(bits, BIST_START, 16);
+    spi_hold(bits, 23);
+    release_edge = predicted_start + target - cut_lag;
+    spi_release(sync_rise_clk_time + (real'(release_edge - sync_rise_edge) + 0.5) * clk_edge_period, edges_before);
+    if (edges_before != release_edge) begin
+      report_error($sformatf("cut: BIST command released after clk edge %0d, aimed after %0d", edges_before, release_edge));
+    end
+    command_end = spi_end_time;
+    bist_running = 1'b1;
+    finish_bist(command_end);
+    spi_read(REG_IRQ_FLAGS, flags);
+    spi_write(REG_IRQ_FLAGS, 16'h000F);
+    frame_sent = flags[IRQ_FRAME_SENT];
+
+    seen = frame_starts != starts;
+    held = seen ? frame_end_edge - frame_start_edge : 0;
+    if (frame_starts - starts > 1) begin
+      report_error($sformatf("cut: %0d frames in one step", frame_starts - starts));
+    end
+    if (seen && frame_start_edge != predicted_start) begin
+      report_error($sformatf("cut: frame started %0d clk edges from its predicted edge", frame_start_edge - predicted_start));
+    end
+    offset = edges_before - (seen ? frame_start_edge : predicted_start);
+  endtask
+
+  // What a host sees when BIST arrives at cycle n of a frame. Byte j is
+  // launched at cycle 2j and clocked by res_clk 1.5 cycles later. BIST
+  // stops further launches, res_frame falls one cycle after it arrives,
+  // and a high res_clk falls at once on the byte still on res_data. The
+  // frame-sent flag is set one cycle after res_frame falls at cycle 32.
+  function automatic void check_cut_step(int arrival, bit seen, int held, bit frame_sent, int sequence_number);
+    logic [127:0] genuine;
+    logic [7:0]   expected[$];
+    int           edges;
+    int           last_launched;
+    bit           repeated;
+    string        text;
+    string        note;
+
+    genuine = cut_frame(sequence_number);
+    edges = arrival < 1 ? 0 : (arrival / 2 > 16 ? 16 : arrival / 2);
+    last_launched = (arrival - 1) / 2 > 15 ? 15 : (arrival - 1) / 2;
+    for (int i = 0; i < edges; i++) begin
+      expected.push_back(frame_byte(genuine, i));
+    end
+    repeated = 1'b0;
+    if (edges % 2 == 1) begin
+      expected.push_back(frame_byte(genuine, last_launched));
+      repeated = last_launched != edges;
+    end
+
+    text = seen ? $sformatf("res_frame high %0d cycles", held) : "no res_frame";
+    text = {text, $sformatf(", %0d bytes", step_bytes.size())};
+    foreach (step_bytes[i]) begin
+      text = {text, $sformatf(" %02h", step_bytes[i])};
+    end
+    note = repeated ? ", the last a copy of the one before" : "";
+    $display("cut: BIST at frame cycle %0d: %s%s, frame-sent flag %b", arrival, text, note, frame_sent);
+
+    if (seen != (arrival >= 1)) begin
+      report_error($sformatf("cut: BIST at frame cycle %0d, res_frame %s", arrival, seen ? "rose" : "never rose"));
+    end
+    if (seen && held != (arrival <= 32 ? arrival + 1 : 32)) begin
+      report_error($sformatf("cut: BIST at frame cycle %0d, res_frame high %0d cycles, expected %0d", arrival, held, arrival <= 32 ? arrival + 1 : 32));
+    end
+    if (step_bytes.size() != expected.size()) begin
+      report_error($sformatf("cut: BIST at frame cycle %0d, %0d res_clk edges under res_frame, expected %0d", arrival, step_bytes.size(), expected.size()));
+    end else begin
+      foreach (expected[i]) begin
+        if (step_bytes[i] !== expected[i]) begin
+          report_error($sformatf("cut: BIST at frame cycle %0d, byte %0d is 0x%02h, expected 0x%02h", arrival, i, step_bytes[i], expected[i]));
+        end
+      end
+    end
+    if (expected.size() > 0 && (step_last_high < (repeated ? 1.0 : 2.0) * clk_period - 0.01 || step_last_high > (repeated ? 1.0 : 2.0) * clk_period + 0.01)) begin
+      report_error($sformatf("cut: BIST at frame cycle %0d, last high phase of res_clk %0.3f ns", arrival, step_last_high));
+    end
+    if (frame_sent != (arrival >= 34)) begin
+      report_error($sformatf("cut: BIST at frame cycle %0d, frame-sent flag %b", arrival, frame_sent));
+    end
+  endfunction
+
+  task automatic test_cut_frames();
+    logic [15:0] value;
+    realtime     command_end;
+    bit          covered[34];
+    int          targets[$];
+    int          sequence_number;
+    int          offset;
+    int          held;
+    int          arrival;
+    int          early_steps;
+    int          late_steps;
+    int          steps;
+    bit          seen;
+    bit          frame_sent;
+    bit          calibrated;
+
+    // Stop whatever the case left running, then take the tones
+    $display("cut: BIST at every clk cycle of a frame");
+    watchdog_ns = $realtime + 1.2e7;
+    spi_write(REG_IRQ_ENABLE, 16'h0004);
+    spi_write(REG_IRQ_FLAGS, 16'h000F);
+    start_bist(command_end);
+    finish_bist(command_end);
+    stream_length = 0;
+    case_mode = 1'b0;
+    frames_allowed = 1'b1;
+    spi_write(REG_MIN_SWEEP, 16'd64);
+    spi_write(REG_CTRL, 16'h0001);
+    spi_write(REG_IRQ_FLAGS, 16'h000F);
+
+    // Reference frame, sent whole
+    load_window_ramp(16);
+    spi_read(REG_SWEEPS, value);
+    start_cut_sweeps();
+    wait_frame(cut_reference, 20000);
+    check_frame_fields(cut_reference, int'(value), 8'h0E, 8'hFF, 0, "cut: reference frame");
+    cut_reference_offset = frame_start_edge - sync_rise_edge;
+    $display("cut: reference frame %032h, first launch %0d clk edges after sweep B's sweep_sync edge", cut_reference, cut_reference_offset);
+    expect_register_bits(REG_IRQ_FLAGS, 16'h0001, 16'h0001, "cut: frame-sent flag after the reference frame");
+    start_bist(command_end);
+    finish_bist(command_end);
+    spi_write(REG_IRQ_FLAGS, 16'h000F);
+    sequence_number = int'(value) + 2;
+    step_mode = 1'b1;
+    cut_allowed = 1'b1;
+    steps = 0;
+    early_steps = 0;
+    late_steps = 0;
+
+    // Measure the lag on a cut in the middle of the frame
+    calibrated = 1'b0;
+    for (int attempt = 0; attempt < 4 && !calibrated; attempt++) begin
+      cut_step(16, offset, seen, held, frame_sent);
+      steps++;
+      if (seen && held >= 2 && held <= 31) begin
+        cut_lag = held - 1 - offset;
+        calibrated = 1'b1;
+        $display("cut: BIST reaches the result port %0d clk edges after the last one before its final spi_sck edge", cut_lag);
+        check_cut_step(held - 1, seen, held, frame_sent, sequence_number);
+        covered[held - 1] = 1'b1;
+      end else begin
+        cut_lag = cut_lag + (seen ? 12 : -12);
+      end
+      sequence_number += 2;
+    end
+    if (!calibrated) begin
+      report_error("cut: no BIST command landed inside a frame");
+      return;
+    end
+
+    // Step through the frame, then fill any cycle that a step missed
+    for (int target = CUT_FIRST_STEP; target <= CUT_LAST_STEP; target++) begin
+      if (target < 1 || target > 33 || !covered[target]) begin
+        targets.push_back(target);
+      end
+    end
+    while (targets.size() > 0) begin
+      cut_step(targets.pop_front(), offset, seen, held, frame_sent);
+      steps++;
+      arrival = offset + cut_lag;
+      check_cut_step(arrival, seen, held, frame_sent, sequence_number);
+      sequence_number += 2;
+      if (arrival < 1) begin
+        early_steps++;
+      end else if (arrival > 33) begin
+        late_steps++;
+      end else begin
+        covered[arrival] = 1'b1;
+      end
+      if (targets.size() == 0 && steps < CUT_LAST_STEP - CUT_FIRST_STEP + 1 + CUT_RETRIES) begin
+        for (int n = 1; n <= 33; n++) begin
+          if (!covered[n]) begin
+            targets.push_back(n);
+            break;
+          end
+        end
+      end
+    end
+    step_mode = 1'b0;
+    cut_allowed = 1'b0;
+    step_bytes.delete();
+
+    $display("cut: %0d steps, %0d before the first launch, %0d after the frame", steps, early_steps, late_steps);
+    for (int n = 1; n <= 33; n++) begin
+      if (!covered[n]) begin
+        report_error($sformatf("cut: no step had BIST arrive at frame cycle %0d", n));
+      end
+    end
+    if (early_steps == 0 || late_steps == 0) begin
+      report_error("cut: no step had BIST arrive before the frame, or none after it");
+    end
+  endtask
+
+  // ------------------------------------------------------------------
   // Watchdog
 
   task automatic run_watchdog();
@@ -2402,6 +2739,10 @@ module coswig_tb;
         "fast": begin
           test_case_with_drops(1'b1);
           check_dropped_clear_bits();
+        end
+        "bist_case": begin
+          test_case_with_drops(1'b0);
+          test_cut_frames();
         end
         default:    test_case_with_drops(1'b0);
       endcase
