@@ -49,8 +49,10 @@ KEY_INPUTS_pads := floorplan $(FLOW_DIR)/pads.tcl $(FLOW_DIR)/pinout.tcl
 KEY_INPUTS_macros := pads $(FLOW_DIR)/macros.tcl
 KEY_INPUTS_scan := macros $(FLOW_DIR)/scan.tcl
 KEY_INPUTS_pdn := scan $(FLOW_DIR)/pdn.tcl
-KEY_INPUTS_place := pdn $(FLOW_DIR)/place.tcl
-STAGES := synth floorplan pads macros scan pdn place
+KEY_INPUTS_global := pdn $(FLOW_DIR)/global.tcl
+KEY_INPUTS_spares := global $(FLOW_DIR)/spares.tcl $(PROJECT)/scripts/check_spares.tcl
+KEY_INPUTS_place := spares $(FLOW_DIR)/place.tcl
+STAGES := synth floorplan pads macros scan pdn global spares place
 
 define stage_key
 $(BUILD)/keys/$(1).key: $(patsubst %,$(BUILD)/keys/%.key,$(filter $(STAGES),$(KEY_INPUTS_$(1)))) FORCE
@@ -86,20 +88,24 @@ $(eval $(call stage_rule,pads,3_pads.odb,2_floorplan.odb))
 $(eval $(call stage_rule,macros,4_macros.odb,3_pads.odb))
 $(eval $(call stage_rule,scan,5_scan.odb,4_macros.odb))
 $(eval $(call stage_rule,pdn,6_pdn.odb,5_scan.odb))
-$(eval $(call stage_rule,place,7_place.odb,6_pdn.odb))
+$(eval $(call stage_rule,global,7_1_global.odb,6_pdn.odb))
+$(eval $(call stage_rule,spares,7_1_spares.odb,7_1_global.odb))
+$(eval $(call stage_rule,place,7_place.odb,7_1_spares.odb))
 
 # Clock tree, routing, finishing and the hand-off views
 include $(FLOW_DIR)/backend.mk
 include $(FLOW_DIR)/checks.mk
 include $(FLOW_DIR)/views.mk
 
-.PHONY: synth floorplan pads macros scan pdn place
+.PHONY: synth floorplan pads macros scan pdn global spares place
 synth: $(BUILD)/1_synth.odb
 floorplan: $(BUILD)/2_floorplan.odb
 pads: $(BUILD)/3_pads.odb
 macros: $(BUILD)/4_macros.odb
 scan: $(BUILD)/5_scan.odb
 pdn: $(BUILD)/6_pdn.odb
+global: $(BUILD)/7_1_global.odb
+spares: $(BUILD)/7_1_spares.odb
 place: $(BUILD)/7_place.odb
 
 # Checks and sign-off
@@ -115,6 +121,7 @@ check: $(BUILD)/7_place.odb
 	python3 scripts/check_floorplan.py --def $(BUILD)/7_place.def --chains $(BUILD)/scan_chains.txt \
 	  --config $(FLOW_DIR)/config.mk --interface doc/interface.rst
 	$(MAKE) --no-print-directory pinout-check PINOUT_DEF=$(BUILD)/7_place.def
+	$(MAKE) --no-print-directory spare-check spare-bad-inputs SPARES_ODB=$(BUILD)/7_place.odb
 
 bench:
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants,faults --out build/signoff-bench

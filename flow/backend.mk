@@ -41,7 +41,8 @@ $(BUILD)/final.def $(BUILD)/final.v: $(BUILD)/final.odb
 
 # Pin the back end's thread count
 # Detailed routing and repair repeat exactly only at one thread count.
-BACKEND_THREADS := 10
+# Seven threads let two builds run side by side on the 15 cores.
+BACKEND_THREADS := 7
 $(foreach odb,8_cts 8_test_hold 9_route 10_finish 11_eco 12_eco 13_eco 14_eco 15_eco final,\
   $(eval $(BUILD)/$(odb).odb: private THREADS := $(BACKEND_THREADS)))
 

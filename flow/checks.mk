@@ -39,11 +39,16 @@ LAYERS_ODB ?= $(BUILD)/final.odb
 LAYERS_TOP ?= Metal5
 LAYERS_PINOUT ?= $(FLOW_DIR)/pinout.tcl
 
+# Spare cells of the final layout, held to the places of the placement
+# stage
+SPARES_ODB ?= $(BUILD)/final.odb
+SPARES_REFERENCE ?= $(BUILD)/spares.txt
+
 # Antenna ratios of the final GDS, with no credit for a diode that only a
 # higher metal joins
 ANTENNA_GDS ?= $(BUILD)/final.gds
 
-.PHONY: scan-sim xcheck em utilization signal-layers antenna-strict own-checks bad-inputs
+.PHONY: scan-sim xcheck em utilization signal-layers spare-check spare-bad-inputs antenna-strict own-checks bad-inputs
 
 scan-sim: $(SCAN_NETLIST) $(SCAN_CHAINS)
 	@mkdir -p $(CHECKS_DIR) $(CHECK_LOGS)
@@ -72,6 +77,18 @@ signal-layers: $(LAYERS_ODB)
 	  /usr/bin/time -f "signal-layers: %e s, %M kB" openroad -exit -no_init -threads 1 scripts/signal_layers.tcl \
 	  2>&1 | tee $(CHECK_LOGS)/signal_layers.log
 
+spare-check: $(SPARES_ODB) $(SPARES_REFERENCE)
+	@mkdir -p $(CHECK_LOGS)
+	set -o pipefail; SPARES_ODB=$(SPARES_ODB) SPARES_REFERENCE=$(SPARES_REFERENCE) \
+	  /usr/bin/time -f "spare-check: %e s, %M kB" openroad -exit -no_init -threads 1 scripts/check_spares.tcl \
+	  2>&1 | tee $(CHECK_LOGS)/spare_check.log
+
+# The spare check on a spare off its supply and a cluster in the trunk strip
+spare-bad-inputs: $(SPARES_ODB)
+	@mkdir -p $(CHECKS_DIR) $(CHECK_LOGS)
+	set -o pipefail; python3 tests/cases/bad_inputs.py --build $(BUILD) --work $(CHECKS_DIR)/bad_spares \
+	  --spares-only $(SPARES_ODB) 2>&1 | tee $(CHECK_LOGS)/spare_bad_inputs.log
+
 # Keep a pass mark, since the deck takes most of an hour on the chip
 antenna-strict: $(CHECKS_DIR)/antenna_strict.pass
 
@@ -82,8 +99,8 @@ $(CHECKS_DIR)/antenna_strict.pass: $(ANTENNA_GDS) scripts/antenna_strict.py
 	  --top coswig --work $(CHECKS_DIR)/antenna 2>&1 | tee $(CHECK_LOGS)/antenna_strict.log
 	touch $@
 
-# Run all seven, after the sign-off command has written the IR files
-own-checks: scan-sim xcheck em utilization signal-layers antenna-strict pinout-check
+# Run all eight, after the sign-off command has written the IR files
+own-checks: scan-sim xcheck em utilization signal-layers spare-check antenna-strict pinout-check
 
 # Run each of them on a bad input, which it must fail
 bad-inputs: $(SCAN_NETLIST) $(SCAN_CHAINS) $(EM_DEF) $(LAYERS_ODB)

@@ -4,6 +4,7 @@ set build_dir $::env(BUILD_DIR)
 set platform_dir $::env(FLOW_HOME)/platforms/ihp-sg13g2
 set sram_dir $::env(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram
 set sram_macros {RM_IHPSG13_1P_512x32_c2_bm_bist RM_IHPSG13_1P_512x16_c2_bm_bist}
+source [file join $::env(FLOW_DIR) .. scripts check_spares.tcl]
 
 # Read a stage database with both corners and the flow constraints
 # A stage that works in one test mode names that mode's constraints.
@@ -241,4 +242,48 @@ proc place_read_registers {{pin_gap 6} {levels 4}} {
   puts [format "read registers: %d fixed beside their macros, at most %.1f um from their pins" \
     $placed [ord::dbu_to_microns $farthest]]
   return $placed
+}
+
+# Find the band, the gap between the stack columns and the clk trunk line
+# The band lies between the sweep buffer stacks. The trunk runs down the
+# middle of the gap between the upper stack's columns to the middle of
+# the band. Values are in database units.
+proc stack_geometry {block} {
+  set core [$block getCoreArea]
+  set core_middle_x [expr {([$core xMin] + [$core xMax]) / 2}]
+  set core_middle_y [expr {([$core yMin] + [$core yMax]) / 2}]
+  set gap_left [$core xMin]
+  set gap_right [$core xMax]
+  set band_bottom [$core yMin]
+  set band_top [$core yMax]
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getType] ne "BLOCK" || ![string match *u_buffer* [$inst getName]]} {
+      continue
+    }
+    set box [$inst getBBox]
+    if {[$box yMin] > $core_middle_y} {
+      set band_top [expr {min($band_top, [$box yMin])}]
+      if {[$box xMax] < $core_middle_x} {
+        set gap_left [expr {max($gap_left, [$box xMax])}]
+      } else {
+        set gap_right [expr {min($gap_right, [$box xMin])}]
+      }
+    } else {
+      set band_bottom [expr {max($band_bottom, [$box yMax])}]
+    }
+  }
+  return [dict create gap_left $gap_left gap_right $gap_right band_bottom $band_bottom band_top $band_top \
+    trunk_x [expr {($gap_left + $gap_right) / 2}] trunk_end [expr {($band_bottom + $band_top) / 2}]]
+}
+
+# Stop on a spare cell that left the plan
+# The placement stage writes the spares' places to spares.txt, and every
+# later stage holds them to it.
+proc check_spares {} {
+  global build_dir
+  set faults [spare_faults [ord::get_db_block] $build_dir/spares.txt]
+  if {[llength $faults] > 0} {
+    utl::error FLW 60 "[llength $faults] spare cell faults:\n[join [lrange $faults 0 19] \n]"
+  }
+  puts "check: spare cells as placed, on both supplies, tied and clocked"
 }

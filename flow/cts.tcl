@@ -6,35 +6,14 @@ set_dont_use {sg13g2_IOPad* sg13g2_lgcp_1 sg13g2_sighold sg13g2_slgcp_1 sg13g2_d
 
 # Find the gap between the upper macro columns and the middle of the band
 set core [$block getCoreArea]
-set core_middle_x [expr {([$core xMin] + [$core xMax]) / 2}]
-set core_middle_y [expr {([$core yMin] + [$core yMax]) / 2}]
-set gap_left [$core xMin]
-set gap_right [$core xMax]
-set band_bottom [$core yMin]
-set band_top [$core yMax]
 set macros {}
 foreach inst [$block getInsts] {
-  if {[[$inst getMaster] getType] ne "BLOCK"} {
-    continue
-  }
-  lappend macros $inst
-  if {![string match *u_buffer* [$inst getName]]} {
-    continue
-  }
-  set box [$inst getBBox]
-  if {[$box yMin] > $core_middle_y} {
-    set band_top [expr {min($band_top, [$box yMin])}]
-    if {[$box xMax] < $core_middle_x} {
-      set gap_left [expr {max($gap_left, [$box xMax])}]
-    } else {
-      set gap_right [expr {min($gap_right, [$box xMin])}]
-    }
-  } else {
-    set band_bottom [expr {max($band_bottom, [$box yMax])}]
+  if {[[$inst getMaster] getType] eq "BLOCK"} {
+    lappend macros $inst
   }
 }
-set trunk_x [expr {($gap_left + $gap_right) / 2}]
-set trunk_end [expr {($band_bottom + $band_top) / 2}]
+set geometry [stack_geometry $block]
+dict with geometry {}
 puts [format "clk trunk at x %.1f um, gap %.1f um wide, ends at y %.1f um" \
   [ord::dbu_to_microns $trunk_x] [ord::dbu_to_microns [expr {$gap_right - $gap_left}]] \
   [ord::dbu_to_microns $trunk_end]]
@@ -560,4 +539,5 @@ report_wns
 report_worst_slack -min
 check_macro_clocks $macros [array get readers]
 
+check_spares
 save_stage 8_cts.odb

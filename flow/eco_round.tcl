@@ -115,6 +115,7 @@ density_fill -rules $::env(FLOW_DIR)/fill.json
 
 # Write the round's views
 # They go out before extraction, which drops the router's patches.
+check_spares
 save_stage $eco_output.odb
 write_def $build_dir/$eco_output.def
 write_verilog $build_dir/$eco_output.v

@@ -26,6 +26,7 @@ check_antennas -report_file $reports/final_antennas.txt
 
 # Save the finished database
 # The views go out before extraction, which drops the router's patches.
+check_spares
 save_stage 10_finish.odb
 write_def $build_dir/10_finish.def
 

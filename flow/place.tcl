@@ -1,27 +1,18 @@
 # Placement
 source $::env(FLOW_DIR)/common.tcl
-load_stage 6_pdn.odb
+load_stage 7_1_spares.odb
 set block [ord::get_db_block]
 set_routing_layers -signal Metal2-Metal5
 set_global_routing_layer_adjustment Metal2 0.65
 set_global_routing_layer_adjustment Metal3 0.5
 set_global_routing_layer_adjustment Metal4-Metal5 0.15
 
-# Place globally
-# Timing-driven placement aborts on this netlist inside the timer's
-# required-time search (RequiredCmp::requiredsSave, from the resizer's
-# rebuffering), with one thread or four and with one corner or two, so
-# placement is wire-driven and repair_timing follows. The partial
-# blockage over the gap between the macro columns keeps room for the
-# wiring into the band.
-place_read_registers
-global_placement -density 0.6
-save_stage 7_1_global.odb
-
 # Release the read registers
-# Legalization and repair may then move or size them like any cell.
+# Legalization and repair may then move or size them like any cell. The
+# spare cells stay fixed.
 foreach inst [$block getInsts] {
-  if {[[$inst getMaster] isCore] && [$inst getPlacementStatus] eq "FIRM"} {
+  if {[[$inst getMaster] isCore] && [$inst getPlacementStatus] eq "FIRM" &&
+      ![regexp {^spare_\d+_\d+_} [$inst getName]]} {
     $inst setPlacementStatus PLACED
   }
 }
@@ -63,11 +54,12 @@ report_checks -path_delay max -scenes slow -group_path_count 20 -format end >> $
 report_checks -path_delay min -scenes fast -group_path_count 20 -format end > $reports/7_place_hold.txt
 report_design_area
 
-# Measure utilization
+# Measure utilization with and without the spares
 set core [$block getCoreArea]
 set core_area [expr {[ord::dbu_to_microns [$core dx]] * [ord::dbu_to_microns [$core dy]]}]
 set cell_area 0
 set macro_area 0
+set spare_area 0
 foreach inst [$block getInsts] {
   set master [$inst getMaster]
   set area [expr {[ord::dbu_to_microns [$master getWidth]] * [ord::dbu_to_microns [$master getHeight]]}]
@@ -75,10 +67,26 @@ foreach inst [$block getInsts] {
     set macro_area [expr {$macro_area + $area}]
   } elseif {[$master isCore]} {
     set cell_area [expr {$cell_area + $area}]
+    if {[regexp {^spare_\d+_\d+_} [$inst getName]]} {
+      set spare_area [expr {$spare_area + $area}]
+    }
   }
 }
-puts [format "utilization %.1f%%: cells %.0f um2, macros %.0f um2, core %.0f um2" \
-  [expr {100 * ($cell_area + $macro_area) / $core_area}] $cell_area $macro_area $core_area]
+puts [format "utilization %.1f%% with the spares, %.1f%% without: cells %.0f um2 (spares %.0f um2), macros %.0f um2, core %.0f um2" \
+  [expr {100 * ($cell_area + $macro_area) / $core_area}] \
+  [expr {100 * ($cell_area - $spare_area + $macro_area) / $core_area}] \
+  $cell_area $spare_area $macro_area $core_area]
+
+# Note where the spares stand
+# Every later stage holds them to this list.
+set handle [open $build_dir/spares.txt w]
+foreach inst [$block getInsts] {
+  if {[regexp {^spare_\d+_\d+_} [$inst getName]]} {
+    puts $handle [list [$inst getName] [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient]]
+  }
+}
+close $handle
+check_spares
 
 save_stage 7_place.odb
 write_def $build_dir/7_place.def

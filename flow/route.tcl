@@ -99,4 +99,5 @@ if {[file exists $drc_report]} {
 }
 puts "routing violations: $violations"
 
+check_spares
 save_stage 9_route.odb

@@ -48,4 +48,5 @@ report_worst_slack -max
 report_worst_slack -min
 report_checks -path_delay min -scenes slow -group_path_count 10 -format end
 
+check_spares
 save_stage 8_test_hold.odb

@@ -111,7 +111,9 @@ def main():
     print(f"die {die[2] - die[0]:.1f} x {die[3] - die[1]:.1f} um, core {core[2] - core[0]:.1f} x {core[3] - core[1]:.1f} um")
 
     # Utilization
+    # The window applies to the figure with the spare cells.
     cell_area = 0.0
+    spare_area = 0.0
     macro_area = 0.0
     macros = {}
     cells = []
@@ -123,13 +125,17 @@ def main():
         elif kind == "CORE" and not master.startswith(("sg13g2_fill", "sg13g2_decap")):
             cell_area += width * height
             cells.append((name, x, y, width, height))
+            if re.match(r"spare_\d+_\d+_", name):
+                spare_area += width * height
         elif not kind:
             faults.append(f"no LEF size for {master}")
     utilization = 100 * (cell_area + macro_area) / core_area
-    print(f"utilization {utilization:.1f}%: cells {cell_area:.0f} um2, macros {macro_area:.0f} um2, core {core_area:.0f} um2")
+    without = 100 * (cell_area - spare_area + macro_area) / core_area
+    print(f"utilization {utilization:.2f}% with the spares, {without:.2f}% without: cells {cell_area:.0f} um2 "
+          f"(spares {spare_area:.0f} um2), macros {macro_area:.0f} um2, core {core_area:.0f} um2")
     low, high = args.utilization
     if not low <= utilization <= high:
-        faults.append(f"utilization {utilization:.1f}% outside {low}% to {high}%")
+        faults.append(f"utilization {utilization:.2f}% with the spares, outside {low}% to {high}%")
 
     # Macros
     print(f"checking {len(macros)} macros")

@@ -90,14 +90,39 @@ def swapped_pads(table, path):
     open(path, "w").write(text.replace("``swap``", "``adc_data[22]``"))
 
 
+def spare_cases(odb, work):
+    """Run the spare check on a spare off its supply and on a cluster moved into the trunk strip."""
+    results = []
+    for fault, expect in (("supply", "is not on VDD"), ("strip", "of the clk trunk")):
+        bad_odb = os.path.join(work, f"spares_{fault}.odb")
+        environment = dict(os.environ, BAD_ODB_IN=odb, BAD_ODB_OUT=bad_odb, SPARE_FAULT=fault)
+        made = subprocess.run(["openroad", "-exit", "-no_init", "-threads", "1", "tests/cases/spare_faults.tcl"],
+                              capture_output=True, text=True, env=environment)
+        print("\n".join(line for line in made.stdout.splitlines() if line.startswith("spare-faults")), flush=True)
+        if made.returncode != 0 or not os.path.isfile(bad_odb):
+            sys.exit(f"bad-inputs: could not write {bad_odb}:\n{made.stdout[-2000:]}{made.stderr[-2000:]}")
+        environment = dict(os.environ, SPARES_ODB=bad_odb)
+        results.append(run(f"spare-check {fault}", ["openroad", "-exit", "-no_init", "-threads", "1",
+                                                     "scripts/check_spares.tcl"], environment, expect=expect))
+    return results
+
+
 def main():
     parser = argparse.ArgumentParser(description="Run each of the project's own checks on a bad input.")
     parser.add_argument("--build", required=True, help="the build folder of the final layout")
-    parser.add_argument("--ir", required=True, help="the sign-off run's IR folder")
+    parser.add_argument("--ir", help="the sign-off run's IR folder")
     parser.add_argument("--work", required=True)
     parser.add_argument("--threads", type=int, default=4)
+    parser.add_argument("--spares-only", metavar="ODB", help="run only the spare check's bad inputs, made from ODB")
     args = parser.parse_args()
     os.makedirs(args.work, exist_ok=True)
+    if args.spares_only:
+        results = spare_cases(args.spares_only, args.work)
+        missed = results.count(False)
+        print(f"bad-inputs: {len(results) - missed} of {len(results)} spare checks failed on their bad input")
+        sys.exit(1 if missed else 0)
+    if not args.ir:
+        sys.exit("bad-inputs: --ir is needed for the full set")
     netlist = os.path.join(args.build, "final.v")
     chains = os.path.join(args.build, "scan_chains.txt")
     results = []
@@ -172,6 +197,9 @@ def main():
     results.append(run("antenna-report", ["openroad", "-exit", "-no_init", "-threads", "1",
                                           "tests/cases/antenna_report_reworded.tcl"],
                        environment, expect="FLW-0045"))
+
+    # Check spares off their supply and inside the trunk strip
+    results += spare_cases(os.path.join(args.build, "final.odb"), args.work)
 
     missed = results.count(False)
     print(f"bad-inputs: {len(results) - missed} of {len(results)} checks failed on their bad input")
