@@ -191,7 +191,11 @@ Release 1.2 frame check ECO
 
 The frame check change of release 1.2 (*Coswig-DSP interface*, Check
 byte) was read against the requirements, the plan and the released
-interface in the same way, and gave these cases.
+interface in the same way, and gave these cases. The ECO stage and its
+configuration ``coswig_eco`` stay at release 1.2's commit ``a5ee393``,
+where the checks that cover E1 and E3 run. Release 2.0 carries the same
+function in ``rtl/``, and E2, E4 and E5 are covered there by the same
+bench runs, model test and planted fault.
 
 .. list-table::
    :header-rows: 1
@@ -248,6 +252,69 @@ interface in the same way, and gave these cases.
      - The interface gives what a host sees for BIST in each cycle of a
        frame.
      - bench run ``bist_case`` (BIST started in every cycle of a frame)
+
+Release 2.0 spare cells
+-----------------------
+
+The spare cell plan of release 2.0 was read against the requirements,
+the plan and release 1.2's floorplan, tree and placement scripts, and
+gave these cases.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 8 32 20
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - S1
+     - About 90 clusters of 236 um2 before ties, with four more tie cells
+       for 32 inputs at a fanout of 8, take about 24,000 um2. Release 1.2
+       leaves 8,545 um2 below the 54% ceiling, so utilization ends near
+       54.5%, and holding only the figure without spares to the window
+       would loosen it.
+     - high
+     - At most 6,500 um2 of spare and tie cells: one flip-flop and no
+       buffer per cluster (194 um2), 32 clusters. ``make utilization``
+       gives the figure with and without the spares, and the 52% to 54%
+       window applies to the figure with them.
+     - ``make utilization`` on the final layout; the spare area in the
+       release record
+   * - S2
+     - Spares set ``dont_touch`` before the placement stage's
+       ``global_connect`` keep about 2,000 supply pins unconnected,
+       because ``global_connect`` skips a ``dont_touch`` cell, and
+       ``check_supply_pins`` stops the stage.
+     - medium
+     - The spare stage runs ``global_connect`` right after it creates the
+       cells and sets the gates ``dont_touch`` only then. Every later
+       stage and the spare check require both supplies on every spare.
+     - ``make spare-check`` after every stage and on the final layout;
+       its bad input with ``spare_0_1_nand2_0/VDD`` off ``VDD``
+   * - S3
+     - A spare flip-flop with its clock tied must be hung on the built
+       tree by the later fix. Most band leaves already drive 8 sinks, so
+       the leaf that takes it drives 9 against the fanout limit of 8.
+     - medium
+     - Each spare flip-flop's clock pin is on ``clk`` from its creation,
+       so the tree is built and balanced with it as a sink. Data, scan
+       input, scan enable and reset are tied low.
+     - the spare check's clock item (each spare ``CLK`` traced through the
+       tree to the ``clk`` pad); sign-off ``clocks`` and ``electrical``;
+       the tree's worst clock pin slew in the release record
+   * - S4
+     - The tree stage fixes ``buf_16`` trunk buffers on the trunk line
+       every 200 um from the core's top to the middle of the band, and a
+       grid symmetric about the core's middle puts a cluster on the last
+       one's site, so ``check_placement`` fails in the tree stage.
+     - low
+     - No cluster within 20 um of the trunk buffers, from the core's top
+       edge to the middle of the band. The three grid points on the trunk
+       line move beside the strip, alternately west and east.
+     - ``check_placement`` of the tree stage; the spare check's strip
+       item and its bad input with cluster ``spare_2_6`` on the trunk line
 
 Results on the routed layout
 ----------------------------

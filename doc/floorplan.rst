@@ -10,7 +10,8 @@ the east pads. This guide tells you how the die is sized, where the pads and
 macros go, how the supply reaches every cell, and how the clocks and scan
 chains are laid out. The flow scripts in ``flow/`` build all of it from the
 synthesized netlist, one make target for each stage (``make floorplan``,
-``make pads``, ``make macros``, ``make scan``, ``make pdn``, ``make place``).
+``make pads``, ``make macros``, ``make scan``, ``make pdn``, ``make global``, ``make spares``,
+``make place``).
 
 Die size
 --------
@@ -201,14 +202,112 @@ places them the same way before its rough placement, so the chain order
 knows where they are. Global placement alone had pulled some of them
 800 um into the band, behind four repeaters (r09).
 
-Global placement runs at a target density of 0.6 and is driven by wire
-length, because the timing-driven mode aborts on this netlist inside the
-timer (see the run records). ``repair_design`` then fixes slew, capacitance
-and fanout, the cells are legalized, and ``repair_timing`` repairs setup at
-the slow corner on legal locations before a last legalization. The stage
-writes ``7_1_global.odb``, ``7_2_repair.odb`` and ``7_place.odb`` with
-``7_place.def``, the timing reports in ``build/coswig/reports``, and the
-picture ``build/coswig/placed.png``.
+Global placement (``make global``) runs at a target density of 0.6 and
+is driven by wire length, because the timing-driven mode aborts on this
+netlist inside the timer (see the run records). It writes
+``7_1_global.odb``. The spare stage (``make spares``) adds the spare cells
+to it and writes ``7_1_spares.odb`` (see *Spare cells*). In the placement
+stage (``make place``) ``repair_design`` then fixes slew, capacitance and
+fanout, the cells are legalized around the fixed spares, and
+``repair_timing`` repairs setup at the slow corner on legal locations
+before a last legalization. The stage writes ``7_2_repair.odb`` and
+``7_place.odb`` with ``7_place.def``, the list of spare places
+``build/coswig/spares.txt``, the timing reports in
+``build/coswig/reports``, and the picture ``build/coswig/placed.png``.
+
+Spare cells
+-----------
+
+The layout carries spare cells, so that a later fix of the size of
+release 1.2's (17 cells) can be made on the metal and via masks alone.
+They stand in clusters, each with the cells that usual fixes need:
+
+.. list-table::
+   :header-rows: 1
+
+   * - cells
+     - kit cell
+     - area (um2)
+   * - 2 inverters
+     - ``sg13g2_inv_2``
+     - 14.5
+   * - 2 NAND2, 2 NOR2
+     - ``sg13g2_nand2_1``, ``sg13g2_nor2_1``
+     - 29.0
+   * - 1 AOI21, 1 OAI21
+     - ``sg13g2_a21oi_1``, ``sg13g2_o21ai_1``
+     - 18.1
+   * - 1 XOR2, 1 MUX2
+     - ``sg13g2_xor2_1``, ``sg13g2_mux2_1``
+     - 32.7
+   * - 1 scan flip-flop
+     - ``sg13g2_sdfrbpq_1``
+     - 63.5
+   * - 4 tie-low, 1 tie-high
+     - ``sg13g2_tielo``, ``sg13g2_tiehi``
+     - 36.3
+
+A cluster takes 194.1 um2 in two rows about 27 um long. The budget is set
+by the utilization window of 52% to 54%, which applies to the figure with
+the spares. Release 1.2's layout used 800,974 um2 of cells and
+683,068 um2 of macros in a 2,763,654 um2 core (53.7%), which leaves about
+8,500 um2 below 54%. The spares take at most 6,500 um2, so about
+2,000 um2 stay for the rebuild's own spread, and 6,500 / 194.1 allows 33
+clusters at most.
+
+The clusters stand on a grid over the central band. Its columns and rows
+are at least 220 um apart, which on the 1,212.5 um wide core and the
+1,347.7 um tall band gives 5 columns and 6 rows at 242.5 by 224.6 um, and
+every cell of the band has a cluster within about 175 um. Each of the two
+channels between macro rows holds one more cluster: the upper channel in
+its west half, the lower one in its east half, each under the grid column
+nearest the middle of that half. That makes 32 clusters and 6,212.5 um2.
+The gap between the stack columns holds no cells, and no cluster may
+stand within 20 um of the ``clk`` trunk buffers, which the tree stage
+fixes on the trunk line from the core's top edge to the middle of the
+band. The three grid points on that line therefore move beside the strip,
+alternately west and east. A cluster that meets a macro keep-out steps a
+row at a time until it is clear.
+
+A spare is named ``spare_<column>_<row>_<cell>``, with columns counted
+from 0 in the west and rows from 1 at the bottom of the band. The lower
+channel's cluster has row 0 and the upper channel's row 7. The cell names
+are ``inv_0``, ``inv_1``, ``nand2_0``, ``nand2_1``, ``nor2_0``,
+``nor2_1``, ``a21oi``, ``o21ai``, ``xor2``, ``mux2``, ``flop``,
+``tielo_0`` to ``tielo_3`` and ``tiehi``.
+
+Every gate input and the flip-flop's data, scan input, scan enable and
+reset go to a tie-low cell of its own cluster, at most 8 on a net. The
+tie-high cell is left open, as a constant of 1 for a fix. Every output is
+left open. The flip-flop's clock pin is on ``clk`` from the moment it is
+created, so the tree stage balances it as one of the ``clk`` sinks, and a
+fix that uses it needs no new tree branch. Its reset is held, so it stays
+at 0, and it is in no scan chain.
+
+``flow/spares.tcl`` creates the cells after global placement, on the
+rows and sites under their grid points, and fixes them there, so that
+legalization moves the other cells off them and every cluster stays in
+one piece. Left free, the legalizer spread the middle row's clusters over
+up to six rows. The stage then runs ``global_connect``, and only then sets
+every spare except the flip-flops ``dont_touch``, because
+``global_connect`` skips a ``dont_touch`` cell and the tree builder stops
+on a ``dont_touch`` sink. The placement stage and every later stage end
+with the spare check of ``scripts/check_spares.tcl``, which holds the
+spares to the list that the placement stage wrote: every spare present,
+unmoved and fixed, on ``VDD`` and ``VSS``, tied in its own cluster, its
+clock traced through the tree to the ``clk`` pad, and nothing else
+connected. ``make spare-check`` runs the same check on the final layout.
+
+A metal-only fix uses a spare as follows:
+
+#. Clear ``dont_touch`` on each spare that the fix uses.
+#. Take the spare's inputs off its tie net and connect them, and its
+   output, to the logic of the fix.
+#. Route the changed nets on Metal1 to Metal5 and the vias, with every
+   cell left in place.
+
+The fix then holds its own list of used spares, and the spare check is
+run on the others.
 
 Tree, routing and ECO
 ---------------------
@@ -350,9 +449,11 @@ found one gate over 200 after ``eco_5`` (the ``fanout6750`` input, 254.7)
 and none on the final GDS (run record e14). Every SRAM input was under
 200 in both runs.
 
-The back end runs at 10 threads (``BACKEND_THREADS`` in
+The back end runs at 7 threads (``BACKEND_THREADS`` in
 ``flow/backend.mk``), because detailed routing and repair repeat exactly
-only at one thread count. Even so, a rebuild does not always repeat. The
+only at one thread count, and two builds at 7 threads fit the 15 cores
+side by side. Releases 1.1 and 1.2 were built at 10. Even so, a rebuild
+does not always repeat. The
 rebuild e13 matched r12 through placement, but its tree stage, which ran
 while another run's sign-off kept 12 jobs busy on the machine, placed one
 repeater 37 um apart and added one cell (run record r13). ``make
@@ -366,9 +467,13 @@ Checks
 measures utilization, and checks the macro keep-outs, the side of every
 port against the Ports section of the *Coswig-DSP interface*, the macro
 orientations, the scan chains' number, balance and order, and the signal
-layers in ``flow/config.mk``. The stage scripts themselves stop on an
-unconstrained endpoint, a constraint that names nothing, an illegal macro
-and an unconnected supply pin.
+layers in ``flow/config.mk``. It then runs the spare check on the placed
+database (``make spare-check``) and the same check on two bad inputs made
+from it, a spare with its ``VDD`` pin off the net and a cluster moved onto
+the trunk line, on each of which the check must fail
+(``make spare-bad-inputs``). The stage scripts themselves stop on an
+unconstrained endpoint, a constraint that names nothing, an illegal
+macro, an unconnected supply pin and a spare that left the plan.
 
 ``make utilization`` runs the same script on the final DEF, where the
 utilization must lie within one point of the 53% that froze the width

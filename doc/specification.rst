@@ -420,8 +420,8 @@ description. ``res_clk`` starts a fixed number of cycles after the range
 step, so every sweep has the same latency within the one ``clk`` cycle that
 the FIFO crossing adds.
 
-Byte 15 is the complement of the XOR of bytes 0 to 14 in release 1.2,
-and the XOR itself in release 1.1, whose ``ID`` differs to match. The
+Byte 15 is the complement of the XOR of bytes 0 to 14 from release 1.2
+on, and the XOR itself in release 1.1, whose ``ID`` differs to match. The
 complement makes every stuck ``res_data`` line fail the check. The
 *Coswig-DSP interface* gives the rule, its reason and a worked frame under
 Result frame, and what you see of a frame that BIST cuts under Frames cut
@@ -575,6 +575,10 @@ duplicated the first-stage flag of the FFT engine was removed after the
 sign-off comparison of RTL and netlist pointed at it. From this commit on, a
 change to ``rtl/`` needs a reason from a report, a review or a failing
 test, and its commit names that reason.
+
+Release 2.0 takes release 1.2's function as its base. Commit ``e04960d``
+folds release 1.2's change of the check byte and ``ID`` into ``rtl/``,
+and nothing else in the RTL changes.
 
 The die was frozen at the same time. The west pad row sets its height,
 3,046 um, and the core inside the ring is 2,279.34 um tall. The width

@@ -96,11 +96,14 @@ would hold one bit fewer than its flops. Each chain ends on a flop that
 and never on the first stage of a synchronizer. The stage stops if the
 chains differ by more than 5% in length.
 
-The order is written to ``build/coswig/scan_chains.txt``, and the ECO
-stage copies it to ``build/coswig_eco/scan_chains.txt``, one line per
+The order is written to ``build/coswig/scan_chains.txt``, one line per
 flop with the chain, its position from ``scan_in``, the instance name and
 its clock edge (``rise`` or ``fall``). Position 0 is the flop next to
 ``scan_in``.
+
+The spare flip-flops (see *Coswig-DSP floorplan*, Spare cells) are
+created after the chains are stitched and are in no chain, so the four
+chains keep the lengths above.
 
 Shift and capture
 -----------------
@@ -322,3 +325,16 @@ runs at 20 MHz, so scan does not test delay faults at 115 MHz.
 
 No run injects a fault into a macro, so the BIST fail bits have been seen
 only clear.
+
+Spare cells
+-----------
+
+The 512 spare cells are untestable, and a fault list must leave them out.
+Every spare gate input is tied low and every spare output is open, so no
+fault in a spare gate can be set up from a scan flop or seen at one. The
+spare flip-flops have their reset held by a tie cell and are in no
+chain, so their outputs stay at 0 and reach nothing. Only their clock
+pins load the tree, and a fault there shows only as a change of clock
+load. Once a metal-only fix puts a spare into the logic, that spare
+becomes testable like the cells around it, and a spare flip-flop that a
+fix uses can be stitched into a chain at the same time.

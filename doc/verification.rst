@@ -578,20 +578,16 @@ follows 50 ns after ``spi_cs_n`` rises.
 Release 1.2 frame check
 -----------------------
 
-Release 1.2 changes the check byte and ``ID`` (*Coswig-DSP interface*,
-Result frame). Its testbench, model and case changes are the patch
-``eco/bench.patch``, which ``make eco-src`` applies with the RTL change to
-a copy in ``build/eco``. They were written from the changed interface
-without reading the RTL change, so that a mistake in the RTL is not
-repeated in the testbench. You run the patched testbench with:
-
-.. code-block:: sh
-
-   make eco-src
-   signoff run signoff/coswig_eco.toml --only lock,design,bench
+Release 1.2 changed the check byte and ``ID`` (*Coswig-DSP interface*,
+Result frame). Its testbench, model and case changes were written from
+the changed interface without reading the RTL change, so that a mistake
+in the RTL is not repeated in the testbench. Release 1.2 applied them as
+a patch to a copy of release 1.1's sources. From release 2.0 on they are
+part of ``tb/``, ``model/`` and ``tests/cases/``, with the RTL change in
+``rtl/``, and you run the testbench with ``make bench``.
 
 The runs are the twelve listed above. Against release 1.1 the testbench
-changes as follows.
+differs as follows.
 
 .. list-table::
    :header-rows: 1
@@ -603,9 +599,9 @@ changes as follows.
      - every run with frames
    * - ``ID`` must read 0xC05B.
      - ``registers``, ``spi``, ``resets``
-   * - Cases are read from ``build/eco/tests/cases``. The patched model
-       gives them through ``tests/cases/gen_cases.py``, and only byte 15 of
-       each frame in ``frames.hex`` changes.
+   * - The model gives the cases through ``tests/cases/gen_cases.py``,
+       and only byte 15 of each frame in ``frames.hex`` differs from
+       release 1.1's.
      - every model run
    * - Frame 0 of the workload case is compared byte for byte with the
        example frame of the interface, typed into the testbench.
@@ -619,7 +615,7 @@ comparison with the model would still pass. The testbench therefore holds
 the example frame as constants, byte 15 included, and the receiver checks
 byte 15 by its own rule. Neither comes from the model.
 
-The model test (``python3 build/eco/model/test_model.py``) adds a test of
+The model test (``python3 model/test_model.py``) adds a test of
 stuck ``res_data`` lines. It forces each of the 8 lines to 0 and to 1 in
 the 10 frames of the workload case and applies each release's marker and
 check byte. Release 1.1's check passes 8 of the 16 cases in every frame,
@@ -676,15 +672,17 @@ below.
 Planted fault
 ~~~~~~~~~~~~~
 
-``signoff/coswig_eco.toml`` plants one fault of its own. The patch
+``signoff/coswig.toml`` plants one fault of its own. The patch
 ``tests/faults/check_byte_xnor.patch`` writes byte 15 in
-``build/eco/rtl/range_tracker.sv`` as a chain of XNORs, byte 0 XNOR byte 1,
-XNOR byte 2 and so on. Its fourteen complements cancel, so the chip sends
-the release 1.1 check byte under ``ID`` 0xC05B. The same patch makes the
-model in ``build/eco`` and every ``frames.hex`` there repeat the mistake.
-``tests/faults/gen_check_byte_xnor.py`` writes the patch from
-``build/eco``, so run it again after ``make eco-src`` whenever the RTL
-change moves the lines that it edits.
+``rtl/range_tracker.sv`` as a chain of XNORs, byte 0 XNOR byte 1, XNOR
+byte 2 and so on. Its fourteen complements cancel, so the chip sends the
+release 1.1 check byte under ``ID`` 0xC05B. The same patch makes the
+model and every ``frames.hex`` repeat the mistake.
+``tests/faults/gen_check_byte_xnor.py`` writes the patch from the
+sources, so run it again whenever a change moves the lines that it
+edits. The lines below are from release 1.2's run. In the run of
+``make bench`` on release 2.0's sources the ``faults`` check passed
+again, 1 of 1.
 
 .. code-block:: text
 
@@ -705,25 +703,22 @@ What was run
 
    * - command
      - result
-   * - ``signoff run signoff/coswig_eco.toml --only lock,design,bench,coverage,mutants``
-     - lock, design and bench pass (12 of 12 runs). Lines 99.696% (1,310
-       of 1,314), branches 98.763% (559 of 566). Mutants 30 of 30 over all
-       modules and 20 of 20 in control logic, after 2 control mutants were
-       proved equivalent and replaced.
-   * - ``signoff run signoff/coswig_eco.toml --only faults``
-     - 1 of 1, as above
-   * - ``python3 build/eco/model/test_model.py``
+   * - ``make bench`` (``signoff run signoff/coswig.toml --only lock,design,bench,coverage,mutants,faults``)
+       on release 2.0's sources
+     - lock 3 of 3, design and bench pass (12 of 12 runs, 12.9 s). Lines
+       99.696% (1,310 of 1,314), branches 98.763% (559 of 566). Mutants
+       30 of 30 over all modules and 20 of 20 in control logic. Faults
+       1 of 1.
+   * - ``python3 model/test_model.py``
      - 73 passed, 0 failed
-   * - ``python3 build/eco/tests/cases/gen_cases.py`` into an empty folder
-     - all 35 case files equal to those in ``build/eco/tests/cases``
-   * - ``signoff run signoff/coswig.toml --only lock,design,bench``
-     - release 1.1's testbench on the unchanged RTL, 12 of 12 runs pass
+   * - ``python3 tests/cases/gen_cases.py --out`` an empty folder
+     - all 35 case files equal to those in ``tests/cases``
 
 The lines and branches not reached are the clamps of the range in
 ``range_tracker``, three mask branches in ``buffer_control`` and the
 saturation of the sample counter in ``resampler``. The sign-off's
-``gatesim`` check has not been run on the patched design, so the cut
-steps have not run on a netlist.
+``gatesim`` check repeats every run on the synthesized and the final
+netlist in the full sign-off run (see the release record).
 
 Not checked
 -----------

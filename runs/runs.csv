@@ -35,3 +35,4 @@ e18c,2026-12-26,"sign-off of release 1.2 on e18a's build at 810ce15 (only routin
 e18d,2026-12-26,"release bars on release 1.2 (e18a's ECO layout) at 810ce15: SIGNOFF FAIL on the routing tool row alone, record 20 of 20",+0.129 (func slow),0,+0.070 (fast),0,0 (DRC clean; LVS clean),800974 um2 cells (53.7%)
 e19,2026-12-26,"one make signoff call from an empty build/ at 02e3557: release 1.1 and release 1.2 both SIGNOFF OPEN on the routing tool row alone; every stage DEF equal to e18a and e18b; every own check passes on both layouts; views of both written",+0.129 (func slow),0,+0.070 (fast),0,0 (DRC clean; LVS clean),800974 um2 cells (53.7%)
 e19r,2026-12-26,"release bars on e19's layouts at 4cb7560: release 1.1 and release 1.2 each SIGNOFF FAIL on the routing tool row alone, record 20 of 20 each",+0.129 (func slow),0,+0.070 (fast),0,0 (DRC clean; LVS clean),800974 um2 cells (53.7%)
+s01,2026-12-26,"cts (stopped: spare check at the tree stage, three clusters 0.8 um inside the strip of the trunk buffers; an earlier placement stopped on clusters spread by legalization), development build of the spare stage",-1.62 (place slow; ideal clocks),-12.07,,,,736401 um2 cells (51.4% with spares at placement)
