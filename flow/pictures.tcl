@@ -5,6 +5,7 @@ load_stage final.odb
 set block [ord::get_db_block]
 set routed $build_dir/routed.png
 set congestion $build_dir/congestion.png
+set spares $build_dir/spares.png
 
 # Draw the routed layout
 # Signal wires are shown over the cells, without the supply grid.
@@ -20,6 +21,25 @@ gui::show "
   gui::set_display_controls {Misc/Scale bar} visible true
   gui::fit
   save_image -width 600 $routed
+" false
+
+# Mark the spare clusters
+# Cells are drawn without wires, and every spare cell is highlighted.
+gui::show "
+  gui::set_display_controls * visible false
+  gui::set_display_controls Layers/* visible true
+  gui::set_display_controls Instances/* visible true
+  gui::set_display_controls {Instances/Physical/*} visible false
+  gui::set_display_controls {Shape Types/*} visible true
+  gui::set_display_controls {Shape Types/Routing/*} visible false
+  gui::set_display_controls {Misc/Scale bar} visible true
+  foreach inst \[\[ord::get_db_block\] getInsts\] {
+    if {\[regexp {^spare_\\d+_\\d+_} \[\$inst getName\]\]} {
+      gui::highlight_inst \[\$inst getName\] 0
+    }
+  }
+  gui::fit
+  save_image -width 900 $spares
 " false
 
 # Route globally again for the congestion map
@@ -52,4 +72,4 @@ gui::show "
   gui::fit
   save_image -width 600 $congestion
 " false
-puts "wrote $routed and $congestion"
+puts "wrote $routed, $spares and $congestion"
