@@ -83,6 +83,6 @@ gds: $(BUILD)/final.gds
 clock-slew: $(BUILD)/final.odb
 	$(OPENROAD) $(PROJECT)/scripts/clock_slew.tcl 2>&1 | tee $(BUILD)/logs/clock_slew.log
 
-# Routed layout, spare clusters and congestion map of the final database
+# Routed layout and congestion pictures of the final database
 pictures: $(BUILD)/final.odb
 	$(OPENROAD) $(FLOW_DIR)/pictures.tcl 2>&1 | tee $(BUILD)/logs/pictures.log
