@@ -23,9 +23,8 @@ gui::show "
   save_image -width 600 $routed
 " false
 
-# Mark the spare clusters
-# Cells are drawn without wires, and every spare cell is highlighted.
-gui::show "
+# Show cells without wires
+set cells_only {
   gui::set_display_controls * visible false
   gui::set_display_controls Layers/* visible true
   gui::set_display_controls Instances/* visible true
@@ -33,6 +32,11 @@ gui::show "
   gui::set_display_controls {Shape Types/*} visible true
   gui::set_display_controls {Shape Types/Routing/*} visible false
   gui::set_display_controls {Misc/Scale bar} visible true
+}
+
+# Mark the spare clusters
+gui::show "
+  $cells_only
   foreach inst \[\[ord::get_db_block\] getInsts\] {
     if {\[regexp {^spare_\\d+_\\d+_} \[\$inst getName\]\]} {
       gui::highlight_inst \[\$inst getName\] 0
@@ -59,13 +63,7 @@ global_route -allow_congestion
 
 # Draw the congestion map
 gui::show "
-  gui::set_display_controls * visible false
-  gui::set_display_controls Layers/* visible true
-  gui::set_display_controls Instances/* visible true
-  gui::set_display_controls {Instances/Physical/*} visible false
-  gui::set_display_controls {Shape Types/*} visible true
-  gui::set_display_controls {Shape Types/Routing/*} visible false
-  gui::set_display_controls {Misc/Scale bar} visible true
+  $cells_only
   gui::set_display_controls {Heat Maps/Routing Congestion} visible true
   gui::set_heatmap Routing ShowLegend 1
   gui::set_heatmap Routing rebuild
