@@ -298,6 +298,12 @@ unmoved and fixed, on ``VDD`` and ``VSS``, tied in its own cluster, its
 clock traced through the tree to the ``clk`` pad, and nothing else
 connected. ``make spare-check`` runs the same check on the final layout.
 
+.. figure:: ../runs/e20/spares.png
+   :width: 60%
+
+   Release 2.0's final layout (run e20a) with the spare cells
+   highlighted: 30 clusters on the band's grid and one in each channel.
+
 A metal-only fix uses a spare as follows:
 
 #. Clear ``dont_touch`` on each spare that the fix uses.

@@ -7,15 +7,14 @@ from one 115 MHz clock pad, takes ADC data on a forwarded 50 MHz clock,
 is set up over SPI and sends one 16-byte result frame per sweep with a
 forwarded result clock. These notes give what you need to put the chip on
 a board or into a system, in the order in which you bring it up. They
-describe release 1.2, the frame check ECO that run e18a made on release
-1.1's final database, and give release 1.1 where it differs. The two
-releases differ only in frame byte 15 and in ``ID`` (see the Check byte
-section of the *Coswig-DSP interface*), and share their pins, pads,
-board timing and test structure. Release 1.1 figures are from run e16,
-whose layout was handed off as release 1.1. The pad
-order is in the *Coswig-DSP pinout*, the ports, registers and board
-budgets are in the *Coswig-DSP interface*, and test is described in the
-*Coswig-DSP test description*.
+describe release 2.0, the base layout with spare cells that run e20a
+built, and give release 1.1 where it differs. Releases 1.2 and 2.0 have
+the same function, pins, pads, board timing and test structure, and
+release 1.1 differs from them only in frame byte 15 and in ``ID`` (see
+the Check byte section of the *Coswig-DSP interface*). The pad order is
+in the *Coswig-DSP pinout*, the ports, registers and board budgets are in
+the *Coswig-DSP interface*, and test is described in the *Coswig-DSP test
+description*.
 
 Supplies
 --------
