@@ -126,6 +126,13 @@ def main():
     scan_flops = {name for name, master in masters.items() if master.startswith("sg13g2_sdf")}
     listed = {name for flops in chains for name in flops}
     print(f"scan-sim: netlist {args.netlist}: {len(masters)} instances, {len(scan_flops)} scan flops", flush=True)
+
+    # Leave out the spare flip-flops
+    # The spare plan keeps them off the chains with their reset held, and
+    # the spare check holds their pins to their ties and the clock tree.
+    spares = {name for name in scan_flops if re.fullmatch(r"spare_\d+_\d+_flop", name)}
+    scan_flops -= spares
+    print(f"scan-sim: {len(spares)} spare flip-flops left out, as they are on no chain by plan", flush=True)
     print(f"scan-sim: chains {args.chains}: lengths {' '.join(str(len(flops)) for flops in chains)}", flush=True)
     if listed - scan_flops:
         fail(f"{len(listed - scan_flops)} chain entries are no scan flop of the netlist, "
