@@ -316,6 +316,19 @@ gave these cases.
      - ``check_placement`` of the tree stage; the spare check's strip
        item and its bad input with cluster ``spare_2_6`` on the trunk line
 
+On release 2.0's layout of run e20a each of these tests passed. S1:
+``make utilization`` read 53.86% with the spares and 53.64% without,
+with 6,212.5 um2 of spare and tie cells. S2: the spare check passed after
+the placement stage, after every later stage and on the final layout,
+and failed on its bad input (``spare_0_1_nand2_0/VDD is not on VDD``).
+S3: all 32 spare flip-flops are ``clk`` tree sinks, at clock pin slews of
+29.3 to 67.0 ps at the typical corner, the tree's worst clock pin is at
+105.8 ps against 150 ps, and sign-off's ``clocks`` (32 of 32) and
+``electrical`` (37 of 37) checks passed. S4: the tree stage's
+``check_placement`` passed with the seven trunk buffers in place, and the
+spare check failed on its bad input with cluster ``spare_2_6`` moved onto
+the trunk line.
+
 Results on the routed layout
 ----------------------------
 

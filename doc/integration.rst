@@ -53,9 +53,9 @@ assume all six pads of each core net at the supply. The voltages are
 those of the timing corners (``slow_1p08V_125C``, ``typ_1p20V_25C`` and
 ``fast_1p32V_m40C``, with the pad views at 3.0, 3.3 and 3.6 V).
 
-The sign-off of release 1.2 (run e18c) gave a static drop of 0.79%
-(9.43 mV) on ``VDD`` and 0.50% (5.96 mV) on ``VSS`` against a limit of 3%
-per rail. On release 1.1's layout, e16 gave 0.85% (10.2 mV) and 0.50%.
+The sign-off of release 2.0 (run e20a) gave a static drop of 0.77%
+(9.26 mV) on ``VDD`` and 0.49% (5.92 mV) on ``VSS`` against a limit of 3%
+per rail. On release 1.2's layout, e18c gave 0.79% (9.43 mV) and 0.50%.
 These figures rest on the typical corner and the estimated power below,
 so they are estimates. The analysis leaves out the pads' own current
 and does not cover ``IOVDD`` and ``IOVSS``.
@@ -168,11 +168,11 @@ frame spans eight ``res_clk`` periods (278 ns), while ``res_frame`` is
 high. Take ``res_data`` and ``res_frame`` on both edges of ``res_clk``.
 Each byte is launched 1.5 ``clk`` cycles ahead of its edge, so from the
 clock period alone it is stable about 13.0 ns before and 4.3 ns after it
-at the chip. In the sign-off of release 1.2 (run e18c, mode ``func``)
+at the chip. In the sign-off of release 2.0 (run e20a, mode ``func``)
 these outputs met their board budget with at least 3.59 ns of setup
-slack (``res_data[0]`` at the slow corner) and 3.35 ns of hold slack
-(``res_data[6]`` at the slow corner).
-In e16, on release 1.1's layout, the figures were 3.61 ns and 2.35 ns.
+slack (``res_data[2]`` at the slow corner) and 3.34 ns of hold slack
+(``res_data[6]`` at the slow corner). In e18c, on release 1.2's layout,
+the figures were 3.59 ns and 3.35 ns.
 
 A frame that BIST or a reset cuts short has fewer than 16 bytes under
 ``res_frame``, and you should discard it. The frame format is in the
@@ -181,8 +181,9 @@ byte in which the releases differ.
 
 Every frame leaves at most 6,500 ``clk`` cycles after its sweep's last
 sample, with the same latency for every sweep within one cycle. The
-``workload`` bench run of the e18c sign-off measured 6,095 cycles and a
-spread of one cycle on release 1.2, the same as e16 on release 1.1.
+``workload`` bench run of the e20a sign-off measured 6,095 cycles and a
+spread of one cycle on release 2.0, the same as e18c on release 1.2 and
+e16 on release 1.1.
 
 Board timing
 ------------
@@ -196,10 +197,10 @@ its delay tables, which reach 15 pF. A load above 10 pF is outside the
 signed-off budgets. ``sweep_sync``, ``rst_n``, ``spi_cs_n`` and ``irq``
 are asynchronous, so the board needs no timing relation for them.
 
-In the sign-off of release 1.2 (run e18c) every port budget was met at
+In the sign-off of release 2.0 (run e20a) every port budget was met at
 the slow, typical and fast corners in every mode. At the slow corner the
-clock reaches the ADC capture registers within 0.191 ns of its mean
-arrival there, against 0.206 ns in e16 on release 1.1's layout.
+clock reaches the ADC capture registers within 0.175 ns of its mean
+arrival there, against 0.191 ns in e18c on release 1.2's layout.
 
 Pads
 ----
@@ -239,36 +240,36 @@ Pads sections of the *Coswig-DSP floorplan*.
 Power
 -----
 
-The sign-off of release 1.2 (run e18c) estimated 57.92 mW at the
+The sign-off of release 2.0 (run e20a) estimated 58.43 mW at the
 typical corner (``typ_1p20V_25C``) in mode ``func``, with the switching
 activity of the ``workload`` run (ten sweeps at 20 kHz after a window
-load) and the parasitics of the typical extraction. The e16 figures of
-release 1.1's layout are given beside them.
+load) and the parasitics of the typical extraction. The e18c figures of
+release 1.2's layout are given beside them.
 
 .. list-table::
    :header-rows: 1
 
    * - part
+     - release 2.0, e20a (mW, estimate)
      - release 1.2, e18c (mW, estimate)
-     - release 1.1, e16 (mW, estimate)
    * - clock network
+     - 17.82
      - 17.97
-     - 17.99
    * - registers
+     - 27.57
      - 27.40
-     - 27.39
    * - logic
-     - 7.60
      - 7.61
+     - 7.60
    * - SRAM macros
      - 3.25
      - 3.25
    * - pad cells
-     - 1.71
+     - 2.19
      - 1.71
    * - total, of which 0.01 mW leakage
+     - 58.43
      - 57.92
-     - 57.95
 
 These figures are estimates. They rest on the typical corner only, on the
 SRAMs' Liberty power, and on activity from a simulation without cell
@@ -277,9 +278,8 @@ delays, so glitch power is left out.
 Hand-off views
 --------------
 
-``make views-eco`` writes the views of release 1.2's layout into
-``build/views_eco/``, and ``make views`` writes those of release 1.1 into
-``build/views/``. Both sets have the files below. Run e18a wrote both.
+``make views`` writes the views of release 2.0's layout into
+``build/views/``. Run e20a wrote the files below.
 
 .. list-table::
    :header-rows: 1
@@ -315,17 +315,17 @@ Hand-off views
        ``sdc/coswig_shift.sdc``, ``sdc/coswig_capture.sdc``, and the
        committed files under ``sdc/committed/``
      - the constraints of each mode as the timing tool writes them on the
-       final netlist, with propagated clocks, and as committed. Release
-       1.2 has the same constraints.
+       final netlist, with propagated clocks, and as committed. Releases
+       1.1 and 1.2 have the same constraints.
 
 The committed SDC files source the shared pieces in ``constraints/`` by
 paths from the project's root, so read them from inside ``sdc/committed``.
 The written ones are flat and stand alone. The Liberty models cover only
 the functional mode. Read them with propagated clocks, because with ideal
 clocks the timer takes the clock tree delay off their output arcs. In the
-sign-off of release 1.2 (run e18c) the clock reaches the result port's
-launch registers 4.23 ns after the ``clk`` edge at the slow corner
-and 1.77 ns after it at the fast corner (4.17 ns and 1.75 ns in e16).
+sign-off of release 2.0 (run e20a) the clock reaches the result port's
+launch registers 4.30 ns after the ``clk`` edge at the slow corner
+and 1.79 ns after it at the fast corner (4.23 ns and 1.77 ns in e18c).
 Their output arcs hold the latest delay only, so they do not serve a hold
 check at the board. The models are written with the
 constraints' board drive, a ``sg13g2_buf_4`` at every input and clock
@@ -341,14 +341,10 @@ on the netlist and SPEF.
 What is not signed off
 ----------------------
 
-The sign-off of release 1.2 (run e18c, on e18a's ECO layout, signoff
-1.6d) ended SIGNOFF OPEN. It passed every check in all four modes, DRC
-and LVS included. Its ``frozen`` check found no change to the ports,
-pins, pin order, outline, clock tree or placement of release 1.1, and
-its ``cells_moved`` and ``cells_removed`` targets were both 0. Only the
-item below stays open. The full sign-off runs of e15b and e16 on release
-1.1's layout each passed every check in all four modes, DRC and LVS
-included, but the same item, so neither release is signed off in full.
+The sign-off of release 2.0 (run e20a, signoff 1.6d) ended SIGNOFF OPEN.
+It passed every check in all four modes at the three corners, DRC and LVS
+included. Only the item below stays open, as it did for releases 1.1 and
+1.2, so no release is signed off in full.
 
 .. list-table::
    :header-rows: 1
@@ -365,11 +361,11 @@ included, but the same item, so neither release is signed off in full.
 For ``top_layer`` the project's own layer check (``make signal-layers``)
 stands in. It requires every signal and clock net on Metal1 to Metal5,
 except the links from the I/O cells to the bond pads, and passed on
-release 1.2's layout of e18a and on e15b and e16 with 53 such links. The
-kit's antenna deck, made stricter so that a diode protects a gate only
-from the layer on which it is joined, finds no gate over the ratio of 200
-in the GDS of release 1.2 from e18a, nor in those of e15b and e16
-(``make antenna-strict``). The ``VDD`` and ``VSS`` wires and vias of
-release 1.2 are within the technology LEF's current limits (``make em``).
-The power and drop figures are estimates. No ATPG pattern set exists,
-as the *Coswig-DSP test description* explains.
+release 2.0's layout of e20a with 53 such links. The kit's antenna deck,
+made stricter so that a diode protects a gate only from the layer on
+which it is joined, finds no gate over the ratio of 200 in e20a's GDS
+(``make antenna-strict``). The ``VDD`` and ``VSS`` wires and vias are
+within the technology LEF's current limits, the worst at 42.1% of its
+limit (``make em``). The power and drop figures are estimates. No ATPG
+pattern set exists, and the spare cells are untestable until a fix uses
+them, as the *Coswig-DSP test description* explains.

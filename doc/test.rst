@@ -9,10 +9,10 @@ runs at 115 MHz on all nine at once. This document tells you how to use
 both, what the gate-level simulations behind them show, and what no run
 covers. The pins are listed in the Ports section of the *Coswig-DSP
 interface* and placed in the *Coswig-DSP pinout*. It describes release
-1.2, the frame check ECO that run e18a made on release 1.1's layout. The
-ECO added no flop and kept every cell of release 1.1 in place, so the
-test mode, chains, BIST and pins are the same in both releases. Release
-1.1 figures are from run e16.
+2.0, the base layout with spare cells that run e20a built. Its test
+mode, chains, BIST and pins are those of releases 1.1 and 1.2, and its
+chains have the same lengths. Release 1.2 figures are from run e18c and
+release 1.1 figures from run e16.
 
 Test mode
 ---------
@@ -56,7 +56,7 @@ Scan chains
    * - chain
      - input
      - output
-     - flops (e16, e18a)
+     - flops (e16, e18a, e20a)
      - falling-edge flops at its head
    * - 0
      - ``scan_in[0]``
@@ -143,15 +143,15 @@ The inputs are driven as by a ``sg13g2_buf_4`` and the outputs load
 on the falling edge, 25 ns after the rising edge that the input timing
 refers to. Loading every chain once takes 1,387 cycles, 69.4 us.
 
-The sign-off of release 1.2 (run e18c) passed ``shift`` and ``capture``
+The sign-off of release 2.0 (run e20a) passed ``shift`` and ``capture``
 at the slow, typical and fast corners. At the slow corner the smallest
-margin in both modes is the 8 ns bound from ``rst_n`` to the reset pins,
-met by +1.003 ns. The worst clocked setup slack was +2.257 ns in
-``shift``, from ``adc_data[8]`` to its falling-edge capture register, and
-+1.220 ns in ``capture``, where ``scan_en`` must reach the falling-edge
-registers within 5 ns of its 20 ns input delay. The worst hold slack in
-both modes was +0.070 ns at the fast corner. The e16 sign-off of release
-1.1 gave +0.881, +2.250, +1.372 and +0.064 ns.
+margin in ``shift`` is the 8 ns bound from ``rst_n`` to the reset pins,
+met by +0.707 ns. In ``capture`` the smallest is +0.304 ns of clocked
+setup, where ``scan_en`` must reach the falling-edge registers within
+5 ns of its 20 ns input delay, here the result port's clock register.
+The worst hold slack in both modes was +0.042 ns at the fast corner. The
+e18c sign-off of release 1.2 gave +1.003 ns on the bound, +1.220 ns of
+capture setup and +0.070 ns of hold.
 
 Clocks and resets in test
 -------------------------
@@ -195,9 +195,10 @@ cycles later as the chain has flops. The simulation shifts 4,209 bits into
 each chain over 5,596 cycles and compares all 4,209 at each output. It
 prints ``SCAN PASS`` when no bit differs. It uses cell models made from
 the Liberty functions without delays, drives each input 5 ns after a
-falling edge and samples each output 5 ns before one. On release 1.2's
-final netlist (run e18c) it compared 34,723 bits at each output,
-the three segments and the 22 loads below, and printed ``SCAN PASS``.
+falling edge and samples each output 5 ns before one. On release 2.0's
+final netlist (run e20a) it compared 34,723 bits at each output, the
+three segments and the 22 loads below, and printed ``SCAN PASS``. It
+leaves out the spare flip-flops, which are on no chain.
 
 The simulation then checks the order of the chain file. Twenty-two more
 loads shift in each bit of every flop's position from ``scan_in``, and its
@@ -230,9 +231,10 @@ fails its macro, but the address and bit are not reported.
 
 The march takes 5,120 cycles. The units' drain and the two idle cycles on
 each side of each ``A_BIST_EN`` change add a few more. In the ``bist``
-bench run of the e18c sign-off of release 1.2, BIST took 5,136 cycles
+bench run of the e20a sign-off of release 2.0, BIST took 5,136 cycles
 (44.7 us) from ``spi_cs_n`` rising after the command to ``irq`` rising,
-against a limit of 6,000, as e16 measured on release 1.1.
+against a limit of 6,000, as e18c and e16 measured on releases 1.2 and
+1.1.
 
 While BIST runs, ``STATUS`` bit 2 is set. At the end ``BIST_STATUS`` shows
 done (bit 15), fail (bit 14) and one fail bit for each macro (bits 8:0),
@@ -286,31 +288,34 @@ Simulations and runs
 
    * - part
      - simulation
-     - result on release 1.2's final netlist (e18a, checked in e18c)
+     - result on release 2.0's final netlist (e20a)
    * - scan shift through every chain
      - ``make scan-sim``
-     - 4 chains of 1,386 and 1,387 flops, 4,209 bits each, shifted bit for
-       bit, then 22 loads that find every flop at its listed position
+     - 4 chains of 1,386 and 1,387 flops, shifted bit for bit (34,723 bits
+       compared on each), then loads that find every flop at its listed
+       position; the 32 spare flip-flops are left out, as they are on no
+       chain
    * - memory BIST
      - the sign-off command's ``gatesim`` check, which repeats the bench's
        ``bist`` and ``bist_case`` runs on the final netlist from three
        random start states and an all-ones one
-     - pass, done without fail, 5,136 cycles from every start state
+     - pass, done without fail, 5,136 cycles
    * - no output unknown after reset
      - ``make xcheck``, a four-state simulation (Icarus) in normal use
      - 5,039 samples of 16 output bits, ``scan_out`` included, none
        unknown, with ``ID`` 0xC05B
    * - shift and capture timing
      - sign-off in modes ``shift`` and ``capture``
-     - both pass at every corner, with +1.003 ns on the ``rst_n`` bound
-       and clocked setup slack of +2.257 ns and +1.220 ns at the slow
-       corner, and hold slack of +0.070 ns at the fast corner
+     - both pass at every corner: +0.707 ns on the ``rst_n`` bound in
+       ``shift``, +0.304 ns clocked setup in ``capture`` (``scan_en`` to
+       the result port's falling-edge clock register) at the slow corner,
+       and hold slack of +0.042 ns at the fast corner
 
 The ``registers`` bench run also checks that ``BIST_CMD`` ignores wrong
-values, and the gate-level runs of every bench run passed in the e18c
-sign-off of release 1.2, 24 of 24 (each of the 12 runs on the
-synthesized and on the final netlist), as they did in e16 on release
-1.1. The runs are described in the *Coswig-DSP verification*.
+values, and the gate-level runs of every bench run passed in the e20a
+sign-off of release 2.0, 24 of 24 (each of the 12 runs on the
+synthesized and on the final netlist), as they did in e18c on release
+1.2 and in e16 on release 1.1. The runs are described in the *Coswig-DSP verification*.
 
 What no run covers
 ------------------
