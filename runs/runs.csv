@@ -38,3 +38,4 @@ e19r,2026-12-26,"release bars on e19's layouts at 4cb7560: release 1.1 and relea
 s01,2026-12-26,"cts (stopped: spare check at the tree stage, three clusters 0.8 um inside the strip of the trunk buffers; an earlier placement stopped on clusters spread by legalization), development build of the spare stage",-1.62 (place slow; ideal clocks),-12.07,,,,736401 um2 cells (51.4% with spares at placement)
 e20a,2026-12-26,"release 2.0: one make signoff call from an empty build/ at 9e3345c, SIGNOFF OPEN on the routing tool row alone; own check scan-sim failed on the 32 spare flops (fixed in 703cbb6, then all eight own checks pass on its layout); views written",+0.103 (func slow),0,+0.042 (fast),0,0 (DRC clean; LVS clean),805568 um2 cells (53.86% with spares; 53.64% without)
 e20b,2026-12-26,"a second call beside e20a at 9e3345c, stopped after its GDS: every stage's DEF and the final netlist equal to e20a's",,,,0,,
+e20r,2026-12-26,"release bars on e20a's files at 260118a with the renewed signoff.csv: SIGNOFF FAIL on the routing tool row alone, record 20 of 20, lock 3 of 3",+0.103 (func slow),0,+0.042 (fast),0,0 (DRC clean; LVS clean),805568 um2 cells (53.86%)

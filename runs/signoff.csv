@@ -4,19 +4,19 @@ coswig,bench_dropped_sweeps,0
 coswig,bench_fft_cycles,5205
 coswig,bench_latency_cycles,6095
 coswig,bench_latency_spread_cycles,1
-coswig,cell_area_um2,800760
+coswig,cell_area_um2,805568
 coswig,core_area_um2,2.76365e+06
 coswig,die_area_um2,6.02194e+06
-coswig,excepted_endpoints,6332
+coswig,excepted_endpoints,6280
 coswig,exceptions,17
-coswig,hold_slack_ns,0.069972
+coswig,hold_slack_ns,0.041806
 coswig,max_delays_ns,8
 coswig,period_ns,8.695
-coswig,power_mw,57.9228
-coswig,setup_slack_ns,0.129051
-coswig,synth_cells,50593
-coswig,timed_endpoints,58958
-coswig,wire_length_um,2.99063e+06
+coswig,power_mw,58.4276
+coswig,setup_slack_ns,0.102696
+coswig,synth_cells,50609
+coswig,timed_endpoints,58940
+coswig,wire_length_um,2.84706e+06
 coswig_eco,bench_bist_cycles,5136
 coswig_eco,bench_dropped_sweeps,0
 coswig_eco,bench_fft_cycles,5205
