@@ -69,19 +69,21 @@ FORCE:
 
 # Synthesis in the stock flow
 $(BUILD)/1_synth.odb: $(BUILD)/keys/synth.key
-	@echo "== synth"
+	@echo "== synth, start $$(date -u +%FT%TZ)"
 	@mkdir -p $(BUILD)/logs
 	rm -f $(BUILD)/1_*
 	$(ORFS) synth 2>&1 | tee $(BUILD)/logs/synth.log
 	@touch $@
+	@echo "== synth, end $$(date -u +%FT%TZ)"
 
 # The project's own stages
 # Every stage reads the previous stage's database and writes its own.
 define stage_rule
 $(BUILD)/$(2): $(BUILD)/keys/$(1).key | $(BUILD)/$(3)
-	@echo "== $(1)"
+	@echo "== $(1), start $$$$(date -u +%FT%TZ)"
 	@mkdir -p $(BUILD)/logs
 	/usr/bin/time -f "$(1): %e s, %M kB" $$(OPENROAD) $(FLOW_DIR)/$(1).tcl 2>&1 | tee $(BUILD)/logs/$(basename $(2)).log
+	@echo "== $(1), end $$$$(date -u +%FT%TZ)"
 endef
 $(eval $(call stage_rule,floorplan,2_floorplan.odb,1_synth.odb))
 $(eval $(call stage_rule,pads,3_pads.odb,2_floorplan.odb))
@@ -96,6 +98,7 @@ $(eval $(call stage_rule,place,7_place.odb,7_1_spares.odb))
 include $(FLOW_DIR)/backend.mk
 include $(FLOW_DIR)/checks.mk
 include $(FLOW_DIR)/views.mk
+include $(FLOW_DIR)/eco.mk
 
 .PHONY: synth floorplan pads macros scan pdn global spares place
 synth: $(BUILD)/1_synth.odb
@@ -128,25 +131,55 @@ bench:
 
 test: bench ci-flow early check
 
-# The full run rebuilds the finished database and its GDS first. The
-# project's own checks and the hand-off views follow the sign-off command,
-# which writes the currents that one check reads and the parasitics that
-# the views copy, and make fails if any of them failed.
+# The full run builds release 2.0's layout, checks it against release
+# 2.0's sums, makes the release 2.1 fix on it and signs off release 2.1.
+# Release 2.0 is signed off from its own commit and is not signed off
+# again here. The strict antenna check and the GDS comparison read only
+# the GDS, so under make -j they run beside the sign-off command. The
+# other own checks and the hand-off views follow it, since it writes the
+# currents that one check reads and the parasitics that the views copy.
+# make fails if any of them failed.
 # SIGNOFF_ARGS=--record renews runs/signoff.csv after a change that moves
 # the figures.
 SIGNOFF_ARGS ?=
-.PHONY: digest
-signoff: $(BUILD)/final.gds
-	status=0; signoff run $(SIGNOFF_CONFIG) $(SIGNOFF_ARGS) || status=1; \
-	  $(MAKE) own-checks || status=1; \
-	  $(MAKE) views || status=1; \
-	  $(MAKE) digest || status=1; exit $$status
+ECO_STATUS := $(ECO_BUILD)/status
+stamp = echo "== $(1) $(2) $$(date -u +%FT%TZ)"
+.PHONY: digest signoff-command antenna-strict-beside gds-compare-beside
+signoff: signoff-command antenna-strict-beside gds-compare-beside
+	@$(call stamp,own checks and views,start)
+	status=0; for step in signoff antenna_strict gds_compare; do \
+	  if [ "$$(cat $(ECO_STATUS)/$$step 2>/dev/null)" != 0 ]; then echo "signoff: $$step failed"; status=1; fi; \
+	done; \
+	  $(MAKE) own-checks-eco || status=1; \
+	  $(MAKE) views-eco || status=1; \
+	  $(MAKE) digest || status=1; \
+	  $(call stamp,own checks and views,end); exit $$status
+
+signoff-command: $(ECO_BUILD)/final.gds $(ECO_BUILD)/1_synth.odb
+	@mkdir -p $(ECO_STATUS)
+	@$(call stamp,sign-off command,start)
+	signoff run $(ECO_CONFIG) $(SIGNOFF_ARGS); echo $$? > $(ECO_STATUS)/signoff
+	@$(call stamp,sign-off command,end)
+
+antenna-strict-beside: $(ECO_BUILD)/final.gds
+	@mkdir -p $(ECO_STATUS)
+	@$(call stamp,strict antenna check,start)
+	$(MAKE) --no-print-directory antenna-strict-eco; echo $$? > $(ECO_STATUS)/antenna_strict
+	@$(call stamp,strict antenna check,end)
+
+gds-compare-beside: $(ECO_BUILD)/final.gds
+	@mkdir -p $(ECO_STATUS)
+	@$(call stamp,GDS comparison,start)
+	$(MAKE) --no-print-directory gds-compare; echo $$? > $(ECO_STATUS)/gds_compare
+	@$(call stamp,GDS comparison,end)
 
 # Digests of every stage's DEF, to compare builds
+# Release 2.0's stages, then the fix's patched netlist and final layout.
 STAGE_DATABASES := 7_place 8_cts 8_test_hold 9_route 10_finish 11_eco 12_eco 13_eco 14_eco 15_eco final
-digest: $(BUILD)/final.odb
-	@mkdir -p $(BUILD)/logs
+digest: $(BUILD)/final.odb $(ECO_BUILD)/final.odb
+	@mkdir -p $(BUILD)/logs $(ECO_BUILD)/logs
 	scripts/stage_digest.sh $(BUILD) $(STAGE_DATABASES) | tee $(BUILD)/logs/digest.txt
+	scripts/stage_digest.sh $(ECO_BUILD) patched final | tee $(ECO_BUILD)/logs/digest.txt
 
 .PHONY: clean
 clean:

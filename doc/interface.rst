@@ -7,8 +7,11 @@ frame, what each reset does, and the outcome wherever two requests meet on
 one register or resource. The processing behind it is in the
 *Coswig-DSP specification*.
 
-It describes release 1.2. Release 1.1 differs only in the check byte of
-the frame and in the value of ``ID``, as given under Result frame.
+It describes release 2.1. Release 2.0 has the function of release 1.2
+and differs from release 2.1 only in the frame-sent flag of a frame that
+BIST stops near its end and in the value of ``ID``, as given under Frames
+cut by BIST. Release 1.1 differs from release 1.2 only in the check byte
+of the frame and in the value of ``ID``, as given under Result frame.
 
 Ports
 -----
@@ -201,9 +204,12 @@ Check byte
    * - 1.1
      - XOR of bytes 0 to 14
      - 0xC05A
-   * - 1.2
+   * - 1.2 and 2.0
      - complement of the XOR of bytes 0 to 14
      - 0xC05B
+   * - 2.1
+     - complement of the XOR of bytes 0 to 14
+     - 0xC05C
 
 Read ``ID`` once after reset and accept only the check byte of that
 release. A ``res_data`` line that is stuck puts the same bit in all 16
@@ -273,19 +279,57 @@ edge before it and repeats that edge's byte.
    * - 31, 32 or 33
      - 32, 33 or 32 cycles
      - 16
-     - the whole frame, without the frame-sent flag
+     - the whole frame
    * - 34 or later
      - 32 cycles
      - 16
-     - the whole frame, with the frame-sent flag
+     - the whole frame
 
 BIST that arrives in cycle 30, as byte 15 would be launched, gives 16
 edges with byte 15 a copy of byte 14. Bytes 0 to 14 are genuine, and the
 check rejects the frame unless bytes 0 to 13 XOR to 0xFF (to 0x00 under
 the release 1.1 rule). Discard a frame with fewer than 16 bytes, and one
-whose last ``res_clk`` high phase is shorter than two ``clk`` periods. A
-frame that BIST stops in cycles 31 to 33 reaches you whole and passes the
-check, but ``IRQ_FLAGS`` bit 0 is not set for it.
+whose last ``res_clk`` high phase is shorter than two ``clk`` periods.
+
+``IRQ_FLAGS`` bit 0, frame sent, is set for every frame that reaches you
+whole. Count ``clk`` edges as above, with edge 0 the one on which
+``res_frame`` rises. A frame that is not cut sets the flag on edge 34, two
+edges after ``res_frame`` falls, and ``irq`` rises on edge 35 if the flag
+is enabled. A frame that BIST stops in cycle *c* sets the flag on edge
+*c* + 1, the edge on which ``res_frame`` falls for *c* = 31 or 32, and
+``irq`` follows one edge later.
+
+.. list-table::
+   :header-rows: 1
+
+   * - BIST arrives in cycle
+     - ``IRQ_FLAGS`` bit 0
+     - ``irq`` rises on edge
+     - releases
+   * - 30 or earlier
+     - not set
+     - none
+     - every release
+   * - 31, 32 or 33
+     - set on edge 32, 33 or 34
+     - 33, 34 or 35
+     - 2.1
+   * - 31, 32 or 33
+     - not set
+     - none
+     - 1.1, 1.2 and 2.0
+   * - 34 or later
+     - set on edge 34
+     - 35
+     - every release
+
+In release 2.0 and earlier a frame that BIST stops in cycles 31 to 33
+reaches you whole and passes the check, but sets no flag. Read ``ID``
+after reset: 0xC05C says that the flag is set for every whole frame, so
+you can count frames by the flag or wait for ``irq`` before you read
+``RANGE_LOW``. On a chip that reads 0xC05B, count the frames that you
+receive instead. A flag set by the frame and a clear of ``IRQ_FLAGS`` in
+the same cycle follow the rule under Requests that meet.
 
 SPI protocol
 ------------
@@ -326,8 +370,8 @@ Registers
    * - 0x00
      - ``ID``
      - R
-     - 0xC05B
-     - chip identifier, 0xC05A in release 1.1
+     - 0xC05C
+     - chip identifier, 0xC05B in releases 1.2 and 2.0, 0xC05A in release 1.1
    * - 0x01
      - ``CTRL``
      - RW

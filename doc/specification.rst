@@ -427,6 +427,14 @@ complement makes every stuck ``res_data`` line fail the check. The
 Result frame, and what you see of a frame that BIST cuts under Frames cut
 by BIST.
 
+The port pulses its frame-sent output for one cycle when a frame ends,
+and the register file sets ``IRQ_FLAGS`` bit 0 from it. In release 2.1
+the pulse also comes for a frame that BIST cuts at ``step_q`` 31 or
+later (``CLOSE_STEP``), one cycle after the cut, since every byte of
+such a frame has already reached the host. A frame cut earlier gives no
+pulse. In releases 2.0 and before only a frame that runs to its last step
+gives the pulse.
+
 Buffers and their rotation
 --------------------------
 
@@ -579,6 +587,12 @@ test, and its commit names that reason.
 Release 2.0 takes release 1.2's function as its base. Commit ``e04960d``
 folds release 1.2's change of the check byte and ``ID`` into ``rtl/``,
 and nothing else in the RTL changes.
+
+Release 2.1 keeps ``rtl/`` as release 2.0 has it. Its change, the
+frame-sent term of the cut branch and ``ID`` 0xC05C, is a patch in
+``eco/`` that ``make`` applies to a copy in ``build/eco/``, and its
+layout is a fix on release 2.0's spare cells (*Coswig-DSP floorplan*,
+Release 2.1 fix).
 
 The die was frozen at the same time. The west pad row sets its height,
 3,046 um, and the core inside the ring is 2,279.34 um tall. The width

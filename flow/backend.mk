@@ -62,9 +62,10 @@ SEAL_FILL_GDS = python3 $(PROJECT)/scripts/seal_fill_gds.py --top coswig \
 
 # Stream the GDS with seal ring and fill
 $(BUILD)/final.gds: $(BUILD)/keys/gds.key | $(BUILD)/final.odb
-	@echo "== gds"
+	@echo "== gds, start $$(date -u +%FT%TZ)"
 	/usr/bin/time -f "gds: %e s, %M kB" $(SEAL_FILL_GDS) --def $(BUILD)/final.def --out $@ \
 	  2>&1 | tee $(BUILD)/logs/final_gds.log
+	@echo "== gds, end $$(date -u +%FT%TZ)"
 
 .PHONY: cts test_hold route finish eco_1 eco_2 eco_3 eco_4 eco_5 eco_6 eco gds clock-slew pictures
 cts: $(BUILD)/8_cts.odb

@@ -43,6 +43,7 @@ LAYERS_PINOUT ?= $(FLOW_DIR)/pinout.tcl
 # stage
 SPARES_ODB ?= $(BUILD)/final.odb
 SPARES_REFERENCE ?= $(BUILD)/spares.txt
+SPARES_USED ?=
 
 # Antenna ratios of the final GDS, with no credit for a diode that only a
 # higher metal joins
@@ -79,7 +80,7 @@ signal-layers: $(LAYERS_ODB)
 
 spare-check: $(SPARES_ODB) $(SPARES_REFERENCE)
 	@mkdir -p $(CHECK_LOGS)
-	set -o pipefail; SPARES_ODB=$(SPARES_ODB) SPARES_REFERENCE=$(SPARES_REFERENCE) \
+	set -o pipefail; SPARES_ODB=$(SPARES_ODB) SPARES_REFERENCE=$(SPARES_REFERENCE) $(if $(SPARES_USED),SPARES_USED=$(SPARES_USED)) \
 	  /usr/bin/time -f "spare-check: %e s, %M kB" openroad -exit -no_init -threads 1 scripts/check_spares.tcl \
 	  2>&1 | tee $(CHECK_LOGS)/spare_check.log
 

@@ -14,9 +14,40 @@ set ::spare_tie_fanout 8
 
 # Return the faults of the spare cells against the plan
 # A reference file, as the placement stage writes it, also holds every
-# spare to its place.
-proc spare_faults {block reference} {
+# spare to its place. A list of used pins, as a fix writes it (spare,
+# pin and net on each line), names the pins that the fix has taken off
+# their ties or outputs that it has wired. Every other pin, and every
+# spare that the list does not name, is held to the plan.
+proc spare_faults {block reference {used_pins ""}} {
   set faults {}
+  set used {}
+  if {$used_pins ne ""} {
+    if {![file exists $used_pins]} {
+      return [list "no list of used spare pins $used_pins"]
+    }
+    set handle [open $used_pins]
+    foreach line [split [string trim [read $handle]] \n] {
+      set fields [regexp -all -inline {\S+} $line]
+      if {[llength $fields] != 3} {
+        close $handle
+        return [list "unreadable line in $used_pins: $line"]
+      }
+      lassign $fields name pin net
+      dict set used $name/$pin $net
+    }
+    close $handle
+    set used_cells [lsort -unique [lmap key [dict keys $used] {lindex [split $key /] 0}]]
+    puts "spare check: [dict size $used] used pins on [llength $used_cells] spare cells, from $used_pins"
+    foreach key [dict keys $used] {
+      lassign [split $key /] name pin
+      set inst [$block findInst $name]
+      if {$inst eq "NULL" || ![regexp {^spare_\d+_\d+_\w+$} $name]} {
+        lappend faults "$name, listed as used, is not a spare cell of the design"
+      } elseif {[$inst findITerm $pin] eq "NULL"} {
+        lappend faults "$name has no pin $pin, listed as used"
+      }
+    }
+  }
   set um [expr {double([$block getDbUnitsPerMicron])}]
   set core [$block getCoreArea]
   set core_x1 [expr {[$core xMin] / $um}]
@@ -227,7 +258,8 @@ proc spare_faults {block reference} {
       if {[$inst getPlacementStatus] ni {FIRM LOCKED FIXED}} {
         lappend faults "$name is not fixed ([$inst getPlacementStatus])"
       }
-      if {$master ne "sg13g2_sdfrbpq_1" && ![$inst isDoNotTouch]} {
+      set in_use [expr {[llength [dict filter $used key $name/*]] > 0}]
+      if {$master ne "sg13g2_sdfrbpq_1" && !$in_use && ![$inst isDoNotTouch]} {
         lappend faults "$name is not dont_touch"
       }
       foreach iterm [$inst getITerms] {
@@ -238,6 +270,15 @@ proc spare_faults {block reference} {
           set supply [expr {$type eq "POWER" ? "VDD" : "VSS"}]
           if {$net eq "NULL" || [$net getName] ne $supply} {
             lappend faults "$name/$pin is not on $supply"
+          }
+          continue
+        }
+
+        # Hold a used pin to its listed net
+        if {[dict exists $used $name/$pin]} {
+          set listed [dict get $used $name/$pin]
+          if {$net eq "NULL" || [$net getName] ne $listed} {
+            lappend faults "$name/$pin is on [expr {$net eq "NULL" ? "no net" : [$net getName]}], listed on $listed"
           }
           continue
         }
@@ -336,7 +377,8 @@ if {[info exists ::env(SPARES_ODB)]} {
   read_db $::env(SPARES_ODB)
   set reference [expr {[info exists ::env(SPARES_REFERENCE)] ? $::env(SPARES_REFERENCE) : ""}]
   puts "spare check: reading $::env(SPARES_ODB)"
-  set faults [spare_faults [ord::get_db_block] $reference]
+  set used_pins [expr {[info exists ::env(SPARES_USED)] ? $::env(SPARES_USED) : ""}]
+  set faults [spare_faults [ord::get_db_block] $reference $used_pins]
   foreach fault $faults {
     puts "FAIL $fault"
   }

@@ -90,18 +90,26 @@ def swapped_pads(table, path):
     open(path, "w").write(text.replace("``swap``", "``adc_data[22]``"))
 
 
-def spare_cases(odb, work):
-    """Run the spare check on a spare off its supply and on a cluster moved into the trunk strip."""
+def spare_cases(odb, work, used=None):
+    """Run the spare check on a spare off its supply, on a cluster moved into the trunk strip and, after a fix,
+    on a used spare input moved onto another net of the fix."""
     results = []
-    for fault, expect in (("supply", "is not on VDD"), ("strip", "of the clk trunk")):
+    faults = [("supply", "is not on VDD"), ("strip", "of the clk trunk")]
+    if used:
+        faults.append(("used_net", ", listed on "))
+    for fault, expect in faults:
         bad_odb = os.path.join(work, f"spares_{fault}.odb")
         environment = dict(os.environ, BAD_ODB_IN=odb, BAD_ODB_OUT=bad_odb, SPARE_FAULT=fault)
+        if used:
+            environment["SPARES_USED"] = used
         made = subprocess.run(["openroad", "-exit", "-no_init", "-threads", "1", "tests/cases/spare_faults.tcl"],
                               capture_output=True, text=True, env=environment)
         print("\n".join(line for line in made.stdout.splitlines() if line.startswith("spare-faults")), flush=True)
         if made.returncode != 0 or not os.path.isfile(bad_odb):
             sys.exit(f"bad-inputs: could not write {bad_odb}:\n{made.stdout[-2000:]}{made.stderr[-2000:]}")
         environment = dict(os.environ, SPARES_ODB=bad_odb)
+        if used:
+            environment["SPARES_USED"] = used
         results.append(run(f"spare-check {fault}", ["openroad", "-exit", "-no_init", "-threads", "1",
                                                      "scripts/check_spares.tcl"], environment, expect=expect))
     return results
@@ -114,10 +122,11 @@ def main():
     parser.add_argument("--work", required=True)
     parser.add_argument("--threads", type=int, default=4)
     parser.add_argument("--spares-only", metavar="ODB", help="run only the spare check's bad inputs, made from ODB")
+    parser.add_argument("--spares-used", metavar="FILE", help="the pins that a fix took from the spares")
     args = parser.parse_args()
     os.makedirs(args.work, exist_ok=True)
     if args.spares_only:
-        results = spare_cases(args.spares_only, args.work)
+        results = spare_cases(args.spares_only, args.work, args.spares_used)
         missed = results.count(False)
         print(f"bad-inputs: {len(results) - missed} of {len(results)} spare checks failed on their bad input")
         sys.exit(1 if missed else 0)

@@ -40,4 +40,37 @@ if {$fault eq "strip"} {
   puts "spare-faults: cluster spare_2_6 moved onto the trunk line"
 }
 
+# Move a used spare input onto another net of the fix
+# The first used input in the list goes onto the net of the next listed
+# input that is on a different net.
+if {$fault eq "used_net"} {
+  set handle [open $::env(SPARES_USED)]
+  set rows [split [string trim [read $handle]] \n]
+  close $handle
+  set moved ""
+  foreach row $rows {
+    lassign [regexp -all -inline {\S+} $row] name pin net
+    set iterm [[$block findInst $name] findITerm $pin]
+    if {![$iterm isInputSignal]} {
+      continue
+    }
+    if {$moved eq ""} {
+      set moved $iterm
+      set moved_from $net
+      continue
+    }
+    if {$net ne $moved_from} {
+      [$moved getInst] setDoNotTouch 0
+      $moved disconnect
+      $moved connect [$block findNet $net]
+      puts "spare-faults: [[$moved getInst] getName]/[[$moved getMTerm] getName] moved from $moved_from to $net"
+      break
+    }
+  }
+  if {$moved eq ""} {
+    puts "spare-faults: no used spare input in $::env(SPARES_USED)"
+    exit 1
+  }
+}
+
 write_db $::env(BAD_ODB_OUT)
