@@ -99,6 +99,7 @@ include $(FLOW_DIR)/backend.mk
 include $(FLOW_DIR)/checks.mk
 include $(FLOW_DIR)/views.mk
 include $(FLOW_DIR)/eco.mk
+include $(FLOW_DIR)/compare.mk
 
 .PHONY: synth floorplan pads macros scan pdn global spares place
 synth: $(BUILD)/1_synth.odb
@@ -129,7 +130,7 @@ check: $(BUILD)/7_place.odb
 bench:
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants,faults --out build/signoff-bench
 
-test: bench ci-flow early check
+test: bench eco-bench-ci ci-flow early check
 
 # The full run builds release 2.0's layout, checks it against release
 # 2.0's sums, makes the release 2.1 fix on it and signs off release 2.1.
@@ -150,9 +151,9 @@ signoff: signoff-command antenna-strict-beside gds-compare-beside
 	status=0; for step in signoff antenna_strict gds_compare; do \
 	  if [ "$$(cat $(ECO_STATUS)/$$step 2>/dev/null)" != 0 ]; then echo "signoff: $$step failed"; status=1; fi; \
 	done; \
-	  $(MAKE) own-checks-eco || status=1; \
-	  $(MAKE) views-eco || status=1; \
-	  $(MAKE) digest || status=1; \
+	  $(NESTED) own-checks-eco || status=1; \
+	  $(NESTED) views-eco || status=1; \
+	  $(NESTED) digest || status=1; \
 	  $(call stamp,own checks and views,end); exit $$status
 
 signoff-command: $(ECO_BUILD)/final.gds $(ECO_BUILD)/1_synth.odb
@@ -164,13 +165,13 @@ signoff-command: $(ECO_BUILD)/final.gds $(ECO_BUILD)/1_synth.odb
 antenna-strict-beside: $(ECO_BUILD)/final.gds
 	@mkdir -p $(ECO_STATUS)
 	@$(call stamp,strict antenna check,start)
-	$(MAKE) --no-print-directory antenna-strict-eco; echo $$? > $(ECO_STATUS)/antenna_strict
+	$(NESTED) antenna-strict-eco; echo $$? > $(ECO_STATUS)/antenna_strict
 	@$(call stamp,strict antenna check,end)
 
 gds-compare-beside: $(ECO_BUILD)/final.gds
 	@mkdir -p $(ECO_STATUS)
 	@$(call stamp,GDS comparison,start)
-	$(MAKE) --no-print-directory gds-compare; echo $$? > $(ECO_STATUS)/gds_compare
+	$(NESTED) gds-compare; echo $$? > $(ECO_STATUS)/gds_compare
 	@$(call stamp,GDS comparison,end)
 
 # Digests of every stage's DEF, to compare builds

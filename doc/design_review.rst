@@ -331,6 +331,88 @@ the trunk line. The release call e20c at ``d0890bb`` wrote the same
 layout, and its ``make utilization``, spare check and sign-off
 ``clocks`` and ``electrical`` checks passed again with the same figures.
 
+Release 2.1 metal-only fix
+--------------------------
+
+The plan for release 2.1, a fix of the frame-sent flag on release 2.0's
+spare cells, was read against the requirements, the plan, the result
+port, register file and core RTL, the spare stage, the interface and
+release 2.0's run records, and gave these cases.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 8 32 20
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - M1
+     - The fix's start is release 2.0 rebuilt in the same call, and the
+       digest only printed its sums. The flow has not always repeated
+       (r13 placed a clock repeater 37 um away on a loaded host, e17
+       differed from e16 after placement), so a rebuild that differs
+       passes the frozen check and the GDS comparison against itself,
+       and the new metal masks fit a base that was never made.
+     - high
+     - ``eco/release-2.0.md5`` holds the md5 sums of release 2.0's stage
+       DEFs and final netlist from its release call e20c, and the fix
+       stops unless the rebuild's sums equal them.
+     - ``make start-digest-bad-input``: a start with one cell moved by
+       0.48 um stops the check; the fix's log of the release call
+   * - M2
+     - ``bist_active`` is a register of the BIST controller whose net
+       feeds six units, so a branch to the result port's cluster is
+       about 480 um, an antenna ratio of about 400 on a ``nand2_1``
+       input, and a net routed again whole loses its Metal5 shapes.
+       The register address and read strobe are registers of the SPI
+       port, not of the register file.
+     - medium
+     - The cut condition is taken inside the result port, from the next
+       state of ``closing_q``. The address and strobe are found through
+       ``u_spi``'s registers. The fix lists each touched net with its
+       layers in release 2.0 and stops on one that it would route again
+       with Metal5 or Via4 shapes. A net that only gains a load keeps its
+       wires and gets a branch.
+     - the fix's net list with layers before and after; sign-off
+       ``frozen`` items ``layer/Metal5`` and ``layer/Via4``; the GDS
+       comparison
+   * - M3
+     - Release 2.0's stages took 13,509 s in its release call. With the
+       fix, the sign-off tail (5,790 s) and the strict antenna check
+       after it (1,919 to 3,909 s), one ``make signoff`` takes 6 h 12 min
+       to 6 h 53 min.
+     - medium
+     - The strict antenna check and the GDS comparison read only the GDS
+       and run beside the sign-off command under ``make -j``. Release 2.0
+       is not signed off again in the same call. The GDS comparison is
+       timed on release 2.0's GDS first.
+     - the start and end time of each step in the release call's log
+   * - M4
+     - ``equiv`` proves from any state. A table that compares ``step_q``
+       with the window 31 to 33 gives no flag at ``step_q`` = 34, and one
+       without ``closing_q`` low differs when ``closing_q``,
+       ``sending_q`` and ``bist_active`` are all high. Both states are
+       unreachable, and ``equiv`` still fails on ``frame_sent``.
+     - medium
+     - The RTL term and the table are one expression, ``step_q >= 31``
+       within the cut branch's condition (``step_q[5]`` or all of
+       ``step_q[4:0]``). ``equiv`` runs on the patched netlist before
+       routing.
+     - ``equiv`` in the fix's stage and in the sign-off; ``equiv`` on
+       release 2.0's netlist fails on the four changed registers
+   * - M5
+     - The command counts the DEF's fill as a net named ``fill`` in
+       ``nets_rerouted``, and new Metal1 to Metal4 wires move fill, so a
+       target of only the table's nets fails by one. The tie nets that
+       lose loads and the spare output nets count too.
+     - low
+     - The target is the table's 20 nets, the 11 tie nets that lose
+       loads and the 21 spare output nets, plus one for the fill: 53.
+     - sign-off ``goals`` with ``nets_rerouted`` and the list of nets that
+       it counts, in the release record
+
 Results on the routed layout
 ----------------------------
 

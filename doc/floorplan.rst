@@ -315,6 +315,114 @@ A metal-only fix uses a spare as follows:
 The fix then holds its own list of used spares, and the spare check is
 run on the others.
 
+Release 2.1 fix
+---------------
+
+Release 2.1 sets the frame-sent flag for a frame that BIST cuts at step
+31 or later, and reads ``ID`` 0xC05C. It is made on release 2.0's final
+layout with 21 spare gates of four clusters and changes only the Metal1
+to Metal4 and Via1 to Via3 masks. ``flow/eco_flag.tcl`` holds the change
+as a table of pins and nets, finds every net of release 2.0 through the
+register whose Q or D pin it is, and writes the patched netlist, which
+``equiv`` proves against the patched RTL before anything is routed.
+
+.. list-table::
+   :header-rows: 1
+
+   * - spare
+     - inputs
+     - output, and what it is
+   * - ``spare_3_6_nand2_0``
+     - ``step_q[0]``, ``step_q[1]``
+     - ``fix_step_1_0_low``
+   * - ``spare_3_6_nand2_1``
+     - ``step_q[2]``, ``step_q[3]``
+     - ``fix_step_3_2_low``
+   * - ``spare_3_6_nor2_0``
+     - ``fix_step_1_0_low``, ``fix_step_3_2_low``
+     - ``fix_step_3_0_high``, step bits 3:0 all 1
+   * - ``spare_3_6_inv_0``
+     - ``fix_step_3_0_high``
+     - ``fix_step_3_0_low``, which crosses to cluster 2_6
+   * - ``spare_2_6_inv_1``
+     - ``fix_step_3_0_low``
+     - ``fix_step_3_0_set``
+   * - ``spare_2_6_a21oi``
+     - ``step_q[4]``, ``fix_step_3_0_set``, ``step_q[5]``
+     - ``fix_step_below_close``, ``step_q`` below 31
+   * - ``spare_2_6_nor2_1``
+     - ``closing_q``, ``fix_step_below_close``
+     - ``fix_close_reached``
+   * - ``spare_2_6_mux2``
+     - A0 the old D net of ``frame_sent``, A1 ``fix_close_reached``, S the
+       D net of ``closing_q``
+     - ``fix_frame_sent_next``, to ``frame_sent``/D
+   * - ``spare_1_5_nor2_0``, ``spare_1_5_nor2_1``
+     - ``reg_address[1:0]``, ``reg_address[3:2]``
+     - ``fix_address_1_0_zero``, ``fix_address_3_2_zero``
+   * - ``spare_1_5_nand2_0``
+     - ``fix_address_1_0_zero``, ``fix_address_3_2_zero``
+     - ``fix_address_low_set``, an address bit of 3:0 set
+   * - ``spare_1_6_inv_0``
+     - ``reg_read``
+     - ``fix_read_low``
+   * - ``spare_1_6_nor2_0``, ``spare_1_6_nor2_1``
+     - ``reg_address[5:4]``; ``reg_address[6]``, ``fix_read_low``
+     - ``fix_address_5_4_zero``, ``fix_address_6_zero_read``
+   * - ``spare_1_6_nand2_1``
+     - ``fix_address_5_4_zero``, ``fix_address_6_zero_read``
+     - ``fix_address_high_set``, an address bit of 6:4 set or no read
+   * - ``spare_2_6_o21ai``, ``spare_2_6_inv_0``
+     - ``fix_address_low_set``, ``fix_address_high_set``, the old D net of
+       ``reg_read_data[0]``
+     - ``fix_read_data_0``, to ``reg_read_data[0]``/D
+   * - ``spare_1_6_o21ai``, ``spare_1_6_inv_1``
+     - the same, with ``reg_read_data[1]``
+     - ``fix_read_data_1``, to ``reg_read_data[1]``/D
+   * - ``spare_1_5_inv_0``, ``spare_1_5_o21ai``
+     - the same, with ``reg_read_data[2]`` inverted
+     - ``fix_read_data_2``, to ``reg_read_data[2]``/D
+
+``step_q``, ``closing_q`` and ``frame_sent`` are registers of
+``u_core.u_result``, ``reg_address`` and ``reg_read`` of ``u_core.u_spi``
+and ``reg_read_data`` of ``u_core.u_regs``. The cut condition is the
+next state of ``closing_q`` while ``closing_q`` is low, so no branch of
+the chip-wide ``bist_active`` net is needed. Two gates were left out
+because another net's Metal2 wire covers their output:
+``spare_2_6_nand2_1`` and ``spare_1_6_nand2_0``. The long net from
+cluster 3_6 to cluster 2_6 ends on an inverter, whose input gate is
+twice a NAND2's, to keep the net within the antenna rule without a diode.
+
+The fix touches 52 nets. The 16 nets of release 2.0 that only gain a
+load keep their wires and get a branch to the spare. The 11 tie nets and
+4 old next-state nets that lose a pin lose their wires and are routed
+again, and the 21 new nets are routed whole. Before it edits, the stage
+lists every touched net with its layers in release 2.0's database and
+stops on a net that it would route again with a shape on Metal5 or Via4.
+
+``flow/eco_flag_route.py`` routes in a scratch session read from the
+patched DEF, as the router moves neighbours and clock trunks otherwise.
+Every other routed net becomes a special net with its shapes as special
+wires, which the router keeps. A net that gains a load keeps only its new
+loads and takes its own release 2.0 wires on Metal2 to Metal4 as one
+port, so the router joins the new load to the nearest point of the old
+wires. The nets route on Metal2 to Metal4, pins stay on Metal1, and the
+router's wires are written back into the patched database, after the old
+wires for a branch. Metal fill on Metal2 to Metal4 within 0.5 um of a new
+shape is taken out, the distance that the fill rules keep from other
+metal. The stage then checks the spares against the plan and the table,
+lists the touched nets' layers again, and times every path through a used
+spare or a net that gained a load in each mode at both corners, with
+parasitics extracted as in the finishing stage.
+
+.. figure:: ../runs/release-2.1-fix.png
+   :width: 100%
+
+   Release 2.1's final layout around the fix (run x21): the used spares
+   of clusters 1_6 (top left), 1_5 (bottom left), 2_6 and 3_6 (right)
+   are filled, the new and rerouted nets are yellow, and the nets that
+   gained a branch are red, with their release 2.0 wires.
+
 Tree, routing and ECO
 ---------------------
 

@@ -343,3 +343,20 @@ pins load the tree, and a fault there shows only as a change of clock
 load. Once a metal-only fix puts a spare into the logic, that spare
 becomes testable like the cells around it, and a spare flip-flop that a
 fix uses can be stitched into a chain at the same time.
+
+Release 2.1 puts 21 spare gates into the logic (*Coswig-DSP floorplan*,
+Release 2.1 fix): ``spare_3_6_nand2_0``, ``nand2_1``, ``nor2_0`` and
+``inv_0``; ``spare_2_6_inv_0``, ``inv_1``, ``a21oi``, ``nor2_1``,
+``o21ai`` and ``mux2``; ``spare_1_6_inv_0``, ``inv_1``, ``nor2_0``,
+``nor2_1``, ``nand2_1`` and ``o21ai``; and ``spare_1_5_nor2_0``,
+``nor2_1``, ``nand2_0``, ``inv_0`` and ``o21ai``. They lie between scan
+flip-flops of the result port, the SPI port and the register file, the
+step counter and ``closing_q`` on one side and ``frame_sent`` and
+``reg_read_data[2:0]`` on the other, so their faults are set up and seen
+through the chains as the faults of the gates around them are. Their
+unused inputs stay tied low, and a stuck-at fault on a tied input of a
+used gate is untestable where the tie fixes its value. The other 491
+spare cells, all 32 spare flip-flops among them, stay untestable as
+above, and the chains keep their lengths. The test patterns of release
+2.0 do not cover the new gates: a pattern set for release 2.1 must be
+made from its final netlist.

@@ -28,9 +28,14 @@ eco-src:
 	fi
 
 # Bench, coverage, mutants and the planted fault of the patched design
-.PHONY: eco-bench
+# CI runs the bench and the planted fault alone, since the sign-off
+# runs coverage and mutants on the patched RTL.
+.PHONY: eco-bench eco-bench-ci
 eco-bench: eco-src
 	signoff run $(ECO_CONFIG) --only lock,design,bench,coverage,mutants,faults --out build/signoff-eco-bench
+
+eco-bench-ci: eco-src
+	signoff run $(ECO_CONFIG) --only lock,design,bench,faults --out build/signoff-eco-bench
 
 # ECO build folder and the patched RTL
 ECO_BUILD := $(PROJECT)/build/coswig_eco
@@ -119,6 +124,15 @@ $(ECO_BUILD)/final.gds: $(ECO_BUILD)/keys/gds.key | $(ECO_BUILD)/final.odb
 eco: $(ECO_BUILD)/final.odb
 eco-gds: $(ECO_BUILD)/final.gds
 
+# Finished results that a nested make must not remake
+# The checks and views run in nested makes once both layouts are built.
+# Without these, each nested make would walk the stage keys again, and
+# two of them beside each other would race on the key files and on the
+# patched copy of the sources.
+BUILT := $(foreach file,final.odb final.def final.v final.gds,-o $(BUILD)/$(file) -o $(ECO_BUILD)/$(file)) \
+  -o $(ECO_BUILD)/1_synth.odb
+NESTED := $(MAKE) --no-print-directory $(BUILT)
+
 # The project's own checks and the hand-off views on the fix's layout
 ECO_CHECK_VARS := SCAN_NETLIST=$(ECO_BUILD)/final.v SCAN_CHAINS=$(ECO_BUILD)/scan_chains.txt \
   XCHECK_NETLIST=$(ECO_BUILD)/final.v XCHECK_ID=c05c EM_IR=build/signoff/coswig_eco/ir EM_DEF=$(ECO_BUILD)/final.def \
@@ -131,16 +145,16 @@ ECO_VIEW_VARS := VIEWS_DIR=$(PROJECT)/build/views_eco VIEWS_ODB=$(ECO_BUILD)/fin
 
 .PHONY: own-checks-eco views-eco antenna-strict-eco spare-check-eco spare-bad-inputs-eco start-digest-bad-input
 own-checks-eco: $(ECO_BUILD)/final.gds
-	$(MAKE) --no-print-directory own-checks gds-compare $(ECO_CHECK_VARS)
+	$(NESTED) own-checks gds-compare $(ECO_CHECK_VARS)
 
 views-eco: $(ECO_BUILD)/final.gds
-	$(MAKE) --no-print-directory views $(ECO_VIEW_VARS)
+	$(NESTED) views $(ECO_VIEW_VARS)
 
 antenna-strict-eco: $(ECO_BUILD)/final.gds
-	$(MAKE) --no-print-directory antenna-strict $(ECO_CHECK_VARS)
+	$(NESTED) antenna-strict $(ECO_CHECK_VARS)
 
 spare-check-eco: $(ECO_BUILD)/final.odb
-	$(MAKE) --no-print-directory spare-check $(ECO_CHECK_VARS)
+	$(NESTED) spare-check $(ECO_CHECK_VARS)
 
 # The spare check on the fix's layout with a used spare moved onto another net
 spare-bad-inputs-eco: $(ECO_BUILD)/final.odb
@@ -164,3 +178,8 @@ pictures-eco: $(ECO_BUILD)/final.odb
 eco-paths-bad-input: $(ECO_BUILD)/final.odb
 	set -o pipefail; tests/cases/eco_paths_bad_input.sh $(ECO_BUILD) $(ECO_BUILD)/checks/paths_bad \
 	  2>&1 | tee $(ECO_BUILD)/logs/eco_paths_bad_input.log
+
+# Picture of the fix: used spares, new wires and the nets with branches
+.PHONY: picture-eco
+picture-eco: $(ECO_BUILD)/final.odb
+	BUILD_DIR=$(ECO_BUILD) $(OPENROAD) $(FLOW_DIR)/eco_flag_picture.tcl 2>&1 | tee $(ECO_BUILD)/logs/picture.log

@@ -106,9 +106,13 @@ def rect_offsets(wire, decoder):
     return [wire.getData(entry + index) for index in range(4)]
 
 
-# Return the shapes of a wire
+# Return the shapes of a wire, with or without the router's patches
 def wire_shapes(wire):
-    shapes = wire_patches(wire)
+    return wire_patches(wire) + path_shapes(wire)
+
+
+def path_shapes(wire):
+    shapes = []
     paths = odb.dbWirePathItr()
     paths.begin(wire)
     path = odb.dbWirePath()
@@ -155,7 +159,9 @@ say("scratch: %d nets held as special nets with %d shapes" % (held, held_shapes)
 # The net keeps only its new loads, and its release 2.0 wires on Metal2
 # to Metal4 become the shapes of one port, so the router joins each new
 # load to the nearest point of the old wires. Their Metal1 and cut shapes
-# are held as obstructions.
+# are held as obstructions, and so are the router's patches: a branch
+# that ended on a patch alone was open in extraction (x21), which joins
+# wires and vias but not patches.
 ROUTING = ("Metal2", "Metal3", "Metal4")
 for name in touched:
     if modes[name] != "branch":
@@ -166,7 +172,8 @@ for name in touched:
     wire = net.getWire()
     if wire is None:
         fail("%s has no wires to branch from" % name)
-    shapes = wire_shapes(wire)
+    shapes = path_shapes(wire)
+    patches = wire_patches(wire)
     odb.dbWire_destroy(wire)
     for iterm in list(net.getITerms()):
         if (iterm.getInst().getName(), iterm.getMTerm().getName()) not in new_pins.get(name, set()):
@@ -192,6 +199,8 @@ for name in touched:
             pins += 1
         else:
             odb.dbObstruction_create(block, layer, x1, y1, x2, y2)
+    for _, layer, x1, y1, x2, y2 in patches:
+        odb.dbObstruction_create(block, layer, x1, y1, x2, y2)
     say("scratch: %s branches from %d shapes of its release 2.0 wires to %d new loads" % (
         name, pins, len(net.getITerms())))
 
