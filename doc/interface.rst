@@ -476,8 +476,8 @@ loading all 512 coefficients, set it again. While BIST runs, a write to
 sweep that ends with fewer than 1,024 points on either laser, whether the
 sweep is accepted or dropped.
 
-``irq`` is high while any flag in ``IRQ_FLAGS`` is set with its enable. It
-stays high until you clear the flag.
+``irq`` rises one ``clk`` cycle after a flag in ``IRQ_FLAGS`` is set with
+its enable, and stays high until you clear the flag.
 
 Resets
 ------

@@ -720,6 +720,153 @@ saturation of the sample counter in ``resampler``. The sign-off's
 ``gatesim`` check repeats every run on the synthesized and the final
 netlist in the full sign-off run (see the release record).
 
+Release 2.1 frame-sent flag
+---------------------------
+
+Release 2.1 sets ``IRQ_FLAGS`` bit 0 for every frame that reaches the
+host whole, a frame that BIST stops in cycles 31 to 33 included, and
+``ID`` reads 0xC05C (*Coswig-DSP interface*, Frames cut by BIST and
+Registers). The testbench and model changes were written from the
+changed interface without reading the RTL change. The RTL's cut branch
+was read only to plant the fault below, after the testbench change had
+been written and had passed. The changes are the patches
+``eco/bench.patch`` and ``eco/model.patch``, which ``make eco-src``
+applies with the RTL patch to a copy of release 2.0's sources in
+``build/eco/``, and you run them with ``make eco-bench``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - change
+     - runs
+   * - ``ID`` must read 0xC05C.
+     - ``registers``, ``spi``, ``resets``
+   * - The cut steps enable the frame-sent interrupt. In each step the
+       testbench notes every change of ``irq`` up to 40 edges after the
+       frame's first launch, then reads and clears ``IRQ_FLAGS`` while
+       BIST still runs, and reads it again after BIST. A frame received
+       whole (16 bytes equal to the reference frame, the last ``res_clk``
+       high phase two periods) must set the flag, and ``irq`` must rise
+       once, on edge *c* + 2 for BIST in cycle *c* up to 33 and on edge
+       35 otherwise. A frame not received whole must leave the flag clear
+       and ``irq`` low. The flag must still be clear after BIST.
+     - ``bist_case``
+   * - The reference frame, which BIST does not cut, must raise ``irq``
+       on edge 35.
+     - ``bist_case``
+   * - The steps with BIST in cycles 30 to 33, and one at 34 or later,
+       are also checked against the rows below.
+     - ``bist_case``
+
+The rows are typed in from the interface's tables as constants. They
+share no code with the general rule, and for a whole frame the check
+byte is computed again from the received bytes by a loop of their own.
+A rule that repeated a mistake of the chip would still fail here. The run
+fails if a row is never reached.
+
+.. list-table::
+   :header-rows: 1
+
+   * - BIST in cycle
+     - ``res_frame`` high
+     - bytes received
+     - flag set on edge
+     - ``irq`` rises on edge
+   * - 30
+     - 31 cycles
+     - 16, byte 15 a copy of byte 14, last high phase one period
+     - not set
+     - none
+   * - 31
+     - 32 cycles
+     - the whole frame
+     - 32
+     - 33
+   * - 32
+     - 33 cycles
+     - the whole frame
+     - 33
+     - 34
+   * - 33
+     - 32 cycles
+     - the whole frame
+     - 34
+     - 35
+   * - 34 or later
+     - 32 cycles
+     - the whole frame
+     - 34
+     - 35
+
+The flag has no pin of its own. The testbench sees its value over SPI
+and its edge only through ``irq``, which the interface puts one edge
+after the flag. A chip whose flag came one edge early and whose ``irq``
+lagged it by two edges would therefore pass. An SPI read cannot land near
+that edge, since the ``BIST_CMD`` write that cuts the frame still holds
+the port then and transfers must be 1 us apart.
+
+The model changes only in its register table, where ``ID`` now resets to
+0xC05C. No frame depends on it. The model holds no frame-sent flag, so
+nothing else that it predicts changes, and the cases stay as release 2.0
+has them.
+
+``tests/faults/flag_early.patch`` is the planted fault of
+``signoff/coswig_eco.toml``. It makes the result port's cut branch compare
+``step_q`` with ``CLOSE_STEP - 1``, so the frame that BIST cuts in cycle
+30, whose byte 15 is a copy, sets the flag. The model and the cases hold
+no flag to repeat it. ``tests/faults/gen_flag_early.py`` writes the patch
+from the patched copy in ``build/eco/``, so run ``make eco-src`` first. It
+stops if the model or a case has come to encode the flag. With the fault
+the ``bist_case`` run fails and the other 11 pass. These lines are from
+its log.
+
+.. code-block:: text
+
+   cut: BIST at frame cycle 30: res_frame high 31 cycles, 16 bytes a5 51 0e 00 0b 19 00 53 0b b8 0d 00 00 00 00 00, the last a copy of the one before, frame-sent flag 1, irq rises on edge 32
+   ERROR at 5773794.620 ns: cut: BIST at frame cycle 30, frame-sent flag set for a frame not received whole
+   ERROR at 5773794.620 ns: cut: BIST at frame cycle 30, irq rises on edge 32 for a frame not received whole
+   ERROR at 5773794.620 ns: cut: typed row for BIST in cycle 30: frame-sent flag 1, then 0 after BIST, the interface gives 0
+   ERROR at 5773794.620 ns: cut: typed row for BIST in cycle 30: irq rises on edge 32, the interface gives no rise
+
+On the patched design (seed 1) the run made 36 steps, one at each cycle
+from -1 to 34, and every step agreed with the interface.
+
+.. code-block:: text
+
+   cut: BIST at frame cycle 30: res_frame high 31 cycles, 16 bytes a5 51 0e 00 0b 19 00 53 0b b8 0d 00 00 00 00 00, the last a copy of the one before, frame-sent flag 0, irq stays low
+   cut: typed row for BIST in cycle 30: 16 bytes with byte 15 a copy of byte 14 as typed, no flag, irq low
+   cut: BIST at frame cycle 31: res_frame high 32 cycles, 16 bytes a5 53 0e 00 0b 19 00 53 0b b8 0d 00 00 00 00 f8, frame-sent flag 1, irq rises on edge 33
+   cut: typed row for BIST in cycle 31: whole frame as typed, flag set, irq on edge 33, so the flag on edge 32
+
+The runs below were made on 2026-12-27. The bench was also built once
+outside the sign-off with release 2.0's RTL in place of the patched RTL.
+Its ``bist_case`` run failed with 12 errors, four at each of cycles 31,
+32 and 33, where release 2.0 sets no flag.
+
+.. list-table::
+   :header-rows: 1
+
+   * - command
+     - result
+   * - ``make eco-src && signoff run signoff/coswig_eco.toml --only
+       design,bench,faults --out build/signoff-eco-bench-h``
+     - design 14 of 14, bench 17 of 17 (12 of 12 runs), faults 1 of 1
+   * - ``make eco-src && signoff run signoff/coswig_eco.toml --only
+       lock,design,bench,coverage,mutants,faults --out
+       build/signoff-eco-full-h``
+     - lock 2 of 2, design and bench pass (12 of 12 runs, 15.9 s).
+       Lines 99.696% (1,311 of 1,315), branches 98.763% (559 of 566).
+       Mutants 30 of 30 over all modules and 20 of 20 in control logic,
+       after 2 control mutants were proved equivalent. Faults 1 of 1.
+   * - ``python3 model/test_model.py`` in ``build/eco/``
+     - 73 passed, 0 failed
+   * - ``python3 tests/cases/gen_cases.py --out`` an empty folder, in
+       ``build/eco/``
+     - all 35 case files equal to those in ``tests/cases``
+
+No mutant of this draw falls on the new flag term or on ``ID``. The
+``gatesim`` check, which repeats the runs on the netlists, was not run.
+
 Not checked
 -----------
 

@@ -48,3 +48,9 @@ max = 0
 [[goal]]
 figure = "nets_rerouted"
 max = 53
+
+# The cut branch sets the frame-sent flag from step 30, one step early, so
+# a frame that BIST cuts in cycle 30, with byte 15 a copy of byte 14, is flagged
+[[fault]]
+patch = "tests/faults/flag_early.patch"
+fails = "bench"
