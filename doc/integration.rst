@@ -7,11 +7,13 @@ from one 115 MHz clock pad, takes ADC data on a forwarded 50 MHz clock,
 is set up over SPI and sends one 16-byte result frame per sweep with a
 forwarded result clock. These notes give what you need to put the chip on
 a board or into a system, in the order in which you bring it up. They
-describe release 2.0, the base layout with spare cells that run e20a
-built, and give release 1.1 where it differs. Releases 1.2 and 2.0 have
-the same function, pins, pads, board timing and test structure, and
-release 1.1 differs from them only in frame byte 15 and in ``ID`` (see
-the Check byte section of the *Coswig-DSP interface*). The pad order is
+describe release 2.1, a fix on release 2.0's metal masks that run x21b
+built, and give the earlier releases where they differ. Releases 1.1 to
+2.1 have the same pins, pads, board timing and test structure. Release
+1.1 differs from 1.2 only in frame byte 15 and in ``ID`` (see the Check
+byte section of the *Coswig-DSP interface*), release 2.0 has release
+1.2's function on a new layout with spare cells, and release 2.1 differs
+from 2.0 only in the frame-sent flag and in ``ID``. The pad order is
 in the *Coswig-DSP pinout*, the ports, registers and board budgets are in
 the *Coswig-DSP interface*, and test is described in the *Coswig-DSP test
 description*.
@@ -97,8 +99,10 @@ Bring the chip up as follows:
    ``scan_en`` and ``scan_in`` driven low. Every input pin must be driven.
 #. Start ``clk`` and release ``rst_n`` after the supplies are stable and
    at least 100 ns after it fell.
-#. Wait 100 ns, then read ``ID`` over SPI (0xC05B, or 0xC05A on a
-   release 1.1 chip), and accept only that release's check byte.
+#. Wait 100 ns, then read ``ID`` over SPI: 0xC05C on release 2.1,
+   0xC05B on releases 1.2 and 2.0, 0xC05A on release 1.1. Accept only
+   that release's check byte, and count frames by ``IRQ_FLAGS`` bit 0
+   only on 0xC05C (see Frame-sent flag below).
    Optionally run memory BIST, as the *Coswig-DSP test description*
    shows.
 #. Load the 512 window coefficients through ``WIN_ADDR`` and ``WIN_DATA``,
@@ -184,6 +188,21 @@ sample, with the same latency for every sweep within one cycle. The
 ``workload`` bench run of the e20a sign-off measured 6,095 cycles and a
 spread of one cycle on release 2.0, the same as e18c on release 1.2 and
 e16 on release 1.1.
+
+Frame-sent flag
+---------------
+
+``IRQ_FLAGS`` bit 0 and its interrupt tell you that a frame has been
+sent. On release 2.1 (``ID`` 0xC05C) the flag is set for every frame that
+reaches you whole, also when a ``BIST_CMD`` write stops the frame in its
+last three cycles, so you can count frames by the flag, or wait for
+``irq`` before you read ``RANGE_LOW`` and ``RANGE_HIGH``. On releases
+2.0 and before (``ID`` 0xC05B or 0xC05A) such a frame arrives whole and
+passes the check byte but sets no flag. There, count the frames that you
+receive on ``res_data`` instead, or do not start BIST while a frame is
+being sent. Nothing else changes for the host. The cycle in which the
+flag is set, for each cycle in which BIST can arrive, is in the Frames
+cut by BIST section of the *Coswig-DSP interface*.
 
 Board timing
 ------------

@@ -89,6 +89,9 @@ foreach path_delay {max min} {
     }
     incr timed
     set slack [get_property [lindex $path 0] slack]
+    if {[string match spare_* $pin] && (![info exists worst($path_delay)] || $slack < [lindex $worst($path_delay) 1])} {
+      set worst($path_delay) [list $pin $slack]
+    }
     set endpoint [get_full_name [get_property [lindex $path 0] endpoint]]
     puts $handle [format "%s %-34s slack %8.3f ns to %s" $path_delay $pin $slack $endpoint]
     if {$slack < 0} {
@@ -100,10 +103,16 @@ close $handle
 puts "paths of the fix in $mode at $corner: [llength $pins] pins, $timed worst paths, [llength $negative] with negative slack"
 puts "wrote $report"
 
-# Report the worst path through the fix in full
+# Report the worst path through a used spare in full
+# Setup at the slow corner, hold at the fast one
+set path_delay [expr {$corner eq "slow" ? "max" : "min"}]
 set full $reports/eco_flag_path_${mode}_$corner.txt
-report_checks -through [lmap pin $pins {dict get $timer_pins $pin}] -path_delay [expr {$corner eq "slow" ? "max" : "min"}] \
+if {![info exists worst($path_delay)]} {
+  utl::error FLW 81 "no constrained $path_delay path through a used spare in $mode at $corner"
+}
+report_checks -through [dict get $timer_pins [lindex $worst($path_delay) 0]] -path_delay $path_delay \
   -fields {slew cap input_pins} -digits 3 > $full
+puts "worst $path_delay path through a used spare in $mode at $corner: [lindex $worst($path_delay) 1] ns through [lindex $worst($path_delay) 0]"
 puts "wrote $full"
 if {[llength $unconstrained] > 0} {
   utl::error FLW 79 "pins of the fix with no constrained path in $mode at $corner:\n[join $unconstrained \n]"
