@@ -413,6 +413,23 @@ release 2.0's run records, and gave these cases.
      - sign-off ``goals`` with ``nets_rerouted`` and the list of nets that
        it counts, in the release record
 
+In run x21b, release 2.1's fix and sign-off on release 2.0's layout of
+e20c, each of these tests passed. M1: the start check found all 12 stage
+DEFs and the netlist equal to ``eco/release-2.0.md5``, and stopped on a
+start whose final DEF had one cell moved by 0.48 um. M2: the fix listed
+its 52 nets with their layers before and after, none routed again had a
+Metal5 or Via4 shape, the 16 nets that gained a load kept their wires,
+``frozen`` passed ``layer/Metal5`` and ``layer/Via4`` with 0 changes, and
+the GDS comparison found differences on Metal1 to Metal4 and Via1 to
+Via3 alone. M3: the fix took 6 min, the sign-off command 94 min, the
+strict antenna check beside it 56 min and the GDS comparison 2 min, and
+the log gives each step's start and end; the comparison took 85 s on
+release 2.0's GDS before. The whole release call is not yet run. M4:
+``equiv`` passed on the patched netlist before routing and in the
+sign-off, and failed on release 2.0's netlist on exactly ``frame_sent``
+and ``reg_read_data[2:0]``. M5: ``nets_rerouted`` read 53 against 53,
+the fix's 52 nets and the fill (run record *Release 2.1*).
+
 Results on the routed layout
 ----------------------------
 

@@ -418,10 +418,11 @@ parasitics extracted as in the finishing stage.
 .. figure:: ../runs/release-2.1-fix.png
    :width: 100%
 
-   Release 2.1's final layout around the fix (run x21): the used spares
-   of clusters 1_6 (top left), 1_5 (bottom left), 2_6 and 3_6 (right)
-   are filled, the new and rerouted nets are yellow, and the nets that
-   gained a branch are red, with their release 2.0 wires.
+   Release 2.1's final layout around the fix (run x21b, ``make
+   picture-eco``): the used spares of clusters 1_6 (top left), 1_5
+   (bottom left), 2_6 (middle) and 3_6 (right) are marked in green, the
+   new and rerouted nets are yellow, and the nets that gained a branch
+   are red, with their release 2.0 wires.
 
 Tree, routing and ECO
 ---------------------

@@ -18,6 +18,14 @@ in the *Coswig-DSP pinout*, the ports, registers and board budgets are in
 the *Coswig-DSP interface*, and test is described in the *Coswig-DSP test
 description*.
 
+The figures below name the run that made them, most of them release
+2.0's run e20a. The sign-off of release 2.1 (run x21b) gave the same
+figures to the digits quoted: a static drop of 0.77% (9.26 mV) on
+``VDD`` and 0.49% (5.92 mV) on ``VSS``, 58.43 mW, and the ``adc_clk``
+port registers within 0.175 ns of their mean arrival at the slow corner.
+Its setup slack is +0.098 ns at the slow corner (+0.103 ns on release
+2.0) and its hold slack +0.043 ns at the fast corner (+0.042 ns).
+
 Supplies
 --------
 
@@ -297,8 +305,10 @@ delays, so glitch power is left out.
 Hand-off views
 --------------
 
-``make views`` writes the views of release 2.0's layout into
-``build/views/``. Run e20a wrote the files below.
+``make views-eco`` writes the views of release 2.1's layout into
+``build/views_eco/``, and ``make signoff`` does so after its sign-off.
+Run x21b wrote the files below, the same 25 files as run e20a wrote for
+release 2.0 with ``make views`` into ``build/views/``.
 
 .. list-table::
    :header-rows: 1
@@ -360,10 +370,13 @@ on the netlist and SPEF.
 What is not signed off
 ----------------------
 
-The sign-off of release 2.0 (run e20a, signoff 1.6d) ended SIGNOFF OPEN.
-It passed every check in all four modes at the three corners, DRC and LVS
-included. Only the item below stays open, as it did for releases 1.1 and
-1.2, so no release is signed off in full.
+The sign-off of release 2.1 (run x21b, signoff 1.6d) ended SIGNOFF OPEN,
+as that of release 2.0 (run e20a) had. It passed every check in all four
+modes at the three corners, DRC, LVS and the frozen comparison with
+release 2.0 included. Only the item below stays open, as it did for
+releases 1.1 to 2.0, so no release is signed off in full. Release 2.1's
+release call, one ``make signoff`` from an empty ``build/``, has not been
+run yet.
 
 .. list-table::
    :header-rows: 1
@@ -380,11 +393,12 @@ included. Only the item below stays open, as it did for releases 1.1 and
 For ``top_layer`` the project's own layer check (``make signal-layers``)
 stands in. It requires every signal and clock net on Metal1 to Metal5,
 except the links from the I/O cells to the bond pads, and passed on
-release 2.0's layout of e20a with 53 such links. The kit's antenna deck,
-made stricter so that a diode protects a gate only from the layer on
-which it is joined, finds no gate over the ratio of 200 in e20a's GDS
-(``make antenna-strict``). The ``VDD`` and ``VSS`` wires and vias are
+release 2.0's layout of e20a and release 2.1's of x21b with 53 such
+links. The kit's antenna deck, made stricter so that a diode protects a
+gate only from the layer on which it is joined, finds no gate over the
+ratio of 200 in e20a's or x21b's GDS (``make antenna-strict``). The ``VDD`` and ``VSS`` wires and vias are
 within the technology LEF's current limits, the worst at 42.1% of its
-limit (``make em``). The power and drop figures are estimates. No ATPG
-pattern set exists, and the spare cells are untestable until a fix uses
-them, as the *Coswig-DSP test description* explains.
+limit (``make em``) in e20a and x21b alike. The power and drop figures
+are estimates. No ATPG pattern set exists, and the spare cells that
+release 2.1 does not use stay untestable, as the *Coswig-DSP test
+description* explains.

@@ -63,6 +63,6 @@ gui::show "
   foreach name {$branched} {
     gui::highlight_net \$name 4
   }
-  save_image -area {$area} -width 1000 $picture
+  save_image -area {$area} -width 800 $picture
 " false
 puts "wrote $picture"

@@ -44,3 +44,7 @@ e20c,2026-12-27,"release 2.0's release call: one make signoff call from an empty
 e20d,2026-12-27,"a second call beside e20c at d0890bb, to make digest: every stage's DEF and the final netlist equal to e20c's and e20a's",,,,0,,
 e20cr,2026-12-27,"release bars on e20c's files at d0890bb with the committed signoff.csv: SIGNOFF FAIL on the routing tool row alone, record 20 of 20, lock 3 of 3",+0.103 (func slow),0,+0.042 (fast),0,0 (DRC clean; LVS clean),805568 um2 cells (53.86%)
 pa21,2026-12-27,"probe on e20c's final database, not saved: pin_access finds an access point for each of the 1312 spare signal pins, the 384 open outputs given nets",,,,,,
+x21,2026-12-27,"release 2.1 fix, first routes on e20c's release 2.0 database: every touched net routed again stalled at 5 router violations (two spare outputs under held Metal2 wires, one pin next to a held via); with branches 0 violations and the GDS comparison passed, but the sign-off stopped on parasitics (two branches ended on a router patch and were open in extraction)",,,,0,5 (router; first attempt),
+x21b,2026-12-27,"release 2.1: make -j4 signoff THREADS=7 SIGNOFF_ARGS=--record in the working build with release 2.0 from e20c (start sums equal): fix in 6 min, SIGNOFF OPEN on the routing tool row alone, frozen 13 of 13, cells changed 0, nets_rerouted 53 of 53, every own check passes with the GDS comparison (10 layers differ, all metal and via 1 to 4) and the spare check with 21 used gates",+0.098 (func slow),0,+0.043 (fast),0,0 (DRC clean; LVS clean),805568 um2 cells (53.86%)
+x21c,2026-12-27,"the fix's three steps again in another folder at 7 threads on the same start: patched DEF, final DEF and final netlist equal to x21b's",,,,0,0 (router),
+ci23,2026-12-27,"CI dry run of a fresh clone at 1c84bea with an empty HOME: make test passed in 22 min, the release 2.1 bench and planted flag fault included",,,,,,

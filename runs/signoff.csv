@@ -22,16 +22,16 @@ coswig_eco,bench_dropped_sweeps,0
 coswig_eco,bench_fft_cycles,5205
 coswig_eco,bench_latency_cycles,6095
 coswig_eco,bench_latency_spread_cycles,1
-coswig_eco,cell_area_um2,800974
+coswig_eco,cell_area_um2,805568
 coswig_eco,core_area_um2,2.76365e+06
 coswig_eco,die_area_um2,6.02194e+06
-coswig_eco,excepted_endpoints,6332
+coswig_eco,excepted_endpoints,6280
 coswig_eco,exceptions,17
-coswig_eco,hold_slack_ns,0.069972
+coswig_eco,hold_slack_ns,0.042743
 coswig_eco,max_delays_ns,8
 coswig_eco,period_ns,8.695
-coswig_eco,power_mw,57.9239
-coswig_eco,setup_slack_ns,0.129051
-coswig_eco,synth_cells,50609
-coswig_eco,timed_endpoints,58958
-coswig_eco,wire_length_um,2.99261e+06
+coswig_eco,power_mw,58.4314
+coswig_eco,setup_slack_ns,0.098471
+coswig_eco,synth_cells,50637
+coswig_eco,timed_endpoints,58940
+coswig_eco,wire_length_um,2.85265e+06

@@ -12,54 +12,56 @@ clusters of spare cells and a 73-pad ring.
 
 ![routed layout](runs/layout.png)
 
-**Status: SIGNOFF OPEN, not signed off in full.** Release 2.0 is a new
-base layout of release 1.2's function with 32 clusters of spare cells,
-so that a fix of release 1.2's size can be made on the metal and via
-masks alone. Run e20c built it from an empty `build/` in one `make
-signoff` call at `d0890bb`, and run e20d, a second call beside it, wrote
-the same DEF after every stage, as e20a and e20b had at flow commit
-`9e3345c`. The sign-off ended OPEN: every check passes in all four modes
-at every corner, DRC and LVS included, except the `routing` check's
+**Status: SIGNOFF OPEN, not signed off in full.** Release 2.1 is a fix
+of the frame-sent flag, made on release 2.0's layout with 21 of its
+spare gates and changing only the Metal1 to Metal4 and Via1 to Via3
+masks. Run x21b made the fix on release 2.0's layout of its release call
+e20c, whose stage DEFs equal the committed sums, and signed it off with
+`make signoff` in a working build. The sign-off ended OPEN: every check
+passes in all four modes at every corner, DRC, LVS and the frozen
+comparison with release 2.0 included, except the `routing` check's
 `top_layer` item, which counts the bond-pad ports on TopMetal2, so no
 chip with a pad ring can pass it. It stands in `signoff/pending` as a
 fault of the command, with `make signal-layers` checking the signal
-layers in its place. Every own check passed in the call, the spare check
-included. Only SIGNOFF PASS is a full sign-off, and the release bars
+layers in its place. Every own check passed, the GDS comparison and the
+spare check with the used spares included. Release 2.1's release call,
+one `make signoff` from an empty `build/` with a second call beside it,
+has not run yet. Release 2.0 is signed off from its own commit
+`d0890bb`. Only SIGNOFF PASS is a full sign-off, and the release bars
 fail while any row stands.
 
 ## Targets and results
 
-The figures are those of release 2.0, from run e20c: one `make signoff`
-call from an empty `build/` in a fresh clone at `d0890bb`
-(`runs/e20c.rst`, `runs/release-2.0.rst`, `runs/signoff.csv`). Its
-layout is byte-equal to that of e20a (`runs/e20.rst`), whose timing
-reports the release record quotes. Bench figures are from the RTL and
-the final netlist.
+The figures are those of release 2.1, from run x21b (`runs/release-2.1.rst`,
+`runs/signoff.csv`), which took release 2.0's stages from its release
+call e20c (`runs/e20c.rst`, `runs/release-2.0.rst`). Bench figures are
+from the patched RTL and the final netlist.
 
 | target | limit | result | run |
 |---|---|---|---|
-| core clock, setup at the slow corner | 8.695 ns (115 MHz) | +0.103 ns in `func` and `bist` | e20c sign-off |
-| hold, every mode at every corner | 0 | +0.042 ns (fast corner) | e20c sign-off |
-| scan shift and capture at 20 MHz | 50 ns | +0.707 ns in `shift` (the 8.0 ns bound on `rst_n`), +0.304 ns in `capture` | e20c sign-off |
-| slew, capacitance, fanout | Liberty and SDC limits | none over; clock pins at most 105.8 ps at typical (limit 150) | e20c sign-off |
+| core clock, setup at the slow corner | 8.695 ns (115 MHz) | +0.098 ns in `func` and `bist` | x21b sign-off |
+| hold, every mode at every corner | 0 | +0.043 ns (fast corner) | x21b sign-off |
+| scan shift and capture at 20 MHz | 50 ns | +0.705 ns in `shift` (the 8.0 ns bound on `rst_n`), +0.304 ns in `capture` | x21b sign-off |
+| slew, capacitance, fanout | Liberty and SDC limits | none over; clock pins at most 105.8 ps at typical (limit 150) | x21b sign-off |
 | transform length | at most 5,300 cycles | 5,205 cycles | bench `workload` |
 | latency, last sample in to last byte out | at most 6,500 cycles | 6,095 cycles | bench `workload` |
 | latency spread | at most 1 cycle | 1 cycle | bench `workload` |
 | dropped sweeps at 20 kHz | 0 | 0 | bench `workload` |
 | BIST length | at most 6,000 cycles | 5,136 cycles | bench `bist` |
-| bench on the final netlist | every run | pass, 12 runs on each netlist, with the `test_mode` run and the SRAM pin rules | e20c sign-off (`gatesim`, 24 of 24) |
-| RTL coverage | 90% of lines and branches | 99.7% and 98.8% | e20c sign-off |
-| mutants caught | 85% of 30, 70% of 20 in control | 100% and 100% | e20c sign-off |
-| planted check byte fault | caught | caught by the bench (`faults` 1 of 1) | `make bench` |
-| spare cells | at most 6,500 um2, about 33 clusters | 32 clusters, 512 cells, 6,212.5 um2; every band cell within 174 um of a cluster | e20c, `make spare-check` |
-| utilization of the final layout, with the spares | 52% to 54% | 53.86% (53.64% without the spares) | e20c, `make utilization` |
-| scan chains | 4, lengths within 5% | 1,386 to 1,387 flops, shift passes bit for bit, every flop at its listed position | e20c, `make scan-sim` at `703cbb6` |
-| no output unknown after reset | four-state simulation | pass, `ID` reads 0xC05B | e20c, `make xcheck` |
-| static IR drop | at most 3% per rail | 0.77% on VDD (9.3 mV), 0.49% on VSS, at 58.4 mW (estimates: typical corner, `workload` run) | e20c sign-off |
-| DC current density | technology LEF | worst 42.1% of the limit (VSS, Metal1) | e20c, `make em` |
-| DRC, LVS | clean | DRC clean with density and extra rules; LVS 25 of 25 items | e20c sign-off |
-| antenna ratio without credit for late diodes | 200 (kit rule Ant.b) | no gate over | e20c GDS, `make antenna-strict` |
-| signal routing layers | Metal1 to Metal5 | every signal and clock net on Metal5 and below, but the 53 bond pad links on TopMetal2 | e20c, `make signal-layers` |
+| bench on the final netlist | every run | pass, 12 runs on each netlist, with the `test_mode` run and the SRAM pin rules | x21b sign-off (`gatesim`, 24 of 24) |
+| RTL coverage | 90% of lines and branches | 99.7% and 98.8% | x21b sign-off |
+| mutants caught | 85% of 30, 70% of 20 in control | 100% and 100% | x21b sign-off |
+| planted faults | caught | the check byte fault of release 2.0 (`make bench`) and the frame-sent flag set one step early (`make eco-bench`) | x21b sign-off (`faults` 1 of 1) |
+| fix on the metal masks alone | no cell added, removed, moved or resized; only Metal1 to Metal4 and Via1 to Via3 change | 0 cells changed, 53 nets rerouted (at most 53), `frozen` 13 of 13; GDS differs from release 2.0's on 10 layers, all metal and via 1 to 4 | x21b sign-off, `make gds-compare` |
+| spare cells | at most 6,500 um2, about 33 clusters | 32 clusters, 6,212.5 um2; 21 gates used, the rest held to the plan; every band cell within 174 um of a cluster | x21b, `make spare-check` |
+| utilization of the final layout, with the spares | 52% to 54% | 53.86% (53.64% without the spares) | x21b, `make utilization` |
+| scan chains | 4, lengths within 5% | 1,386 to 1,387 flops, shift passes bit for bit, every flop at its listed position | x21b, `make scan-sim` |
+| no output unknown after reset | four-state simulation | pass, `ID` reads 0xC05C | x21b, `make xcheck` |
+| static IR drop | at most 3% per rail | 0.77% on VDD (9.3 mV), 0.49% on VSS, at 58.4 mW (estimates: typical corner, `workload` run) | x21b sign-off |
+| DC current density | technology LEF | worst 42.1% of the limit (VSS, Metal1) | x21b, `make em` |
+| DRC, LVS | clean | DRC clean with density and extra rules; LVS 25 of 25 items | x21b sign-off |
+| antenna ratio without credit for late diodes | 200 (kit rule Ant.b) | no gate over | x21b GDS, `make antenna-strict` |
+| signal routing layers | Metal1 to Metal5 | every signal and clock net on Metal5 and below, but the 53 bond pad links on TopMetal2 | x21b, `make signal-layers` |
 | die | west pad row by 53% utilization | 1,977 x 3,046 um | frozen at r07 |
 
 ## Releases
@@ -69,6 +71,7 @@ the final netlist.
 | 1.1 | the frozen RTL of `23bc802`: byte 15 the XOR of bytes 0 to 14, `ID` 0xC05A | e18a's rebuild, equal in e19 (`runs/release-1.1.rst`) | `a5ee393`, `make gds` (or `make signoff`, which also builds 1.2) | OPEN on the `routing` tool row alone (e19); release bars FAIL on that row alone (e19r) |
 | 1.2 | an ECO of 1.1's layout: byte 15 complemented, `ID` 0xC05B | e18a's ECO layout, equal in e19 (`runs/release-1.2.rst`) | `a5ee393`, `make eco-gds` (or `make signoff`) | OPEN on the `routing` tool row alone (e18c, e19); release bars FAIL on that row alone (e18d, e19r) |
 | 2.0 | 1.2's function as a new base layout with 32 spare clusters | e20c, equal in e20d, e20a and e20b (`runs/release-2.0.rst`) | `d0890bb`, `make signoff` | OPEN on the `routing` tool row alone (e20c); release bars FAIL on that row alone (e20cr) |
+| 2.1 | a fix of 2.0's metal masks on its spares: the frame-sent flag for frames that BIST stops in their last three cycles, `ID` 0xC05C | x21b, on e20c's layout (`runs/release-2.1.rst`) | x21b at `daf44e1` with the bench of `17a21a5`; `make signoff` | OPEN on the `routing` tool row alone (x21b); release bars FAIL on that row alone (x21br); release call not run yet |
 
 A release is built from its own commit in a fresh clone with `build/`
 empty. At the commits of releases 1.1 and 1.2, `signoff lock` now reports
@@ -78,9 +81,10 @@ release 2.0's RTL and testbench, which carry release 1.2's function in
 `rtl/` and `tb/`. Each release record in `runs/` gives the release's
 story, figures and worst paths.
 
-The hand-off views are built by `make views` (and by `make signoff`) into
-`build/views/` from the final database, its GDS and the sign-off
-extraction. Nothing of them is committed.
+The hand-off views of release 2.1 are built by `make views-eco` (and by
+`make signoff`) into `build/views_eco/` from the fix's final database,
+its GDS and the sign-off extraction; `make views` builds release 2.0's
+into `build/views/`. Nothing of them is committed.
 
 | view | files |
 |---|---|
@@ -102,11 +106,15 @@ command `signoff`, which the project needs and does not contain.
 
 | command | what it does |
 |---|---|
-| `make test` | what CI runs: the bench through `signoff` with coverage, mutants and the planted check byte fault, synthesis through placement, the early sign-off checks, the floorplan, pinout and spare checks, and the spare check's two bad inputs |
+| `make test` | what CI runs: the bench through `signoff` with coverage, mutants and the planted check byte fault, the release 2.1 bench with its planted flag fault, synthesis through placement, the early sign-off checks, the floorplan, pinout and spare checks, and the spare check's two bad inputs |
 | `make place` | synthesis and the project's stages up to the placed database: floorplan, pads, macros, scan, power grid, global placement, spare cells and placement |
-| `make signoff` | every stage from a clean checkout to the GDS, the full sign-off run, the project's own checks, the hand-off views and a digest of every stage's DEF; `SIGNOFF_ARGS=--record` renews `runs/signoff.csv` |
+| `make signoff` | release 2.0's stages from a clean checkout, the check of their DEFs against `eco/release-2.0.md5`, the release 2.1 fix and its GDS, the sign-off of release 2.1 with the strict antenna check and the GDS comparison beside it (use `make -j4`), the own checks, the hand-off views and a digest of every stage's DEF; `SIGNOFF_ARGS=--record` renews `runs/signoff.csv` |
+| `make eco`, `make eco-gds` | the release 2.1 fix on release 2.0's final database, and its GDS |
+| `make eco-bench` | the release 2.1 bench, coverage, mutants and planted fault on the patched sources in `build/eco` |
+| `make gds-compare` | the release 2.1 GDS against release 2.0's, layer by layer |
+| `make own-checks-eco`, `make views-eco`, `make picture-eco` | the own checks, the hand-off views (`build/views_eco`) and the fix's picture on release 2.1's layout |
 | `make own-checks` | the project's own checks on the final layout: scan shift and chain order (`scan-sim`), unknown outputs after reset (`xcheck`), supply current density (`em`), utilization with and without the spares (`utilization`), signal routing layers (`signal-layers`), the spare cells against their plan and their places (`spare-check`), antenna ratios without credit for late diodes (`antenna-strict`) and the pinout table (`pinout-check`) |
-| `make bad-inputs` | runs each own check on an input that it must reject; `make spare-bad-inputs` runs only the spare check's |
+| `make bad-inputs` | runs each own check on an input that it must reject; `make spare-bad-inputs` runs only the spare check's; for release 2.1, `make start-digest-bad-input`, `make eco-paths-bad-input`, `make spare-bad-inputs-eco` and `make gds-compare-bad-input` |
 | `make digest` | the md5 of every stage's DEF and of the final netlist, with the host's processor |
 | `make pictures` | the routed layout, the layout with the spare cells marked, and a congestion map of the final database |
 | `make views` | the hand-off views in `build/views`: GDS, LEF, netlists, SPEF, Liberty and SDC |
@@ -144,7 +152,16 @@ figure. In short:
   fault of the command. `make signal-layers` reads every wire, via and
   port pin of the final database and allows only the link from each I/O
   cell's pad pin to its own bond pad, one for each signal pad of the
-  pinout (53 on e20a's layout).
+  pinout (53 on e20a's and x21b's layouts).
+- Release 2.1 has no release call yet. One `make signoff` from an empty
+  `build/` on the final flow commit, and a second call beside it to
+  compare the stage DEFs of release 2.0 and of the fix, take about
+  5 h 35 min each (release 2.0's stages took 13,509 s in e20c, and x21b's
+  fix, sign-off and checks 6,538 s), so they must start early in a
+  session. The fix's own stage wrote the same DEFs twice (x21b, x21c).
+- The release 2.1 bench sees the frame-sent flag's set edge only through
+  `irq`, one cycle later, since no SPI read can land on that edge. The
+  flag's edge is checked as the `irq` edge less one.
 - The spare grid covers the band, where every cell has a cluster within
   174 um against the plan's "about 160 um". The budget of 6,500 um2 left
   one cluster for each channel between macro rows, so the upper
