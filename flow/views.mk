@@ -112,11 +112,13 @@ views: $(VIEW_FILES) $(VIEW_MODEL_CHECK)
 # on $(BUILD)/7_place.def.
 PINOUT_DEF ?= $(BUILD)/final.def
 PINOUT_RUN ?=
+PINOUT_RELEASE ?=
 
 .PHONY: pinout pinout-check
 pinout: $(PINOUT_DEF)
-	@test -n "$(PINOUT_RUN)" || { echo "pinout: name the run that made the layout, as in PINOUT_RUN=r09"; exit 1; }
-	python3 scripts/pinout.py --def $(PINOUT_DEF) --interface doc/interface.rst --run $(PINOUT_RUN) --out doc/pinout.rst
+	@test -n "$(PINOUT_RUN)" -a -n "$(PINOUT_RELEASE)" || { echo "pinout: name the run that made the layout and its release, as in PINOUT_RUN=x21b PINOUT_RELEASE=2.1"; exit 1; }
+	python3 scripts/pinout.py --def $(PINOUT_DEF) --interface doc/interface.rst --run $(PINOUT_RUN) \
+	  --release $(PINOUT_RELEASE) --out doc/pinout.rst
 
 pinout-check: $(PINOUT_DEF)
 	python3 scripts/pinout.py --def $(PINOUT_DEF) --interface doc/interface.rst --check doc/pinout.rst

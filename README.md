@@ -118,7 +118,7 @@ command `signoff`, which the project needs and does not contain.
 | `make digest` | the md5 of every stage's DEF and of the final netlist, with the host's processor |
 | `make pictures` | the routed layout, the layout with the spare cells marked, and a congestion map of the final database |
 | `make views` | the hand-off views in `build/views`: GDS, LEF, netlists, SPEF, Liberty and SDC |
-| `make pinout PINOUT_RUN=e20a` | `doc/pinout.rst` from the final layout; `make pinout-check` compares them |
+| `make pinout PINOUT_RUN=x21b PINOUT_RELEASE=2.1` | `doc/pinout.rst` from the final layout; `make pinout-check` compares them |
 | `make bench` | the bench, coverage, mutants and planted fault through `signoff` |
 | `python3 tests/cases/gen_cases.py` | regenerates the test cases from the model |
 | `python3 model/test_model.py` | the model's self-test |
