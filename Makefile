@@ -168,7 +168,7 @@ antenna-strict-beside: $(ECO_BUILD)/final.gds
 	$(NESTED) antenna-strict-eco; echo $$? > $(ECO_STATUS)/antenna_strict
 	@$(call stamp,strict antenna check,end)
 
-gds-compare-beside: $(ECO_BUILD)/final.gds
+gds-compare-beside: $(ECO_BUILD)/final.gds $(BUILD)/final.gds
 	@mkdir -p $(ECO_STATUS)
 	@$(call stamp,GDS comparison,start)
 	$(NESTED) gds-compare; echo $$? > $(ECO_STATUS)/gds_compare
