@@ -11,7 +11,8 @@ fix's table, spares and routing are in the *Coswig-DSP floorplan*
 cut by BIST) and the bench in *Coswig-DSP verification*.
 
 Run x21b is ``make -j4 signoff THREADS=7 SIGNOFF_ARGS=--record`` in the
-working build at flow commit ``daf44e1``, with release 2.0's stages taken
+working build at flow commit ``daf44e1``, with the bench and model
+patches that ``17a21a5`` committed, and with release 2.0's stages taken
 as built from its release call e20c and checked against the committed
 sums. It ran the fix, the GDS, the sign-off command, the strict antenna
 check and the GDS comparison beside it, the own checks, the views and
@@ -66,8 +67,9 @@ The fix uses 21 spare gates of clusters 3_6, 2_6, 1_6 and 1_5 and no
 spare flip-flop. It touches 52 nets: 16 nets of release 2.0 gain a load
 and keep their wires with a branch, 4 old next-state nets and 11 tie nets
 lose a pin and are routed again, and 21 nets are new. No net routed again
-had a shape on Metal5 or Via4 in release 2.0, and every net's layers are
-the same afterwards:
+had a shape on Metal5 or Via4 in release 2.0, and no touched net has one
+afterwards. Twelve nets of release 2.0 gained Metal3 or Metal4 wires
+with their new branch or route:
 
 .. code-block:: text
 
@@ -124,7 +126,6 @@ the same afterwards:
    fix_read_data_1                          new      -                                            Metal1,Metal2,Metal3,Via1,Via2
    fix_read_data_2_old_low                  new      -                                            Metal1,Metal2,Metal3,Via1,Via2
    fix_read_data_2                          new      -                                            Metal1,Metal2,Metal3,Metal4,Via1,Via2,Via3
- wrote /work/main/build/coswig_eco/final.odb
 
 The start check passed before any edit:
 
