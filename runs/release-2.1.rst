@@ -37,6 +37,9 @@ call has compared the stage DEFs.
      - the fix's three steps again in another folder at 7 threads, to
        compare its DEFs
      - this record
+   * - x21br
+     - the release bars on x21b's files
+     - this record
 
 The change
 ----------
@@ -255,5 +258,15 @@ What was not run
 
 The release call, one ``make signoff`` from an empty ``build/`` on the
 final flow commit, and a second call beside it to compare the stage
-DEFs, were not run for release 2.1. The release bars were not run on
-x21b's files.
+DEFs, were not run for release 2.1. Run x21br, the release bars on
+x21b's files with the renewed ``runs/signoff.csv``, took 4,018 s and
+failed on the tool row alone:
+
+.. code-block:: text
+
+   PASS  lock         2 of 2 items passed, 1 s
+   FAIL  routing      5 of 6 items passed, 1157 s
+   PASS  lvs          25 of 25 items passed, 3478 s
+   PASS  drc          3 of 3 items passed, 3646 s
+   PASS  record       20 of 20 items passed, 0 s
+   SIGNOFF FAIL coswig_eco (not signed off): 31 passed; failed: routing; not applicable: rebuilt, levels

@@ -48,3 +48,5 @@ x21,2026-12-27,"release 2.1 fix, first routes on e20c's release 2.0 database: ev
 x21b,2026-12-27,"release 2.1: make -j4 signoff THREADS=7 SIGNOFF_ARGS=--record in the working build with release 2.0 from e20c (start sums equal): fix in 6 min, SIGNOFF OPEN on the routing tool row alone, frozen 13 of 13, cells changed 0, nets_rerouted 53 of 53, every own check passes with the GDS comparison (10 layers differ, all metal and via 1 to 4) and the spare check with 21 used gates",+0.098 (func slow),0,+0.043 (fast),0,0 (DRC clean; LVS clean),805568 um2 cells (53.86%)
 x21c,2026-12-27,"the fix's three steps again in another folder at 7 threads on the same start: patched DEF, final DEF and final netlist equal to x21b's",,,,0,0 (router),
 ci23,2026-12-27,"CI dry run of a fresh clone at 1c84bea with an empty HOME: make test passed in 22 min, the release 2.1 bench and planted flag fault included",,,,,,
+x21br,2026-12-27,"release bars on x21b's files with the renewed signoff.csv: SIGNOFF FAIL on the routing tool row alone, record 20 of 20, lock 2 of 2, DRC 3 of 3, LVS 25 of 25, 4,018 s",+0.098 (func slow),0,+0.043 (fast),0,0 (DRC clean; LVS clean),805568 um2 cells (53.86%)
+ci24,2026-12-27,"CI dry run of a fresh clone at f16717c with an empty HOME: make test passed in 30 min on a loaded host",,,,,,

@@ -26,9 +26,9 @@ fault of the command, with `make signal-layers` checking the signal
 layers in its place. Every own check passed, the GDS comparison and the
 spare check with the used spares included. Release 2.1's release call,
 one `make signoff` from an empty `build/` with a second call beside it,
-has not run yet. Release 2.0 is signed off from its own commit
-`d0890bb`. Only SIGNOFF PASS is a full sign-off, and the release bars
-fail while any row stands.
+has not run yet. Release 2.0 and its sign-off, OPEN on the same row,
+are built from its own commit `d0890bb`. Only SIGNOFF PASS is a full
+sign-off, and the release bars fail while any row stands.
 
 ## Targets and results
 
