@@ -50,3 +50,4 @@ x21c,2026-12-27,"the fix's three steps again in another folder at 7 threads on t
 ci23,2026-12-27,"CI dry run of a fresh clone at 1c84bea with an empty HOME: make test passed in 22 min, the release 2.1 bench and planted flag fault included",,,,,,
 x21br,2026-12-27,"release bars on x21b's files with the renewed signoff.csv: SIGNOFF FAIL on the routing tool row alone, record 20 of 20, lock 2 of 2, DRC 3 of 3, LVS 25 of 25, 4,018 s",+0.098 (func slow),0,+0.043 (fast),0,0 (DRC clean; LVS clean),805568 um2 cells (53.86%)
 ci24,2026-12-27,"CI dry run of a fresh clone at f16717c with an empty HOME: make test passed in 30 min on a loaded host",,,,,,
+ci25,2026-12-27,"CI dry run of a fresh clone at c3104f1 with an empty HOME: make test passed in 29 min",,,,,,
