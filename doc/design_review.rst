@@ -424,7 +424,10 @@ the GDS comparison found differences on Metal1 to Metal4 and Via1 to
 Via3 alone. M3: the fix took 6 min, the sign-off command 94 min, the
 strict antenna check beside it 56 min and the GDS comparison 2 min, and
 the log gives each step's start and end; the comparison took 85 s on
-release 2.0's GDS before. The whole release call is not yet run. M4:
+release 2.0's GDS before. In the release call rel21a, from an empty
+``build/``, release 2.0's stages took 15,159 s, the fix 5 min, the
+sign-off command 58 min beside the strict antenna check (37 min) and the
+GDS comparison (2 min), and the whole call 19,084 s (5 h 18 min). M4:
 ``equiv`` passed on the patched netlist before routing and in the
 sign-off, and failed on release 2.0's netlist on exactly ``frame_sent``
 and ``reg_read_data[2:0]``. M5: ``nets_rerouted`` read 53 against 53,

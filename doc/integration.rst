@@ -7,8 +7,8 @@ from one 115 MHz clock pad, takes ADC data on a forwarded 50 MHz clock,
 is set up over SPI and sends one 16-byte result frame per sweep with a
 forwarded result clock. These notes give what you need to put the chip on
 a board or into a system, in the order in which you bring it up. They
-describe release 2.1, a fix on release 2.0's metal masks that run x21b
-built, and give the earlier releases where they differ. Releases 1.1 to
+describe release 2.1, a fix on release 2.0's metal masks that runs x21b
+and rel21a (its release call) built with the same DEFs, and give the earlier releases where they differ. Releases 1.1 to
 2.1 have the same pins, pads, board timing and test structure. Release
 1.1 differs from 1.2 only in frame byte 15 and in ``ID`` (see the Check
 byte section of the *Coswig-DSP interface*), release 2.0 has release
@@ -19,7 +19,7 @@ the *Coswig-DSP interface*, and test is described in the *Coswig-DSP test
 description*.
 
 The figures below name the run that made them, most of them release
-2.0's run e20a. The sign-off of release 2.1 (run x21b) gave the same
+2.0's run e20a. The sign-offs of release 2.1 (runs x21b and rel21a) gave the same
 figures to the digits quoted: a static drop of 0.77% (9.26 mV) on
 ``VDD`` and 0.49% (5.92 mV) on ``VSS``, 58.43 mW, and the ``adc_clk``
 port registers within 0.175 ns of their mean arrival at the slow corner.
@@ -307,7 +307,7 @@ Hand-off views
 
 ``make views-eco`` writes the views of release 2.1's layout into
 ``build/views_eco/``, and ``make signoff`` does so after its sign-off.
-Run x21b wrote the files below, the same 25 files as run e20a wrote for
+Runs x21b and rel21a wrote the files below, the same 25 files as run e20a wrote for
 release 2.0 with ``make views`` into ``build/views/``.
 
 .. list-table::
@@ -370,13 +370,12 @@ on the netlist and SPEF.
 What is not signed off
 ----------------------
 
-The sign-off of release 2.1 (run x21b, signoff 1.6d) ended SIGNOFF OPEN,
-as that of release 2.0 (run e20a) had. It passed every check in all four
-modes at the three corners, DRC, LVS and the frozen comparison with
-release 2.0 included. Only the item below stays open, as it did for
-releases 1.1 to 2.0, so no release is signed off in full. Release 2.1's
-release call, one ``make signoff`` from an empty ``build/``, has not been
-run yet.
+The sign-off of release 2.1 in its release call (run rel21a, signoff
+1.6d) ended SIGNOFF OPEN, as that of release 2.0 (run e20a) had. It
+passed every check in all four modes at the three corners, DRC, LVS and
+the frozen comparison with release 2.0 included. Only the item below
+stays open, as it did for releases 1.1 to 2.0, so no release is signed
+off in full.
 
 .. list-table::
    :header-rows: 1

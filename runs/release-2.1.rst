@@ -1,5 +1,5 @@
-Release 2.1: the frame-sent fix on release 2.0's spares, run x21b
-==================================================================
+Release 2.1: the frame-sent fix on release 2.0's spares, runs x21b and rel21a
+=============================================================================
 
 Release 2.1 sets ``IRQ_FLAGS`` bit 0 for a frame that BIST stops in its
 cycles 31 to 33, which reaches the host whole, and reads ``ID`` 0xC05C.
@@ -16,9 +16,17 @@ patches that ``17a21a5`` committed, and with release 2.0's stages taken
 as built from its release call e20c and checked against the committed
 sums. It ran the fix, the GDS, the sign-off command, the strict antenna
 check and the GDS comparison beside it, the own checks, the views and
-the digest. It is not the release call: no ``make signoff`` has yet
-built release 2.0 and the fix from an empty ``build/``, and no second
-call has compared the stage DEFs.
+the digest, and most figures below are its own.
+
+The release call is rel21a: ``make -j4 signoff THREADS=7
+SIGNOFF_ARGS=--record`` in a fresh clone at ``4098309`` with an empty
+``build/``, whose flow is that of ``9234144``. It built release 2.0's
+stages, checked their DEFs against the committed sums, made the fix and
+its GDS, and signed release 2.1 off with the own checks, views and
+digest. Beside it, rel21b ran ``make -j4 digest THREADS=7`` in another
+fresh clone at the same commit. Both wrote, after every stage of release
+2.0 and of the fix, the same DEF as e20c and x21b (section *The release
+call*).
 
 .. list-table::
    :header-rows: 1
@@ -39,6 +47,12 @@ call has compared the stage DEFs.
      - this record
    * - x21br
      - the release bars on x21b's files
+     - this record
+   * - rel21a
+     - the release call from an empty ``build/`` at ``4098309``
+     - this record
+   * - rel21b
+     - the second call beside it, ``make digest``, to compare the stage DEFs
      - this record
 
 The change
@@ -253,14 +267,95 @@ logic, into the old next state of ``reg_read_data[2]``. The fix's report
 stopped as it must on a ``func`` clock cut to 2.0 ns (``make
 eco-paths-bad-input``: 77 of 164 paths negative, ``FLW-0077``).
 
-What was not run
+The release call
 ----------------
 
-The release call, one ``make signoff`` from an empty ``build/`` on the
-final flow commit, and a second call beside it to compare the stage
-DEFs, were not run for release 2.1. Run x21br, the release bars on
-x21b's files with the renewed ``runs/signoff.csv``, took 4,018 s and
-failed on the tool row alone:
+rel21a and rel21b started at 11:53 UTC side by side, each in a fresh
+clone at ``4098309`` with an empty ``build/`` and at 7 threads. Release
+2.0's stages, from synthesis to its GDS, took 15,159 s in rel21a
+(13,509 s in e20c); detailed routing ran from 12:16 to 13:37 UTC and the
+six timing and electrical rounds from 13:40 to 16:03 UTC. Before the fix
+the start check found every stage DEF and the netlist equal to the
+committed sums:
+
+.. code-block:: text
+
+   start-digest: PASS: 12 files equal to eco/release-2.0.md5
+
+The fix ran from 16:03:37 to 16:08:08 UTC, ``equiv`` passing on its
+patched netlist before routing (6 of 6 items, 28 s), and its GDS was
+written by 16:10:56. The sign-off command then ran until 17:08:45 UTC,
+beside the strict antenna check (to 16:47:41, PASS, deck 2,202 s) and
+the GDS comparison (to 16:13:22, PASS, 144 s, the same 10 layers as in
+x21b), and ended:
+
+.. code-block:: text
+
+   PASS  equiv        6 of 6 items passed, 227 s
+   PASS  bench        17 of 17 items passed, 228 s
+   PASS  slack        78 of 78 items passed, 288 s
+   PASS  frozen       13 of 13 items passed, 474 s
+   PASS  gatesim      24 of 24 items passed, 486 s
+   OPEN  routing      5 of 6 items passed, 916 s
+           fail top_layer: 53 nets above Metal5: adc_clk on TopMetal2 at 105.000 1483.000 um, ...
+   PASS  lvs          25 of 25 items passed, 2144 s
+   PASS  drc          3 of 3 items passed, 3277 s
+   PASS  goals        11 of 11 items passed, 0 s
+   PASS  faults       1 of 1 items passed, 180 s
+   N/A   record       18 figures were written to runs/signoff.csv, not compared
+   SIGNOFF OPEN coswig_eco (not signed off): 29 passed; open: routing; not applicable: lock, rebuilt, levels, record
+
+``lock`` was not applicable in the clone, which has no lock beside it.
+``--record`` wrote the same figures as x21b's, so ``runs/signoff.csv``
+did not change: setup slack +0.098 ns, hold +0.043 ns, 58.431 mW, 50,637
+synthesized cells and 805,568 um2 of cells.
+
+make then ran the own checks on release 2.1's layout, the views (25
+files in ``build/views_eco``) and the digest, and the whole call ended
+after 19,084 s (5 h 18 min) with exit 0. Every own check passed, with
+the figures of x21b: ``scan-sim`` (four chains of 1,386, 1,387, 1,386
+and 1,387 flops, shifted bit for bit), ``xcheck`` (``ID`` reads 0xC05C,
+no output unknown), ``em`` (worst 42.1%, VSS on Metal1), ``utilization``
+(53.86% with the spares, 53.64% without), ``signal-layers`` (53 bond-pad
+links), ``spare-check`` with the used spares, ``pinout-check`` (73
+pads), the strict antenna check and the GDS comparison.
+
+The digests of rel21a and of rel21b, and those of e20c and x21b, are the
+same:
+
+.. code-block:: text
+
+   host: AMD EPYC, 15 cores
+   11de016745a1cfa1d3bf4413a0b8bfcf  7_place.def
+   fe24ac5094c0dcc1fadb80c549a6dc56  8_cts.def
+   5c57b68abdd444f4612293ccdbed9053  8_test_hold.def
+   d29e6e51c323ba8d5b16e927b6f9d1fe  9_route.def
+   a4d7d6a485693a8714587f1e53e90cb5  10_finish.def
+   600ce1ed611412bb5db539d5dbd1b91c  11_eco.def
+   9ac50560337295156fbac5fd8cbb4a34  12_eco.def
+   a9ddccff4ceede6ee0ed6e8093621fde  13_eco.def
+   4d51563587cc328b1913e7a9381496d7  14_eco.def
+   7d273bd63903f4ffa6c19e9ec2e6aa3e  15_eco.def
+   9001ea167e7cb343be14156f9bcabcfb  final.def
+   c057d4b3c9b187304ec7a697a31da084  final.v
+   12824537850ec25f772d066b834d3033  patched.def  (release 2.1)
+   0ae7b46eaa435f275b5421e59a1ce1ee  final.def    (release 2.1)
+   8b0a58af3907682ab232513a37b7f792  final.v      (release 2.1)
+
+rel21b's whole call took 15,233 s. All four runs ran on the same host,
+an AMD EPYC without AVX-512, so the equality says nothing of another
+processor.
+
+The release bars
+----------------
+
+The release bars on rel21a's own files (run rel21ar, ``signoff run
+signoff/coswig_eco.toml --release`` in a clone at ``4098309`` with the
+lock beside it) had not ended when this record was written; ``lock``
+passed 2 of 2 items there.
+
+Run x21br, the release bars on x21b's files, whose DEFs are the same,
+took 4,018 s and failed on the tool row alone:
 
 .. code-block:: text
 

@@ -15,53 +15,55 @@ clusters of spare cells and a 73-pad ring.
 **Status: SIGNOFF OPEN, not signed off in full.** Release 2.1 is a fix
 of the frame-sent flag, made on release 2.0's layout with 21 of its
 spare gates and changing only the Metal1 to Metal4 and Via1 to Via3
-masks. Run x21b made the fix on release 2.0's layout of its release call
-e20c, whose stage DEFs equal the committed sums, and signed it off with
-`make signoff` in a working build. The sign-off ended OPEN: every check
+masks. Its release call rel21a, one `make -j4 signoff` from an empty
+`build/` in a fresh clone at `4098309`, built release 2.0's stages,
+whose DEFs equal the committed sums of release 2.0's release call e20c,
+made the fix and signed it off. A second call beside it, rel21b
+(`make digest`), wrote the same DEF after every stage of release 2.0 and
+of the fix. The sign-off ended OPEN: every check
 passes in all four modes at every corner, DRC, LVS and the frozen
 comparison with release 2.0 included, except the `routing` check's
 `top_layer` item, which counts the bond-pad ports on TopMetal2, so no
 chip with a pad ring can pass it. It stands in `signoff/pending` as a
 fault of the command, with `make signal-layers` checking the signal
 layers in its place. Every own check passed, the GDS comparison and the
-spare check with the used spares included. Release 2.1's release call,
-one `make signoff` from an empty `build/` with a second call beside it,
-has not run yet. Release 2.0 and its sign-off, OPEN on the same row,
+spare check with the used spares included. Release 2.0 and its sign-off, OPEN on the same row,
 are built from its own commit `d0890bb`. Only SIGNOFF PASS is a full
 sign-off, and the release bars fail while any row stands.
 
 ## Targets and results
 
-The figures are those of release 2.1, from run x21b (`runs/release-2.1.rst`,
-`runs/signoff.csv`), which took release 2.0's stages from its release
-call e20c (`runs/e20c.rst`, `runs/release-2.0.rst`). Bench figures are
-from the patched RTL and the final netlist.
+The figures are those of release 2.1, from its release call rel21a
+(`runs/release-2.1.rst`, `runs/signoff.csv`), whose DEFs are those of
+run x21b. Release 2.0's stages are those of its release call e20c
+(`runs/e20c.rst`, `runs/release-2.0.rst`). Bench figures are from the
+patched RTL and the final netlist.
 
 | target | limit | result | run |
 |---|---|---|---|
-| core clock, setup at the slow corner | 8.695 ns (115 MHz) | +0.098 ns in `func` and `bist` | x21b sign-off |
-| hold, every mode at every corner | 0 | +0.043 ns (fast corner) | x21b sign-off |
-| scan shift and capture at 20 MHz | 50 ns | +0.705 ns in `shift` (the 8.0 ns bound on `rst_n`), +0.304 ns in `capture` | x21b sign-off |
-| slew, capacitance, fanout | Liberty and SDC limits | none over; clock pins at most 105.8 ps at typical (limit 150) | x21b sign-off |
+| core clock, setup at the slow corner | 8.695 ns (115 MHz) | +0.098 ns in `func` and `bist` | rel21a sign-off |
+| hold, every mode at every corner | 0 | +0.043 ns (fast corner) | rel21a sign-off |
+| scan shift and capture at 20 MHz | 50 ns | +0.705 ns in `shift` (the 8.0 ns bound on `rst_n`), +0.304 ns in `capture` | rel21a sign-off |
+| slew, capacitance, fanout | Liberty and SDC limits | none over; clock pins at most 105.8 ps at typical (limit 150) | rel21a sign-off |
 | transform length | at most 5,300 cycles | 5,205 cycles | bench `workload` |
 | latency, last sample in to last byte out | at most 6,500 cycles | 6,095 cycles | bench `workload` |
 | latency spread | at most 1 cycle | 1 cycle | bench `workload` |
 | dropped sweeps at 20 kHz | 0 | 0 | bench `workload` |
 | BIST length | at most 6,000 cycles | 5,136 cycles | bench `bist` |
-| bench on the final netlist | every run | pass, 12 runs on each netlist, with the `test_mode` run and the SRAM pin rules | x21b sign-off (`gatesim`, 24 of 24) |
-| RTL coverage | 90% of lines and branches | 99.7% and 98.8% | x21b sign-off |
-| mutants caught | 85% of 30, 70% of 20 in control | 100% and 100% | x21b sign-off |
-| planted faults | caught | the check byte fault of release 2.0 (`make bench`) and the frame-sent flag set one step early (`make eco-bench`) | x21b sign-off (`faults` 1 of 1) |
-| fix on the metal masks alone | no cell added, removed, moved or resized; only Metal1 to Metal4 and Via1 to Via3 change | 0 cells changed, 53 nets rerouted (at most 53), `frozen` 13 of 13; GDS differs from release 2.0's on 10 layers, all metal and via 1 to 4 | x21b sign-off, `make gds-compare` |
-| spare cells | at most 6,500 um2, about 33 clusters | 32 clusters, 6,212.5 um2; 21 gates used, the rest held to the plan; every band cell within 174 um of a cluster | x21b, `make spare-check` |
-| utilization of the final layout, with the spares | 52% to 54% | 53.86% (53.64% without the spares) | x21b, `make utilization` |
-| scan chains | 4, lengths within 5% | 1,386 to 1,387 flops, shift passes bit for bit, every flop at its listed position | x21b, `make scan-sim` |
-| no output unknown after reset | four-state simulation | pass, `ID` reads 0xC05C | x21b, `make xcheck` |
-| static IR drop | at most 3% per rail | 0.77% on VDD (9.3 mV), 0.49% on VSS, at 58.4 mW (estimates: typical corner, `workload` run) | x21b sign-off |
-| DC current density | technology LEF | worst 42.1% of the limit (VSS, Metal1) | x21b, `make em` |
-| DRC, LVS | clean | DRC clean with density and extra rules; LVS 25 of 25 items | x21b sign-off |
-| antenna ratio without credit for late diodes | 200 (kit rule Ant.b) | no gate over | x21b GDS, `make antenna-strict` |
-| signal routing layers | Metal1 to Metal5 | every signal and clock net on Metal5 and below, but the 53 bond pad links on TopMetal2 | x21b, `make signal-layers` |
+| bench on the final netlist | every run | pass, 12 runs on each netlist, with the `test_mode` run and the SRAM pin rules | rel21a sign-off (`gatesim`, 24 of 24) |
+| RTL coverage | 90% of lines and branches | 99.7% and 98.8% | rel21a sign-off |
+| mutants caught | 85% of 30, 70% of 20 in control | 100% and 100% | rel21a sign-off |
+| planted faults | caught | the check byte fault of release 2.0 (`make bench`) and the frame-sent flag set one step early (`make eco-bench`) | rel21a sign-off (`faults` 1 of 1) |
+| fix on the metal masks alone | no cell added, removed, moved or resized; only Metal1 to Metal4 and Via1 to Via3 change | 0 cells changed, 53 nets rerouted (at most 53), `frozen` 13 of 13; GDS differs from release 2.0's on 10 layers, all metal and via 1 to 4 | rel21a sign-off, `make gds-compare` |
+| spare cells | at most 6,500 um2, about 33 clusters | 32 clusters, 6,212.5 um2; 21 gates used, the rest held to the plan; every band cell within 174 um of a cluster | rel21a, `make spare-check` |
+| utilization of the final layout, with the spares | 52% to 54% | 53.86% (53.64% without the spares) | rel21a, `make utilization` |
+| scan chains | 4, lengths within 5% | 1,386 to 1,387 flops, shift passes bit for bit, every flop at its listed position | rel21a, `make scan-sim` |
+| no output unknown after reset | four-state simulation | pass, `ID` reads 0xC05C | rel21a, `make xcheck` |
+| static IR drop | at most 3% per rail | 0.77% on VDD (9.3 mV), 0.49% on VSS, at 58.4 mW (estimates: typical corner, `workload` run) | rel21a sign-off |
+| DC current density | technology LEF | worst 42.1% of the limit (VSS, Metal1) | rel21a, `make em` |
+| DRC, LVS | clean | DRC clean with density and extra rules; LVS 25 of 25 items | rel21a sign-off |
+| antenna ratio without credit for late diodes | 200 (kit rule Ant.b) | no gate over | rel21a GDS, `make antenna-strict` |
+| signal routing layers | Metal1 to Metal5 | every signal and clock net on Metal5 and below, but the 53 bond pad links on TopMetal2 | rel21a, `make signal-layers` |
 | die | west pad row by 53% utilization | 1,977 x 3,046 um | frozen at r07 |
 
 ## Releases
@@ -71,7 +73,7 @@ from the patched RTL and the final netlist.
 | 1.1 | the frozen RTL of `23bc802`: byte 15 the XOR of bytes 0 to 14, `ID` 0xC05A | e18a's rebuild, equal in e19 (`runs/release-1.1.rst`) | `a5ee393`, `make gds` (or `make signoff`, which also builds 1.2) | OPEN on the `routing` tool row alone (e19); release bars FAIL on that row alone (e19r) |
 | 1.2 | an ECO of 1.1's layout: byte 15 complemented, `ID` 0xC05B | e18a's ECO layout, equal in e19 (`runs/release-1.2.rst`) | `a5ee393`, `make eco-gds` (or `make signoff`) | OPEN on the `routing` tool row alone (e18c, e19); release bars FAIL on that row alone (e18d, e19r) |
 | 2.0 | 1.2's function as a new base layout with 32 spare clusters | e20c, equal in e20d, e20a and e20b (`runs/release-2.0.rst`) | `d0890bb`, `make signoff` | OPEN on the `routing` tool row alone (e20c); release bars FAIL on that row alone (e20cr) |
-| 2.1 | a fix of 2.0's metal masks on its spares: the frame-sent flag for frames that BIST stops in their last three cycles, `ID` 0xC05C | x21b, on e20c's layout (`runs/release-2.1.rst`) | x21b at `daf44e1` with the bench of `17a21a5`; `make signoff` | OPEN on the `routing` tool row alone (x21b); release bars FAIL on that row alone (x21br); release call not run yet |
+| 2.1 | a fix of 2.0's metal masks on its spares: the frame-sent flag for frames that BIST stops in their last three cycles, `ID` 0xC05C | rel21a, equal in rel21b and x21b, on release 2.0's layout (`runs/release-2.1.rst`) | `4098309` (flow of `9234144`), `make -j4 signoff` | OPEN on the `routing` tool row alone (rel21a); release bars FAIL on that row alone (x21br, on x21b's equal files) |
 
 A release is built from its own commit in a fresh clone with `build/`
 empty. At the commits of releases 1.1 and 1.2, `signoff lock` now reports
@@ -152,13 +154,9 @@ figure. In short:
   fault of the command. `make signal-layers` reads every wire, via and
   port pin of the final database and allows only the link from each I/O
   cell's pad pin to its own bond pad, one for each signal pad of the
-  pinout (53 on e20a's and x21b's layouts).
-- Release 2.1 has no release call yet. One `make signoff` from an empty
-  `build/` on the final flow commit, and a second call beside it to
-  compare the stage DEFs of release 2.0 and of the fix, take about
-  5 h 35 min each (release 2.0's stages took 13,509 s in e20c, and x21b's
-  fix, sign-off and checks 6,538 s), so they must start early in a
-  session. The fix's own stage wrote the same DEFs twice (x21b, x21c).
+  pinout (53 on e20a's, x21b's and rel21a's layouts).
+- Release 2.1's release call took 19,084 s (5 h 18 min) (rel21a), with release 2.0's
+  stages 15,159 s of it, so it must start early in a session.
 - The release 2.1 bench sees the frame-sent flag's set edge only through
   `irq`, one cycle later, since no SPI read can land on that edge. The
   flag's edge is checked as the `irq` edge less one.
@@ -167,9 +165,10 @@ figure. In short:
   one cluster for each channel between macro rows, so the upper
   channel's east half and the lower channel's west half have none, and
   their read registers lie up to 394 um from a spare.
-- The flow repeats exactly at its pinned seven threads: e20a, e20b, e20c
-  and e20d wrote the same DEF after every stage. All four ran on one
-  host, an AMD EPYC without AVX-512.
+- The flow repeats exactly at its pinned seven threads: e20a, e20b, e20c,
+  e20d, rel21a and rel21b wrote the same DEF after every stage of
+  release 2.0, and x21b, x21c, rel21a and rel21b the same DEFs of the
+  fix. All ran on one host, an AMD EPYC without AVX-512.
 - The chip's timing models (`make views`) relate the result port to
   `clk`, not to the forwarded `res_clk`. Their clock-to-output arcs hold
   the latest delay only, as OpenROAD writes them, so they do not serve a
