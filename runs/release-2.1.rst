@@ -54,6 +54,9 @@ call*).
    * - rel21b
      - the second call beside it, ``make digest``, to compare the stage DEFs
      - this record
+   * - rel21ar
+     - the release bars on rel21a's files
+     - this record
 
 The change
 ----------
@@ -349,13 +352,25 @@ processor.
 The release bars
 ----------------
 
-The release bars on rel21a's own files (run rel21ar, ``signoff run
+Run rel21ar is the release bars on rel21a's own files: ``signoff run
 signoff/coswig_eco.toml --release`` in a clone at ``4098309`` with the
-lock beside it) had not ended when this record was written; ``lock``
-passed 2 of 2 items there.
+lock beside it and ``build/`` a link to rel21a's, from 17:09 UTC. It
+took 2,044 s and failed on the tool row alone, with the committed
+``runs/signoff.csv`` matched in full (the kit's extra DRC rules are not
+run in the release bars, on a release of over 10,000 cells):
+
+.. code-block:: text
+
+   PASS  lock         2 of 2 items passed, 0 s
+   FAIL  routing      5 of 6 items passed, 732 s
+   PASS  drc          3 of 3 items passed, 1626 s
+   PASS  lvs          25 of 25 items passed, 1827 s
+   PASS  faults       1 of 1 items passed, 201 s
+   PASS  record       20 of 20 items passed, 0 s
+   SIGNOFF FAIL coswig_eco (not signed off): 31 passed; failed: routing; not applicable: rebuilt, levels
 
 Run x21br, the release bars on x21b's files, whose DEFs are the same,
-took 4,018 s and failed on the tool row alone:
+took 4,018 s and failed in the same way:
 
 .. code-block:: text
 

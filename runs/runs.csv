@@ -54,3 +54,4 @@ ci25,2026-12-27,"CI dry run of a fresh clone at c3104f1 with an empty HOME: make
 rel21a,2026-12-27,"release call of release 2.1: make -j4 signoff THREADS=7 SIGNOFF_ARGS=--record in a fresh clone at 4098309 with an empty build/: release 2.0's stages in 15,159 s with DEFs equal to eco/release-2.0.md5, fix in 5 min, SIGNOFF OPEN on the routing tool row alone (29 passed; lock and record not applicable), signoff.csv unchanged, every own check passes with the GDS comparison, 25 views, digest equal to e20c's and x21b's, 19,084 s",+0.098 (func slow),0,+0.043 (fast),0,0 (DRC clean; LVS clean),805568 um2 cells (53.86%)
 rel21b,2026-12-27,"second call beside rel21a: make -j4 digest THREADS=7 in a fresh clone at 4098309 with an empty build/: every stage DEF of release 2.0 and of the fix, and both final netlists, equal to rel21a's, 15,233 s",,,,,,
 ci26,2026-12-27,"CI dry run of a fresh clone at 4098309 with an empty HOME: make test passed in 17 min",,,,,,
+rel21ar,2026-12-27,"release bars on rel21a's files (signoff run --release in a clone at 4098309 with the lock beside it): SIGNOFF FAIL on the routing tool row alone, lock 2 of 2, record 20 of 20, DRC 3 of 3, LVS 25 of 25, 2,044 s",+0.098 (func slow),0,+0.043 (fast),0,0 (DRC clean; LVS clean),805568 um2 cells (53.86%)

@@ -73,7 +73,7 @@ patched RTL and the final netlist.
 | 1.1 | the frozen RTL of `23bc802`: byte 15 the XOR of bytes 0 to 14, `ID` 0xC05A | e18a's rebuild, equal in e19 (`runs/release-1.1.rst`) | `a5ee393`, `make gds` (or `make signoff`, which also builds 1.2) | OPEN on the `routing` tool row alone (e19); release bars FAIL on that row alone (e19r) |
 | 1.2 | an ECO of 1.1's layout: byte 15 complemented, `ID` 0xC05B | e18a's ECO layout, equal in e19 (`runs/release-1.2.rst`) | `a5ee393`, `make eco-gds` (or `make signoff`) | OPEN on the `routing` tool row alone (e18c, e19); release bars FAIL on that row alone (e18d, e19r) |
 | 2.0 | 1.2's function as a new base layout with 32 spare clusters | e20c, equal in e20d, e20a and e20b (`runs/release-2.0.rst`) | `d0890bb`, `make signoff` | OPEN on the `routing` tool row alone (e20c); release bars FAIL on that row alone (e20cr) |
-| 2.1 | a fix of 2.0's metal masks on its spares: the frame-sent flag for frames that BIST stops in their last three cycles, `ID` 0xC05C | rel21a, equal in rel21b and x21b, on release 2.0's layout (`runs/release-2.1.rst`) | `4098309` (flow of `9234144`), `make -j4 signoff` | OPEN on the `routing` tool row alone (rel21a); release bars FAIL on that row alone (x21br, on x21b's equal files) |
+| 2.1 | a fix of 2.0's metal masks on its spares: the frame-sent flag for frames that BIST stops in their last three cycles, `ID` 0xC05C | rel21a, equal in rel21b and x21b, on release 2.0's layout (`runs/release-2.1.rst`) | `4098309` (flow of `9234144`), `make -j4 signoff` | OPEN on the `routing` tool row alone (rel21a); release bars FAIL on that row alone (rel21ar) |
 
 A release is built from its own commit in a fresh clone with `build/`
 empty. At the commits of releases 1.1 and 1.2, `signoff lock` now reports
