@@ -13,19 +13,7 @@ ECO_CONFIG := signoff/coswig_eco.toml
 # its content differs, so nothing downstream runs again for a new date.
 .PHONY: eco-src
 eco-src:
-	@rm -rf $(ECO_SRC).new
-	@mkdir -p $(ECO_SRC).new
-	@cp -r rtl tb model tests $(ECO_SRC).new/
-	@find $(ECO_SRC).new -name __pycache__ -prune -exec rm -rf {} +
-	@for patch in $(ECO_PATCHES); do \
-	  echo "eco-src: applying $$patch"; \
-	  patch -s -p1 -d $(ECO_SRC).new --no-backup-if-mismatch -r - < $$patch || exit 1; \
-	done
-	@if [ -d $(ECO_SRC) ] && diff -r -q $(ECO_SRC).new $(ECO_SRC) >/dev/null; then \
-	  rm -rf $(ECO_SRC).new; echo "eco-src: $(ECO_SRC) unchanged"; \
-	else \
-	  rm -rf $(ECO_SRC); mv $(ECO_SRC).new $(ECO_SRC); echo "eco-src: wrote $(ECO_SRC)"; \
-	fi
+	@scripts/patched_sources.sh $(ECO_SRC) $(ECO_PATCHES)
 
 # Bench, coverage, mutants and the planted fault of the patched design
 # CI runs the bench and the planted fault alone, since the sign-off
