@@ -99,6 +99,7 @@ include $(FLOW_DIR)/backend.mk
 include $(FLOW_DIR)/checks.mk
 include $(FLOW_DIR)/views.mk
 include $(FLOW_DIR)/eco.mk
+include $(FLOW_DIR)/eco22.mk
 include $(FLOW_DIR)/compare.mk
 
 .PHONY: synth floorplan pads macros scan pdn global spares place
@@ -130,20 +131,21 @@ check: $(BUILD)/7_place.odb
 bench:
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants,faults --out build/signoff-bench
 
-test: bench eco-bench-ci ci-flow early check
+test: bench eco22-bench-ci ci-flow early check
 
 # The full run builds release 2.0's layout, checks it against release
-# 2.0's sums, makes the release 2.1 fix on it and signs off release 2.1.
-# Release 2.0 is signed off from its own commit and is not signed off
-# again here. The strict antenna check and the GDS comparison read only
-# the GDS, so under make -j they run beside the sign-off command. The
-# other own checks and the hand-off views follow it, since it writes the
-# currents that one check reads and the parasitics that the views copy.
-# make fails if any of them failed.
+# 2.0's sums, makes the release 2.1 fix on it, checks that against
+# release 2.1's sums, makes the release 2.2 fix on it and signs off
+# release 2.2. Releases 2.0 and 2.1 are signed off from their own commits
+# and are not signed off again here. The strict antenna check and the GDS
+# comparison read only the GDS, so under make -j they run beside the
+# sign-off command. The other own checks and the hand-off views follow
+# it, since it writes the currents that one check reads and the
+# parasitics that the views copy. make fails if any of them failed.
 # SIGNOFF_ARGS=--record renews runs/signoff.csv after a change that moves
 # the figures.
 SIGNOFF_ARGS ?=
-ECO_STATUS := $(ECO_BUILD)/status
+ECO_STATUS := $(ECO22_BUILD)/status
 stamp = echo "== $(1) $(2) $$(date -u +%FT%TZ)"
 .PHONY: digest signoff-command antenna-strict-beside gds-compare-beside
 signoff: signoff-command antenna-strict-beside gds-compare-beside
@@ -151,36 +153,37 @@ signoff: signoff-command antenna-strict-beside gds-compare-beside
 	status=0; for step in signoff antenna_strict gds_compare; do \
 	  if [ "$$(cat $(ECO_STATUS)/$$step 2>/dev/null)" != 0 ]; then echo "signoff: $$step failed"; status=1; fi; \
 	done; \
-	  $(NESTED) own-checks-eco || status=1; \
-	  $(NESTED) views-eco || status=1; \
+	  $(NESTED) own-checks-eco22 || status=1; \
+	  $(NESTED) views-eco22 || status=1; \
 	  $(NESTED) digest || status=1; \
 	  $(call stamp,own checks and views,end); exit $$status
 
-signoff-command: $(ECO_BUILD)/final.gds $(ECO_BUILD)/1_synth.odb
+signoff-command: $(ECO22_BUILD)/final.gds $(ECO22_BUILD)/1_synth.odb
 	@mkdir -p $(ECO_STATUS)
 	@$(call stamp,sign-off command,start)
-	signoff run $(ECO_CONFIG) $(SIGNOFF_ARGS); echo $$? > $(ECO_STATUS)/signoff
+	signoff run $(ECO22_CONFIG) $(SIGNOFF_ARGS); echo $$? > $(ECO_STATUS)/signoff
 	@$(call stamp,sign-off command,end)
 
-antenna-strict-beside: $(ECO_BUILD)/final.gds
+antenna-strict-beside: $(ECO22_BUILD)/final.gds
 	@mkdir -p $(ECO_STATUS)
 	@$(call stamp,strict antenna check,start)
-	$(NESTED) antenna-strict-eco; echo $$? > $(ECO_STATUS)/antenna_strict
+	$(NESTED) antenna-strict-eco22; echo $$? > $(ECO_STATUS)/antenna_strict
 	@$(call stamp,strict antenna check,end)
 
-gds-compare-beside: $(ECO_BUILD)/final.gds $(BUILD)/final.gds
+gds-compare-beside: $(ECO22_BUILD)/final.gds $(BUILD)/final.gds
 	@mkdir -p $(ECO_STATUS)
 	@$(call stamp,GDS comparison,start)
-	$(NESTED) gds-compare; echo $$? > $(ECO_STATUS)/gds_compare
+	$(NESTED) gds-compare-eco22; echo $$? > $(ECO_STATUS)/gds_compare
 	@$(call stamp,GDS comparison,end)
 
 # Digests of every stage's DEF, to compare builds
-# Release 2.0's stages, then the fix's patched netlist and final layout.
+# Release 2.0's stages, then each fix's patched netlist and final layout.
 STAGE_DATABASES := 7_place 8_cts 8_test_hold 9_route 10_finish 11_eco 12_eco 13_eco 14_eco 15_eco final
-digest: $(BUILD)/final.odb $(ECO_BUILD)/final.odb
-	@mkdir -p $(BUILD)/logs $(ECO_BUILD)/logs
+digest: $(BUILD)/final.odb $(ECO_BUILD)/final.odb $(ECO22_BUILD)/final.odb
+	@mkdir -p $(BUILD)/logs $(ECO_BUILD)/logs $(ECO22_BUILD)/logs
 	scripts/stage_digest.sh $(BUILD) $(STAGE_DATABASES) | tee $(BUILD)/logs/digest.txt
 	scripts/stage_digest.sh $(ECO_BUILD) patched final | tee $(ECO_BUILD)/logs/digest.txt
+	scripts/stage_digest.sh $(ECO22_BUILD) patched final | tee $(ECO22_BUILD)/logs/digest.txt
 
 .PHONY: clean
 clean:

@@ -433,6 +433,78 @@ sign-off, and failed on release 2.0's netlist on exactly ``frame_sent``
 and ``reg_read_data[2:0]``. M5: ``nets_rerouted`` read 53 against 53,
 the fix's 52 nets and the fill (run record *Release 2.1*).
 
+Release 2.2 BIST fix
+--------------------
+
+The plan for release 2.2, in which BIST closes the sweep in progress and
+every accepted start is numbered, made on release 2.1's layout with
+spare cells, was read against the requirements, the plan, the resampler,
+buffer control, register file, BIST and core RTL with both releases'
+patches, the stage's table, the interface and the specification. The
+cases were worked in a short simulation of the patched core with BIST
+forced in a chosen cycle.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 8 32 20
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - B1
+     - ``bist_active`` rises in the cycle of a short sweep's own end.
+       The open-sweep register clears only at the next edge, so that
+       sweep ends with a sweep end during BIST, sets ``IRQ_FLAGS`` bit 3
+       and gets no frame, while the specification said that BIST closes
+       the open sweep without a sweep end.
+     - medium
+     - The interface gives the boundary: the sweep in progress is the
+       one still open after the first cycle in which ``STATUS`` bit 2
+       reads 1, and a sweep that ends in that cycle or earlier ends as
+       usual. Gating the sweep's end in that one cycle too would take two
+       more spares and route the open-sweep register's output net again,
+       for no change that a host can see.
+     - the interface, Requests that meet
+   * - B2
+     - ``adc_clk`` stops within two sets after an accepted start and
+       BIST is commanded. The start's entry waits for the sets that
+       follow, so it begins after BIST, opens a sweep and gives a frame
+       numbered before BIST.
+     - medium
+     - The integration notes state the outcome and ask you to keep
+       ``adc_clk`` running across a BIST command. Dropping such an entry
+       needs a new state bit, which a metal-only fix cannot give.
+     - the integration notes, Clocks
+   * - B3
+     - A short sweep that ended a few cycles before the command sets
+       bit 3, during BIST or just before it, and BIST drops it without a
+       frame, while the interface said that work which BIST stops is
+       counted neither as dropped nor as short.
+     - low
+     - The interface says that such a sweep keeps its short flag and is
+       dropped without a frame and without a drop count.
+     - the interface, Requests that meet
+   * - B4
+     - The run list named the two new bench runs before the bench had
+       them, so the bench check fails on an unknown run, and the planted
+       faults fail the bench for that reason alone.
+     - high
+     - The bench change lands with the run list, and the planted faults
+       are judged only on a bench that passes.
+     - sign-off ``bench`` and ``faults`` of release 2.2
+
+Found sound by the same reading and simulation: BIST in each cycle from
+25 before to 25 after an accepted start (``SWEEPS`` and the sequence
+number agree, no point reaches the buffers during BIST, and the first
+frame after BIST carries only the window-invalid flag), the end of BIST
+against a tagged set in each cycle from 6 before to 6 after, a reset
+between the sweep events, the table against the RTL change in scan
+capture and after reset, the loads of every net that the table changes,
+the new branches' antenna ratios (about 77 and 24 against 200), and the
+count of rerouted nets.
+
 Results on the routed layout
 ----------------------------
 

@@ -424,6 +424,47 @@ parasitics extracted as in the finishing stage.
    new and rerouted nets are yellow, and the nets that gained a branch
    are red, with their release 2.0 wires.
 
+Release 2.2 fix
+---------------
+
+Release 2.2 makes BIST close the sweep in progress and number every
+accepted start, and is made on release 2.1's final layout with four more
+spare gates of two clusters, again on the Metal1 to Metal4 and Via1 to
+Via3 masks alone. ``flow/eco_bist.tcl`` holds its table and shares the
+steps of release 2.1's stage (``flow/eco_spares.tcl``), routing and
+timing. The stage starts only from a release 2.1 whose patched and final
+DEFs and netlist equal the sums of its release call.
+
+.. list-table::
+   :header-rows: 1
+
+   * - spare
+     - inputs
+     - output, and what it is
+   * - ``spare_1_4_inv_0``
+     - ``bist_active``, from the branch of its buffer tree with a pin
+       nearest to the cluster
+     - ``fix_bist_idle``
+   * - ``spare_1_4_mux2``
+     - A0 its tie-low net, A1 the old D net of the resampler's
+       open-sweep register, S ``fix_bist_idle``
+     - ``fix_open_next``, to the open-sweep register's D
+   * - ``spare_2_3_inv_0``, ``spare_2_3_inv_1``
+     - ``fill_begin``
+     - the two nets that carry the sequence counter's enable, in place of
+       the two repair buffers that drove them
+
+The open-sweep register is ``u_core.u_resampler.open_q`` in the RTL and
+``sweep_active`` in the netlist, since it drives the port of that name.
+In the netlist the counter's enable is one NAND of ``fill_begin`` and
+``bist_active`` low, whose output also feeds the next state of the buffer
+control's ``sweep_open_q``, which keeps its BIST term. The enable reaches
+the counter through two buffers of the repair step. Their outputs are
+left open, and the spare inverters drive the buffers' nets from
+``fill_begin``, so the NAND's net keeps its wires. The stage checks that
+both buffers sit on that net, and that it feeds ``sweep_open_q``, before
+it changes anything.
+
 Tree, routing and ECO
 ---------------------
 

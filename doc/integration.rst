@@ -13,7 +13,11 @@ and rel21a (its release call) built with the same DEFs, and give the earlier rel
 1.1 differs from 1.2 only in frame byte 15 and in ``ID`` (see the Check
 byte section of the *Coswig-DSP interface*), release 2.0 has release
 1.2's function on a new layout with spare cells, and release 2.1 differs
-from 2.0 only in the frame-sent flag and in ``ID``. The pad order is
+from 2.0 only in the frame-sent flag and in ``ID``. Release 2.2 is a fix
+of release 2.1 on its layout with spare cells. It keeps ``ID`` 0xC05C and
+differs from release 2.1 only in what a ``BIST_CMD`` write does to
+sweeps, as the *Coswig-DSP interface* gives, and no figure in these notes
+is of its layout. The pad order is
 in the *Coswig-DSP pinout*, the ports, registers and board budgets are in
 the *Coswig-DSP interface*, and test is described in the *Coswig-DSP test
 description*.
@@ -24,7 +28,9 @@ figures to the digits quoted: a static drop of 0.77% (9.26 mV) on
 ``VDD`` and 0.49% (5.92 mV) on ``VSS``, 58.43 mW, and the ``adc_clk``
 port registers within 0.175 ns of their mean arrival at the slow corner.
 Its setup slack is +0.098 ns at the slow corner (+0.103 ns on release
-2.0) and its hold slack +0.043 ns at the fast corner (+0.042 ns).
+2.0) and its hold slack +0.043 ns at the fast corner (+0.042 ns). At the
+macro pins that hold figure rests on the macros' fast view at -55 C (see
+Supplies).
 
 Supplies
 --------
@@ -61,7 +67,10 @@ I/O supply feeds only the pad cells, whose rails join by abutment around
 the ring. Connect every supply pad, because the static drop figures
 assume all six pads of each core net at the supply. The voltages are
 those of the timing corners (``slow_1p08V_125C``, ``typ_1p20V_25C`` and
-``fast_1p32V_m40C``, with the pad views at 3.0, 3.3 and 3.6 V).
+``fast_1p32V_m40C``, with the pad views at 3.0, 3.3 and 3.6 V). The fast
+corner reads the SRAM macros' fast view (``fast_1p32V_m55C``), the only
+one that the kit gives, at 1.32 V and -55 C, not -40 C. The worst hold
+path of every mode ends on a macro pin.
 
 The sign-off of release 2.0 (run e20a) gave a static drop of 0.77%
 (9.26 mV) on ``VDD`` and 0.49% (5.92 mV) on ``VSS`` against a limit of 3%
@@ -94,12 +103,12 @@ it, and the SRAMs until they are written.
      - at once
 
 The Resets section of the *Coswig-DSP specification* derives both
-lengths, and the interface gives the first access after each.
-``rst_n`` is asynchronous and can be applied without any clock, but the
-core leaves reset only on ``clk`` edges, and the ADC domain only on
-``adc_clk`` edges. A transfer counts only if ``spi_cs_n`` falls at least
-100 ns after ``rst_n`` rises. The macros keep their contents through a
-reset, so after power-up the window holds random values until you load it.
+lengths, and the SPI protocol section of the *Coswig-DSP interface*
+gives the first access after each. ``rst_n`` is asynchronous and can be
+applied without any clock, but the core leaves reset only on ``clk``
+edges, and the ADC domain only on ``adc_clk`` edges. The macros keep
+their contents through a reset, so after power-up the window holds random
+values until you load it.
 
 Bring the chip up as follows:
 
@@ -107,7 +116,7 @@ Bring the chip up as follows:
    ``scan_en`` and ``scan_in`` driven low. Every input pin must be driven.
 #. Start ``clk`` and release ``rst_n`` after the supplies are stable and
    at least 100 ns after it fell.
-#. Wait 100 ns, then read ``ID`` over SPI: 0xC05C on release 2.1,
+#. Wait 100 ns, then read ``ID`` over SPI: 0xC05C on releases 2.1 and 2.2,
    0xC05B on releases 1.2 and 2.0, 0xC05A on release 1.1. Accept only
    that release's check byte, and count frames by ``IRQ_FLAGS`` bit 0
    only on 0xC05C (see Frame-sent flag below).
@@ -159,7 +168,11 @@ processing is enabled. The ADC domain then leaves reset two cycles after
 A sweep ends only when both lasers have 1,024 points or at the next
 accepted start, so if ``adc_clk`` stops in mid-sweep the sweep stays open
 and its last points wait for the sets that follow. No flag is raised.
-``rst_n`` or a BIST command abandons it.
+``rst_n`` or a BIST command abandons it. A start that was accepted in
+the last two sets before ``adc_clk`` stopped has not yet begun, and a
+BIST command does not abandon it: it begins with the first sets after
+``adc_clk`` runs again, after BIST, and gives a frame. Keep ``adc_clk``
+running across a BIST command to avoid it.
 
 Keep ``clk`` running while ``adc_clk`` runs. The sets cross into the
 ``clk`` domain through an 8-deep FIFO, and when ``clk`` stops the FIFO
@@ -201,14 +214,14 @@ Frame-sent flag
 ---------------
 
 ``IRQ_FLAGS`` bit 0 and its interrupt tell you that a frame has been
-sent. On release 2.1 (``ID`` 0xC05C) the flag is set for every frame that
-reaches you whole, also when a ``BIST_CMD`` write stops the frame in its
-last three cycles, so you can count frames by the flag, or wait for
-``irq`` before you read ``RANGE_LOW`` and ``RANGE_HIGH``. On releases
+sent. On releases 2.1 and 2.2 (``ID`` 0xC05C) the flag is set for every
+frame that reaches you whole, also when a ``BIST_CMD`` write stops the
+frame in its last three cycles, so you can count frames by the flag, or
+wait for ``irq`` before you read ``RANGE_LOW`` and ``RANGE_HIGH``. On releases
 2.0 and before (``ID`` 0xC05B or 0xC05A) such a frame arrives whole and
 passes the check byte but sets no flag. There, count the frames that you
 receive on ``res_data`` instead, or do not start BIST while a frame is
-being sent. Nothing else changes for the host. The cycle in which the
+being sent. The cycle in which the
 flag is set, for each cycle in which BIST can arrive, is in the Frames
 cut by BIST section of the *Coswig-DSP interface*.
 

@@ -7,7 +7,14 @@ frame, what each reset does, and the outcome wherever two requests meet on
 one register or resource. The processing behind it is in the
 *Coswig-DSP specification*.
 
-It describes release 2.1. Release 2.0 has the function of release 1.2
+It describes release 2.2. Release 2.1 has the same ``ID`` and differs
+from release 2.2 only in what a ``BIST_CMD`` write does to sweeps. In
+release 2.1 the sweep in progress stays open after the command until it
+has 1,024 points on both lasers or until the next accepted start, so
+``STATUS`` bit 0 stays set, and it sets ``IRQ_FLAGS`` bit 3 if it then
+ends short. A start that release 2.1 has accepted as the command arrives
+opens such a sweep during BIST, which ``SWEEPS`` counts and byte 1 does
+not. Release 2.0 has the function of release 1.2
 and differs from release 2.1 only in the frame-sent flag of a frame that
 BIST stops near its end and in the value of ``ID``, as given under Frames
 cut by BIST. Release 1.1 differs from release 1.2 only in the check byte
@@ -169,10 +176,12 @@ fields are little-endian.
    * - 0
      - 0xA5, frame marker
    * - 1
-     - sweep sequence number, counting accepted sweeps from 0 after reset, modulo 256
+     - sweep sequence number, counting accepted sweep starts from 0 after reset, modulo 256
    * - 2
      - flags: bit 0 refined, bit 1 laser A short, bit 2 laser B short, bit 3 window invalid,
-       bit 4 previous sweep lost, bit 5 reseeded, bit 6 slip corrected, bit 7 slip ambiguous
+       bit 4 previous sweep lost, bit 5 reseeded, bit 6 a slip corrected, bit 7 a slip
+       ambiguous, on either laser whose phase reference was set, whether its phase change
+       is usable or not
    * - 3
      - sweeps dropped since the previous frame was formed, saturating at 255
    * - 4 to 6
@@ -188,8 +197,10 @@ fields are little-endian.
    * - 15
      - check byte, the complement of the XOR of bytes 0 to 14
 
-A frame is formed a few ``clk`` cycles before its first byte is sent.
-The previous-sweep-lost flag is set when the last sweep to end before this
+A frame is formed three ``clk`` cycles before its first byte is sent, on
+the third ``clk`` edge before the one on which ``res_frame`` rises. A drop
+that sets ``IRQ_FLAGS`` bit 1 on that edge or later counts in the next
+frame. The previous-sweep-lost flag is set when the last sweep to end before this
 one was dropped. A phase change that is not usable is sent as 0.
 
 Check byte
@@ -207,7 +218,7 @@ Check byte
    * - 1.2 and 2.0
      - complement of the XOR of bytes 0 to 14
      - 0xC05B
-   * - 2.1
+   * - 2.1 and 2.2
      - complement of the XOR of bytes 0 to 14
      - 0xC05C
 
@@ -313,7 +324,7 @@ is enabled. A frame that BIST stops in cycle *c* sets the flag on edge
    * - 31, 32 or 33
      - set on edge 32, 33 or 34
      - 33, 34 or 35
-     - 2.1
+     - 2.1 and 2.2
    * - 31, 32 or 33
      - not set
      - none
@@ -349,9 +360,10 @@ read, bits 6:0 the register address.
 * Read: one dummy byte follows, during which the register is read, then
   16 data bits on MISO. Later bits read as 0.
 
-A transfer counts only if ``spi_cs_n`` fell at least 100 ns after
-``rst_n`` rose. ``spi_cs_n`` high clears the frame logic, so a transfer
-that ends before a word is complete leaves nothing behind. A word that is
+Start the first transfer at least 100 ns after ``rst_n`` rises. One
+whose ``spi_cs_n`` falls earlier may be ignored. ``spi_cs_n`` high clears
+the frame logic, so a transfer that ends before a word is complete leaves
+nothing behind. A word that is
 complete is held apart from the frame logic until the core has taken it,
 so it lands even when ``spi_cs_n`` rises half a period after its last bit.
 Give at least 1 us between transfers.
@@ -371,7 +383,8 @@ Registers
      - ``ID``
      - R
      - 0xC05C
-     - chip identifier, 0xC05B in releases 1.2 and 2.0, 0xC05A in release 1.1
+     - chip identifier, also 0xC05C in release 2.1, 0xC05B in releases 1.2 and 2.0,
+       0xC05A in release 1.1
    * - 0x01
      - ``CTRL``
      - RW
@@ -381,7 +394,7 @@ Registers
      - ``STATUS``
      - R
      - 0x0000
-     - 0 sweep active; 1 transform busy; 2 BIST running; 3 window valid
+     - 0 sweep active; 1 transform busy; 2 BIST running; 3 ``CTRL.window_valid``
    * - 0x03
      - ``IRQ_FLAGS``
      - R/W1C
@@ -431,7 +444,7 @@ Registers
      - ``SWEEPS``
      - R
      - 0x0000
-     - accepted sweeps, modulo 65,536
+     - accepted sweep starts, modulo 65,536
    * - 0x0D
      - ``RANGE_LOW``
      - R
@@ -470,11 +483,12 @@ writing 0 changes nothing.
 ``WIN_ADDR`` counts modulo 512, so the coefficient after address 511 goes
 to address 0. A write to ``WIN_DATA`` clears ``CTRL.window_valid``. After
 loading all 512 coefficients, set it again. While BIST runs, a write to
-``WIN_DATA`` is ignored and leaves ``WIN_ADDR`` as it is.
+``WIN_DATA`` is ignored and leaves ``WIN_ADDR`` as it is. BIST clears
+``CTRL.window_valid`` at the command and holds it at 0 until BIST ends.
 
 ``IRQ_FLAGS`` bit 1 is set for each dropped sweep. Bit 3 is set for each
 sweep that ends with fewer than 1,024 points on either laser, whether the
-sweep is accepted or dropped.
+sweep is kept or dropped.
 
 ``irq`` rises one ``clk`` cycle after a flag in ``IRQ_FLAGS`` is set with
 its enable, and stays high until you clear the flag.
@@ -488,7 +502,8 @@ clock. Each domain leaves reset on its own clock: ``clk`` two cycles after
 ``rst_n`` is 100 ns. Sample sets that arrive before the ``clk`` domain has
 left reset are dropped, and a sweep can start only with a ``sweep_sync``
 edge that follows the release. The macros keep their contents, but every
-buffer is marked empty and ``CTRL.window_valid`` is 0.
+buffer is marked empty and ``CTRL.window_valid`` is 0. A coefficient
+written less than 1 us before ``rst_n`` falls may be lost.
 
 ``spi_cs_n`` high is the SPI port's own reset. It clears the frame logic
 and nothing else, at any time. A transfer that is cut short loses its
@@ -505,17 +520,28 @@ Requests that meet
 * A write to ``CTRL``, ``MIN_SWEEP`` or a scale register while sweeps run:
   ``CTRL.enable`` and ``MIN_SWEEP`` act on the next sweep start, the scales
   on the next range step.
-* ``BIST_CMD`` while sweeps run: the sweep in progress and all work in
-  flight are dropped without frames, a frame being sent is cut (see
-  Frames cut by BIST), and BIST starts two cycles after the macros have
-  gone idle. The next frame is that of the first sweep after BIST. Work
-  that BIST stops is not counted as dropped, so ``DROPPED``,
-  ``IRQ_FLAGS`` bit 1 and byte 3 leave it out. Sweeps dropped before BIST
-  are counted as usual: byte 3 of the first
-  frame after BIST counts those dropped since the last frame was formed,
+* ``BIST_CMD`` while sweeps run: the sweep in progress ends at the
+  command, so ``STATUS`` bit 0 clears, and it and all work in flight are
+  dropped without frames. A frame being sent is cut (see Frames cut by
+  BIST), and BIST starts two cycles after the macros have gone idle. The
+  next frame is that of the first sweep after BIST. Work that BIST stops
+  is counted neither as dropped nor as short, so ``DROPPED``,
+  ``IRQ_FLAGS`` bits 1 and 3 and byte 3 leave it out. The sweep in
+  progress is the one still open after the first ``clk`` cycle in which
+  ``STATUS`` bit 2 reads 1. A sweep that ends in that cycle or earlier
+  ends as usual and sets bit 3 if it is short, even when the bit is set
+  during BIST, and BIST then drops it without a frame and without
+  counting it as dropped. Sweeps dropped
+  before BIST are counted as usual: byte 3 of the first frame after BIST
+  counts those dropped since the last frame was formed,
   and that frame carries the previous-sweep-lost flag if the last sweep to
   end before BIST was dropped. A frame that BIST cuts takes its own count
   with it, and you then see those drops only in ``DROPPED``.
+* A ``BIST_CMD`` write while BIST runs is ignored, except one in the
+  cycle in which BIST ends, which starts BIST again.
+* A ``sweep_sync`` edge that reaches the core as a ``BIST_CMD`` write is
+  taken: it may start a sweep or not. If it does, ``SWEEPS`` and byte 1
+  count it, and BIST drops that sweep.
 * A register read and a hardware update in one cycle: you read the value
   from before the update.
 * A sweep start while a transform is running or waiting: the sweep that
@@ -528,9 +554,8 @@ Test mode
 ``test_mode`` = 1 selects scan test. Set it before ``rst_n`` rises and keep
 it until the next reset. In test mode ``clk`` clocks every register, so
 the clock multiplexers in front of the ``adc_clk`` and ``spi_sck`` trees
-select ``clk``, the result clock dividers are bypassed, clock gates are
-forced open and the reset synchronizers are bypassed. The tester runs
-``clk`` at 50 ns.
+select ``clk``, and the result clock dividers and the reset
+synchronizers are bypassed. The tester runs ``clk`` at 50 ns.
 
 .. list-table::
    :header-rows: 1
@@ -540,8 +565,8 @@ forced open and the reset synchronizers are bypassed. The tester runs
    * - ``adc_clk``, ``spi_sck``
      - not used
    * - ``adc_data``
-     - sampled on ``clk``, one sample set per cycle: beats at the falling
-       edge, references at the rising edge
+     - sampled on ``clk``, a set in every cycle, of which the core takes at
+       most every second
    * - ``sweep_sync``
      - sampled at the rising edge of ``clk``
    * - ``rst_n``
@@ -563,16 +588,9 @@ forced open and the reset synchronizers are bypassed. The tester runs
      - chain inputs and outputs. The chains are inserted after synthesis,
        so the RTL has none and drives ``scan_out`` low.
 
-With ``scan_en`` = 0 the chip works as in functional mode, but a sample set
-now arrives in every ``clk`` cycle. The resampler interpolates one point
-per cycle, enough for two points per 50 MHz sample period but not for a
-crossing on both lasers in every cycle, so frames in test mode are defined
-only for samples that give no crossings, for example ``adc_data`` held
-at 0. Such a sweep has no points on either laser and ends
-at the next accepted start. Its frame has flags 0x0E (both lasers short,
-window invalid), range 128 and both peak positions 64 at the reset scales,
-since every bin of an all-zero spectrum ties and bin 1 is not
-interpolated.
+With ``scan_en`` = 0 every register takes its functional input, but the
+core takes at most one sample set in two ``clk`` cycles and the others
+are dropped, so sweeps and frames are not defined in test mode.
 
 The SPI port samples ``spi_mosi`` at each rising edge of ``clk`` and
 launches each ``spi_miso`` bit at the edge that samples the MOSI bit

@@ -150,15 +150,16 @@ Sweep control
 ~~~~~~~~~~~~~
 
 The ``resampler`` reads one set from the FIFO whenever one is present and
-numbers the sets of the stream. A tagged set starts a new sweep when
-processing is enabled (``CTRL.enable`` = 1, no BIST running) and either no
-sweep has started since processing was last enabled, or at least
-``MIN_SWEEP`` sets have passed since the last accepted start. Tags that
-come sooner than 3 sets (``TAPS`` 2 or 3), 4 sets (``TAPS`` 4 or 5) or
-5 sets (``TAPS`` 6) after the last accepted start are always ignored,
-because the interpolator still holds that sweep's last points. Other tags are ignored. The tagged
-set is sample 0 of the new sweep. An accepted start ends the sweep before
-it, if that one has not ended already.
+numbers the sets of the stream. Let *s* be the number of the set of the
+last accepted start. A tagged set *n* starts a new sweep when processing
+is enabled (``CTRL.enable`` = 1, no BIST running) and either no sweep has
+started since processing was last enabled, or *n* - *s* >= ``MIN_SWEEP``
+and *n* - *s* is at least 3 (``TAPS`` 2 or 3), 4 (``TAPS`` 4 or 5) or
+5 (``TAPS`` 6). That floor holds whatever ``MIN_SWEEP`` is, because the
+interpolator still holds the last points of the sweep that started at
+*s*. Other tags are ignored. The tagged set is sample 0 of the new
+sweep. An accepted start ends the sweep before it, if that one has not
+ended already.
 
 A sweep ends at the first of:
 
@@ -189,7 +190,8 @@ because one of the two values is negative. Crossings are numbered per laser
 from 0. The 1,025th and later crossings of a sweep are ignored.
 
 The crossing offset of a laser is ``256 (n - 1) + p`` for its crossing 0,
-in units of 1/256 sample from the sweep's sample 0 (16 bits, saturating).
+in units of 1/256 sample from the sweep's sample 0 (16 bits, saturating),
+and 0 for a laser with no crossing in the sweep.
 The phase tracker uses it to find record slips.
 
 Interpolation
@@ -265,9 +267,8 @@ the fill buffer, using the bit mask. Word *i* lives in bank ``parity(i)``
 A coefficient write from SPI waits for a cycle in which the stage does not
 read the macro, so every write lands and no point uses a half-written
 coefficient. A sweep's window is valid only if ``CTRL.window_valid`` was 1
-and no coefficient write was pending or done at any time from the sweep's
-start to its end. The flag is stored with the sweep's buffer and sent in
-its frame.
+throughout the sweep and no coefficient write was pending or done in that
+time. The flag is stored with the sweep's buffer and sent in its frame.
 
 Transform
 ~~~~~~~~~
@@ -356,7 +357,8 @@ Phase tracker
 
 For each laser the tracker keeps the previous sweep's peak bin, the angle
 of the value there, its crossing offset and a reference-valid bit. Reset,
-BIST and an unusable sweep clear the bit.
+BIST and a sweep without 1,024 points on the laser or without a valid
+window clear the bit.
 
 For a new sweep whose reference bit is set, the phase change is the angle
 at the previous bin now minus the stored angle, modulo 65,536, read as
@@ -365,9 +367,9 @@ signed 16 bits. A record slip is then judged from the crossing offsets,
 
 * ``|d| <= 288``: no slip.
 * ``384 <= d <= 1024``: the record starts one crossing later, and
-  ``64 * bin`` is subtracted from the phase change.
+  64 times the previous bin is subtracted from the phase change.
 * ``-1024 <= d <= -384``: the record starts one crossing earlier, and
-  ``64 * bin`` is added.
+  64 times the previous bin is added.
 * otherwise the slip is ambiguous and the phase change is not used.
 
 The reason is that ``sweep_sync`` is asynchronous to ``adc_clk``, so a
@@ -384,8 +386,7 @@ still used by the sweep that was already in flight, and only the sweep
 after the gap ignores it.
 
 After the sweep the tracker stores the new peak bin, the angle at it and
-the offset, and sets the reference bit only if the laser has 1,024 points
-and the sweep's window is valid.
+the offset, and sets the reference bit unless that sweep clears it.
 
 Range
 ~~~~~
@@ -428,8 +429,8 @@ Result frame, and what you see of a frame that BIST cuts under Frames cut
 by BIST.
 
 The port pulses its frame-sent output for one cycle when a frame ends,
-and the register file sets ``IRQ_FLAGS`` bit 0 from it. In release 2.1
-the pulse also comes for a frame that BIST cuts at ``step_q`` 31 or
+and the register file sets ``IRQ_FLAGS`` bit 0 from it. From release 2.1
+on the pulse also comes for a frame that BIST cuts at ``step_q`` 31 or
 later (``CLOSE_STEP``), one cycle after the cut, since every byte of
 such a frame has already reached the host. A frame cut earlier gives no
 pulse. In releases 2.0 and before only a frame that runs to its last step
@@ -477,8 +478,12 @@ macros' write-through is not used. Each macro's ``A_CLK`` and
 Memory BIST
 -----------
 
-BIST starts only on an SPI command. It stops accepting sweeps, aborts the
-transform, peak, range and result units (a frame being sent is cut short),
+BIST starts only on an SPI command. It stops accepting sweeps and closes
+the open sweep, and a start that has been accepted but has not yet begun,
+without a sweep end, so neither is counted as short. Such a start is
+still numbered, so ``SWEEPS`` and the frame's sequence number count the
+same starts. BIST aborts the transform, peak, range and result units (a
+frame being sent is cut short),
 and holds every macro's ``A_MEN`` low while ``A_BIST_EN`` is high and for
 two cycles on each side of each ``A_BIST_EN`` change, as the macro's
 datasheet requires. The BIST port is idle (``A_BIST_MEN``, ``A_BIST_REN``
@@ -593,6 +598,11 @@ frame-sent term of the cut branch and ``ID`` 0xC05C, is a patch in
 ``eco/`` that ``make`` applies to a copy in ``build/eco/``, and its
 layout is a fix on release 2.0's spare cells (*Coswig-DSP floorplan*,
 Release 2.1 fix).
+
+Release 2.2 is a fix of release 2.1 on its layout with spare cells and
+keeps ``ID`` 0xC05C. Its change to the resampler and the buffer control,
+by which BIST closes the open sweep and every accepted start is numbered,
+is the patch ``eco/2.2/rtl.patch``.
 
 The die was frozen at the same time. The west pad row sets its height,
 3,046 um, and the core inside the ring is 2,279.34 um tall. The width

@@ -159,7 +159,8 @@ Clocks and resets in test
 ``adc_clk`` and ``spi_sck`` reach no register in test, so hold them
 steady. ``rst_n`` clears every flop that has a reset, at once, so hold it
 high while you shift and capture, and pulse it only where a pattern asks
-for reset. ``spi_cs_n`` then has no effect on the SPI frame logic.
+for reset, and only while ``clk`` is stopped. ``spi_cs_n`` then has no
+effect on the SPI frame logic.
 
 ``res_clk`` comes from a falling-edge flop on chain 2, so it toggles with
 the chain's data while you shift. The registers that drive the macros'
@@ -239,8 +240,8 @@ against a limit of 6,000, as e18c and e16 measured on releases 1.2 and
 While BIST runs, ``STATUS`` bit 2 is set. At the end ``BIST_STATUS`` shows
 done (bit 15), fail (bit 14) and one fail bit for each macro (bits 8:0),
 and ``IRQ_FLAGS`` bit 2 is set, which raises ``irq`` if its enable is
-set. A run without a fault reads ``BIST_STATUS`` as 0x8000. The fail bits
-are cleared when the next BIST starts and by ``rst_n``.
+set. A run without a fault reads ``BIST_STATUS`` as 0x8000.
+``BIST_STATUS`` is cleared when the next BIST starts and by ``rst_n``.
 
 .. list-table::
    :header-rows: 1
@@ -360,3 +361,14 @@ spare cells, all 32 spare flip-flops among them, stay untestable as
 above, and the chains keep their lengths. The test patterns of release
 2.0 do not cover the new gates: a pattern set for release 2.1 must be
 made from its final netlist.
+
+Release 2.2 puts four more spare gates into the logic (*Coswig-DSP
+floorplan*, Release 2.2 fix): ``spare_1_4_inv_0`` and ``mux2`` between
+``bist_active`` and the resampler's open-sweep register, and
+``spare_2_3_inv_0`` and ``inv_1`` between ``fill_begin`` and the buffer
+control's sequence counter. They are set up and seen through the chains
+as the gates around them are. The two buffers whose outputs that fix
+leaves open, ``fanout5656`` and ``fanout5657``, drive nothing, so their
+faults become untestable, and the 25 used spares leave 487 spare cells
+untestable. A pattern set for release 2.2 must be made from its final
+netlist.
