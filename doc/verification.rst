@@ -881,3 +881,84 @@ Not checked
 * Test mode with samples that give crossings, which the interface leaves
   undefined, and more than one SPI transfer in test mode, which needs a
   reset each.
+
+
+Release 2.2 BIST and work in flight
+-----------------------------------
+
+Release 2.2 ends the sweep in progress at a ``BIST_CMD`` write and
+numbers every accepted start in ``SWEEPS`` and byte 1 alike
+(*Coswig-DSP interface*, Requests that meet). The two tests were written
+from that behaviour without the RTL change, and were run on release
+2.1's RTL, where they fail, and on the patched RTL, where they pass. The
+change is the patch ``eco/2.2/bench.patch``, which ``make eco22-src``
+applies after release 2.1's patches in ``build/eco22/``. The bench keeps
+twelve runs, so each test is the last part of an existing run, after a
+reset.
+
+.. list-table::
+   :header-rows: 1
+
+   * - test
+     - what it checks
+     - run
+   * - BIST with a sweep open
+     - ``MIN_SWEEP`` = 1000, a sweep started and ``BIST_CMD`` written 500
+       sets later. ``STATUS`` reads 0x0004 while BIST runs and 0x0000
+       after it. After ``IRQ_FLAGS`` is cleared and one ``sweep_sync``
+       edge is given, bits 1 and 3 stay clear, ``irq`` stays low and
+       ``SWEEPS`` reads 2. The only frame that follows is number 1 with
+       nothing dropped. The test runs once without crossings and once
+       with about 0.2 crossings a set, where ``STATUS`` is read every 400
+       sets up to 6,400 sets after the stopped sweep's start and must
+       read 0x0000 each time.
+     - ``bist``
+   * - BIST around an accepted start
+     - ``MIN_SWEEP`` = 0 and quiet sweeps. The ``BIST_CMD`` transfer is
+       held before its last ``spi_sck`` edge, and ``sweep_sync`` is raised
+       so that the accepted set falls in the same ``clk`` cycle every
+       step. The last edge is released from 27 ``clk`` periods before to
+       33.3 after the sampling ``adc_clk`` edge, in 68 steps of 0.9
+       periods. After each BIST, byte 1 of the next frame must equal the
+       ``SWEEPS`` read before it, ``DROPPED`` must stay 0 and ``SWEEPS``
+       must rise by 0 or 1 over the start. The run also checks that the
+       steps reach at least 30 periods before the first step that
+       counted the start and 25 after the last that did not. Four sweeps
+       2,400 sets apart then give frames numbered on from ``SWEEPS``.
+     - ``bist_case``
+
+The bench reads no signal inside the chip. A separate build with a bind
+file, not part of the project, read the register file's ``bist_start``
+and the resampler's ``accept``: on the patched RTL the steps put
+``bist_start`` in every cycle from 31 before to 29 after the accepted
+set, and on release 2.1's RTL the frame number fell one behind
+``SWEEPS`` for ``bist_start`` 0 to 16 cycles after it. The step at which
+the start stops being counted depends on the zero-delay simulation's
+phase between the clocks, which the bench sets up exactly.
+
+Three planted faults of ``signoff/coswig_eco22.toml`` must fail the
+bench: ``tests/faults/bist_open.patch`` keeps the sweep open through
+BIST and ``tests/faults/bist_sequence.patch`` numbers only the starts
+that reach the buffer control while BIST is idle, each half of release
+2.1's behaviour, and ``tests/faults/flag_early_22.patch`` is release 2.1's
+flag fault on the patched copy. ``tests/faults/gen_bist_faults.py`` and
+``tests/faults/gen_flag_early.py --tree build/eco22`` write them. In
+``make eco22-bench-ci`` the bench passed 17 of 17 items and the faults
+3 of 3, with 25.6 s of RTL simulation for the twelve runs. These lines
+are from the faults' logs.
+
+.. code-block:: text
+
+   bist_open: ERROR at 809697.314 ns: bist_sweep quiet: STATUS while BIST runs: read 0x0005, expected 0x0004
+   bist_open: ERROR at 863085.156 ns: bist_sweep quiet: STATUS after BIST, register 0x02: read 0x0001, expected 0x0000
+   bist_open: ERROR at 871702.314 ns: bist_sweep quiet: short and drop flags after the first start after BIST, register 0x03 under mask 0x000a: read 0x0008, expected 0x0000
+   bist_sequence: ERROR at 10880587.380 ns: bist_start: step 34 at 3.64 clk periods, frame after BIST: sequence 69, expected 70
+
+The test around an accepted start does not check ``STATUS`` or the short
+flag, so that it fails on the numbering alone. The sweep that the start
+ends sets ``IRQ_FLAGS`` bit 3 when ``bist_start`` comes 5 or more cycles
+after the accepted set, since that sweep ends before BIST, and the run
+prints the flag for each step without judging it. Neither test sets BIST
+in the cycle of a sweep's own end (*Coswig-DSP design review*, B1).
+The model and the cases do not change. The ``bist`` case passes on the
+patched RTL with the frames and registers that it expected of release 2.1.

@@ -46,6 +46,15 @@ set fix_expect {
   fanout5656                                      A   out:load:Q:u_core.u_window.fill_begin
   fanout5657                                      A   out:load:Q:u_core.u_window.fill_begin
   driver:D:u_core.u_fft.u_control.sweep_open_q    B1  out:load:Q:u_core.u_window.fill_begin
+  _79605_                                         A2  out:fanout5656
+  _79605_                                         B1  out:_79604_
+}
+
+# Route the two-pin net into pin B1 of _79605_ again with the fix. Its
+# held via beside pin A2, which takes a new wire of the first enable net,
+# leaves the router no access to that pin.
+set fix_reroute {
+  out:_79604_
 }
 
 source $::env(FLOW_DIR)/eco_spares.tcl

@@ -19,7 +19,9 @@
 #
 # fix_expect lists pins with the net that each must be on before the fix,
 # in the same form, so that a table written for one netlist stops on
-# another.
+# another. fix_reroute lists nets, in the same form, that keep their pins
+# but are routed again with the fix, where a held neighbour's via would
+# block a new wire's pin access.
 
 # Find a register by its RTL name
 # Synthesis names a flop after its register with a suffix of its kind,
@@ -204,6 +206,18 @@ foreach row $rows {
   if {$net_name ne "" && ![dict exists $new_nets $net_name] && ![dict exists $touched $net_name]} {
     dict set touched $net_name "branch gains $inst_name/$pin"
   }
+}
+
+# Add the neighbours that are routed again with the fix
+if {![info exists fix_reroute]} {
+  set fix_reroute {}
+}
+foreach source $fix_reroute {
+  set name [resolve_net $source [lindex [lindex $rows 0] 0]]
+  if {[dict exists $touched $name]} {
+    utl::error FLW 86 "$source ($name) is already touched by the table"
+  }
+  dict set touched $name "reroute neighbour $source"
 }
 
 # List the touched nets with their layers in the start database

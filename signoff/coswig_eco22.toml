@@ -44,11 +44,12 @@ max = 0
 
 # The fix's nets: 2 nets of release 2.1 that gain a branch, 3 that lose a
 # pin (the old D net of the open-sweep register and the two enable nets
-# behind the opened buffers), 3 tie nets that lose loads and 2 new spare
-# output nets, plus the fill, which the command counts as one net
+# behind the opened buffers), 3 tie nets that lose loads, 2 new spare
+# output nets and the neighbour routed again for pin access, plus the
+# fill, which the command counts as one net
 [[goal]]
 figure = "nets_rerouted"
-max = 11
+max = 12
 
 # The buffer control still skips starts that reach it while BIST runs, so
 # SWEEPS counts a start that the frame numbers leave out
