@@ -465,6 +465,14 @@ left open, and the spare inverters drive the buffers' nets from
 both buffers sit on that net, and that it feeds ``sweep_open_q``, before
 it changes anything.
 
+One net whose pins do not change is routed again with the fix: the
+two-pin net into pin B1 of ``_79605_``, a load of the first enable net.
+Its held via beside pin A2 of the same cell left the router no access to
+that pin, and the first route stopped at one Metal2 spacing violation
+there. The table lists it as a neighbour (``fix_reroute``), and the
+stage holds it to the same layer check as the other nets that it routes
+again.
+
 Tree, routing and ECO
 ---------------------
 

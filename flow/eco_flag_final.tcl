@@ -20,7 +20,7 @@ set lines [split [string trim [read $handle]] \n]
 close $handle
 set frozen_layers {Metal5 Via4 TopVia1 TopMetal1 TopVia2 TopMetal2}
 set faults {}
-puts "touched nets: layers in release 2.0 and in release 2.1"
+puts "touched nets: layers in the start database and after the fix"
 foreach line $lines {
   lassign [regexp -all -inline {\S+} $line] name mode before
   set net [$block findNet $name]
