@@ -473,6 +473,16 @@ there. The table lists it as a neighbour (``fix_reroute``), and the
 stage holds it to the same layer check as the other nets that it routes
 again.
 
+.. figure:: ../runs/release-2.2-fix.png
+   :width: 100%
+
+   Release 2.2's final layout around the fix (run x22, ``make
+   picture-eco22``): the used spares of clusters 1_4 (top left, beside
+   the resampler) and 2_3 (bottom right, beside the buffer control) are
+   marked in green, the new and rerouted nets are yellow, and the nets
+   that gained a branch, ``bist_active`` and ``fill_begin``, are red with
+   their release 2.1 wires. The dark rectangle is the window macro.
+
 Tree, routing and ECO
 ---------------------
 

@@ -11,6 +11,15 @@ foreach line [split [string trim [read $handle]] \n] {
 }
 close $handle
 set spares [lsort -unique $spares]
+
+# Leave out an earlier fix's spares
+if {[file exists $build_dir/spares_used_start.txt]} {
+  set handle [open $build_dir/spares_used_start.txt]
+  foreach line [split [string trim [read $handle]] \n] {
+    set spares [lsearch -all -inline -not -exact $spares [lindex [regexp -all -inline {\S+} $line] 0]]
+  }
+  close $handle
+}
 set routed {}
 set branched {}
 set handle [open $build_dir/touched_nets.txt]
