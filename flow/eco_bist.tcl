@@ -13,9 +13,12 @@ file mkdir $reports
 #
 # Cluster 1_4, beside the resampler's open-sweep register (sweep_active):
 # its next state is held low while BIST runs. The inverter takes
-# bist_active from the branch of its buffer tree that passes nearest, so
-# its larger gate carries the new wire, and selects the old next state
-# while BIST is idle. The mux's A0 stays on its tie-low net.
+# bist_active from the nearest branch of its buffer tree that can take
+# another load, and selects the old next state while BIST is idle. The
+# mux's A0 stays on its tie-low net. That branch's new wire is over
+# 300 um, much of it on Metal4, which the net's driver joins only on
+# Metal5, so the second inverter's gate joins the first's to keep the
+# wire within the antenna ratio. Its output stays open.
 #
 # Cluster 2_3, beside the buffer control's sequence counter: the counter
 # takes every fill_begin. Its enable is the NAND of fill_begin and
@@ -25,6 +28,7 @@ file mkdir $reports
 # enable net itself keeps its wires.
 set fix_table {
   spare_1_4_inv_0  A   T:u_core.u_mbist.bist_active
+  spare_1_4_inv_1  A   T:u_core.u_mbist.bist_active
   spare_1_4_inv_0  Y   new:fix_bist_idle
   spare_1_4_mux2   A1  D:u_core.u_resampler.sweep_active
   spare_1_4_mux2   S   new:fix_bist_idle

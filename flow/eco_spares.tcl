@@ -12,7 +12,8 @@
 #   Q:register, D:register  the net on the register's Q or D pin
 #   T:register              the net on the register's Q pin, or a net that
 #                           it drives through buffers, whichever has a pin
-#                           nearest to the row's cell
+#                           nearest to the cell of the first row that names
+#                           it, among those below the fanout limit
 #   out:cell                the net on the cell's output pin
 #   new:name                a new net of the fix
 #   none:                   no net, so the pin is left open
@@ -87,6 +88,20 @@ proc find_pin {inst_name pin} {
   return $iterm
 }
 
+# The constraints' fanout limit
+set fix_max_fanout 8
+
+# Return the number of loads on a net
+proc load_count {net} {
+  set loads 0
+  foreach iterm [$net getITerms] {
+    if {![$iterm isOutputSignal]} {
+      incr loads
+    }
+  }
+  return $loads
+}
+
 # Return the nets of a register's Q and of the buffers that it drives
 proc buffer_tree {name} {
   set nets [list [register_net Q $name]]
@@ -106,12 +121,18 @@ proc buffer_tree {name} {
 }
 
 # Return the net of a tree with a pin nearest to a cell
+# A net whose driver already has as many loads as the fanout limit
+# allows cannot take another.
 proc nearest_net {nets inst} {
+  global fix_max_fanout
   set box [$inst getBBox]
   set x [expr {([$box xMin] + [$box xMax]) / 2}]
   set y [expr {([$box yMin] + [$box yMax]) / 2}]
   set best ""
   foreach net $nets {
+    if {[load_count $net] >= $fix_max_fanout} {
+      continue
+    }
     foreach iterm [$net getITerms] {
       set other [[$iterm getInst] getBBox]
       set distance [expr {abs(([$other xMin] + [$other xMax]) / 2 - $x) + abs(([$other yMin] + [$other yMax]) / 2 - $y)}]
@@ -133,9 +154,18 @@ proc resolve_net {source iterm} {
       return [[register_net $kind $name] getName]
     }
     T {
-      lassign [nearest_net [buffer_tree $name] [$iterm getInst]] net distance
+      global tree_nets
+      if {[info exists tree_nets($source)]} {
+        return $tree_nets($source)
+      }
+      set found [nearest_net [buffer_tree $name] [$iterm getInst]]
+      if {$found eq ""} {
+        utl::error FLW 87 "$source has no net below the fanout limit"
+      }
+      lassign $found net distance
       set microns [expr {$distance / double([[ord::get_db_block] getDbUnitsPerMicron])}]
       puts [format "  %s: %s, a pin %.1f um from %s" $source [$net getName] $microns [[$iterm getInst] getName]]
+      set tree_nets($source) [$net getName]
       return [$net getName]
     }
     out {
@@ -315,6 +345,9 @@ dict for {name why} $touched {
   puts [format "  %-40s now %d pins" $name [llength [$net getITerms]]]
   if {$drivers != 1} {
     utl::error FLW 85 "$name has $drivers drivers after the fix"
+  }
+  if {[load_count $net] > $fix_max_fanout} {
+    utl::error FLW 88 "$name has [load_count $net] loads after the fix, over the fanout limit of $fix_max_fanout"
   }
 }
 
