@@ -494,6 +494,19 @@ forced in a chosen cycle.
      - The bench change lands with the run list, and the planted faults
        are judged only on a bench that passes.
      - sign-off ``bench`` and ``faults`` of release 2.2
+   * - B5
+     - The branch of the ``bist_active`` tree nearest to cluster 1_4
+       already drove 8 loads, so the spare inverter made 9 against the
+       fanout limit of 8. The review counted the branch's antenna ratio
+       but not its loads, and the first sign-off of run x22 failed
+       ``electrical`` in every mode at every corner on that pin.
+     - high
+     - The tree query takes the nearest branch below the limit, 335 um
+       away, and the stage stops on any touched net over it. That
+       branch's Metal4 wire gave one gate an antenna ratio of about 222,
+       so the second spare inverter's gate joins the first's.
+     - sign-off ``electrical`` and ``antenna`` of release 2.2; the fix's
+       router antenna check
 
 Found sound by the same reading and simulation: BIST in each cycle from
 25 before to 25 after an accepted start (``SWEEPS`` and the sequence
@@ -501,9 +514,9 @@ number agree, no point reaches the buffers during BIST, and the first
 frame after BIST carries only the window-invalid flag), the end of BIST
 against a tagged set in each cycle from 6 before to 6 after, a reset
 between the sweep events, the table against the RTL change in scan
-capture and after reset, the loads of every net that the table changes,
-the new branches' antenna ratios (about 77 and 24 against 200), and the
-count of rerouted nets.
+capture and after reset, the loads of every net that the table changes
+other than the tree branch (B5), the ``fill_begin`` branch's antenna
+ratio (about 24 against 200), and the count of rerouted nets.
 
 Results on the routed layout
 ----------------------------

@@ -428,7 +428,7 @@ Release 2.2 fix
 ---------------
 
 Release 2.2 makes BIST close the sweep in progress and number every
-accepted start, and is made on release 2.1's final layout with four more
+accepted start, and is made on release 2.1's final layout with five more
 spare gates of two clusters, again on the Metal1 to Metal4 and Via1 to
 Via3 masks alone. ``flow/eco_bist.tcl`` holds its table and shares the
 steps of release 2.1's stage (``flow/eco_spares.tcl``), routing and
@@ -443,8 +443,12 @@ DEFs and netlist equal the sums of its release call.
      - output, and what it is
    * - ``spare_1_4_inv_0``
      - ``bist_active``, from the branch of its buffer tree with a pin
-       nearest to the cluster
+       nearest to the cluster among those below the fanout limit of 8
      - ``fix_bist_idle``
+   * - ``spare_1_4_inv_1``
+     - the same branch
+     - none, its gate only adds to the first inverter's against the
+       branch's antenna ratio
    * - ``spare_1_4_mux2``
      - A0 its tie-low net, A1 the old D net of the resampler's
        open-sweep register, S ``fix_bist_idle``
@@ -456,6 +460,13 @@ DEFs and netlist equal the sums of its release call.
 
 The open-sweep register is ``u_core.u_resampler.open_q`` in the RTL and
 ``sweep_active`` in the netlist, since it drives the port of that name.
+The nearest branch of the ``bist_active`` tree already drives 8 loads,
+so the stage takes the nearest one that can take another, ``net6901``,
+whose nearest pin lies 335 um from the cluster. The new wire runs on
+Metal4 for much of that length, and the net's driver joins Metal4 only
+through Metal5, so one inverter's gate would see an antenna ratio of
+about 222 against the rule's 200. The second inverter's gate halves it.
+The stage stops on any touched net that ends over the fanout limit.
 In the netlist the counter's enable is one NAND of ``fill_begin`` and
 ``bist_active`` low, whose output also feeds the next state of the buffer
 control's ``sweep_open_q``, which keeps its BIST term. The enable reaches

@@ -362,13 +362,14 @@ above, and the chains keep their lengths. The test patterns of release
 2.0 do not cover the new gates: a pattern set for release 2.1 must be
 made from its final netlist.
 
-Release 2.2 puts four more spare gates into the logic (*Coswig-DSP
+Release 2.2 puts five more spare gates into the logic (*Coswig-DSP
 floorplan*, Release 2.2 fix): ``spare_1_4_inv_0`` and ``mux2`` between
 ``bist_active`` and the resampler's open-sweep register, and
 ``spare_2_3_inv_0`` and ``inv_1`` between ``fill_begin`` and the buffer
 control's sequence counter. They are set up and seen through the chains
-as the gates around them are. The two buffers whose outputs that fix
-leaves open, ``fanout5656`` and ``fanout5657``, drive nothing, so their
-faults become untestable, and the 25 used spares leave 487 spare cells
-untestable. A pattern set for release 2.2 must be made from its final
-netlist.
+as the gates around them are. ``spare_1_4_inv_1`` shares the first
+inverter's input and drives nothing, and neither do the two buffers
+whose outputs the fix leaves open, ``fanout5656`` and ``fanout5657``, so
+their output faults are untestable. The 26 used spares leave 486 spare
+cells untestable. A pattern set for release 2.2 must be made from its
+final netlist.

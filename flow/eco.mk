@@ -62,7 +62,8 @@ eco-synth: $(ECO_BUILD)/1_synth.odb
 # The fix's metal masks must fit base masks that already exist, so the
 # fix starts only from a rebuild whose stage DEFs and netlist equal them.
 ECO_START_DIGEST := eco/release-2.0.md5
-ECO_STAGE_SCRIPTS := $(FLOW_DIR)/eco_flag.tcl $(FLOW_DIR)/eco_flag_layers.tcl $(FLOW_DIR)/eco_flag_route.py $(FLOW_DIR)/eco_flag_final.tcl \
+ECO_STAGE_SCRIPTS := $(FLOW_DIR)/eco_flag.tcl $(FLOW_DIR)/eco_spares.tcl $(FLOW_DIR)/eco_flag_layers.tcl $(FLOW_DIR)/eco_flag_route.py \
+  $(FLOW_DIR)/eco_flag_final.tcl \
   $(FLOW_DIR)/eco_flag_paths.tcl $(PROJECT)/scripts/check_spares.tcl $(COMMON)
 ECO_MODES := func bist shift capture
 ECO_PATH_RUNS := $(foreach mode,$(ECO_MODES),$(mode):slow $(mode):fast)

@@ -70,6 +70,22 @@ if {[llength $missing] > 0} {
   utl::error FLW 78 "pins of the fix not found in the timer:\n[join $missing \n]"
 }
 
+# Tell whether a pin's cell drives no net
+# A spare that only adds its gate to a net, against the net's antenna
+# ratio, has no path through it, and its net's driver is timed instead.
+proc drives_nothing {pin} {
+  set inst [[ord::get_db_block] findInst [string range $pin 0 [expr {[string last / $pin] - 1}]]]
+  if {$inst eq "NULL"} {
+    return 0
+  }
+  foreach iterm [$inst getITerms] {
+    if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL"} {
+      return 0
+    }
+  }
+  return 1
+}
+
 # Report the worst path through each pin
 set report $reports/eco_flag_paths_${mode}_$corner.txt
 set handle [open $report w]
@@ -82,7 +98,7 @@ foreach path_delay {max min} {
     set path [find_timing_paths -through $pin_object -path_delay $path_delay -group_path_count 1]
     if {[llength $path] == 0} {
       puts $handle "$path_delay $pin: no constrained path"
-      if {![string match sg13g2_tie* [get_property [get_cells -of_objects $pin_object] ref_name]]} {
+      if {![string match sg13g2_tie* [get_property [get_cells -of_objects $pin_object] ref_name]] && ![drives_nothing $pin]} {
         lappend unconstrained "$path_delay $pin"
       }
       continue
