@@ -164,15 +164,19 @@ signoff-command: $(ECO22_BUILD)/final.gds $(ECO22_BUILD)/1_synth.odb
 	signoff run $(ECO22_CONFIG) $(SIGNOFF_ARGS); echo $$? > $(ECO_STATUS)/signoff
 	@$(call stamp,sign-off command,end)
 
+# The pass marks are dated, and the nested makes hold the final GDS as
+# old, so a mark of an earlier GDS is taken out before each check.
 antenna-strict-beside: $(ECO22_BUILD)/final.gds
 	@mkdir -p $(ECO_STATUS)
 	@$(call stamp,strict antenna check,start)
+	rm -f $(ECO22_BUILD)/checks/antenna_strict.pass
 	$(NESTED) antenna-strict-eco22; echo $$? > $(ECO_STATUS)/antenna_strict
 	@$(call stamp,strict antenna check,end)
 
 gds-compare-beside: $(ECO22_BUILD)/final.gds $(BUILD)/final.gds
 	@mkdir -p $(ECO_STATUS)
 	@$(call stamp,GDS comparison,start)
+	rm -f $(ECO22_BUILD)/checks/gds_compare.pass
 	$(NESTED) gds-compare-eco22; echo $$? > $(ECO_STATUS)/gds_compare
 	@$(call stamp,GDS comparison,end)
 

@@ -55,3 +55,9 @@ rel21a,2026-12-27,"release call of release 2.1: make -j4 signoff THREADS=7 SIGNO
 rel21b,2026-12-27,"second call beside rel21a: make -j4 digest THREADS=7 in a fresh clone at 4098309 with an empty build/: every stage DEF of release 2.0 and of the fix, and both final netlists, equal to rel21a's, 15,233 s",,,,,,
 ci26,2026-12-27,"CI dry run of a fresh clone at 4098309 with an empty HOME: make test passed in 17 min",,,,,,
 rel21ar,2026-12-27,"release bars on rel21a's files (signoff run --release in a clone at 4098309 with the lock beside it): SIGNOFF FAIL on the routing tool row alone, lock 2 of 2, record 20 of 20, DRC 3 of 3, LVS 25 of 25, 2,044 s",+0.098 (func slow),0,+0.043 (fast),0,0 (DRC clean; LVS clean),805568 um2 cells (53.86%)
+t22,2026-12-28,"trials of the release 2.2 netlist change on copies of release 2.0's placed database with release 2.1's table: equiv against the patched RTL's synthesis undecided on four peak-unit bit-34 registers with the counter written as an enable (and with three other writings), 6 of 6 with the counter written as an add",,,,,,
+tr22,2026-12-28,"trial of the whole release 2.2 fix on release 2.0's routed database (9_route) with release 2.1's table: router stopped at 1 Metal2 spacing violation at pin A2 of _79605_, 0 after routing its neighbour _35270_ again; every path through the fix positive",,,,,,
+ci27,2026-12-28,"CI dry run of a fresh clone at 4327278 with an empty HOME: make test passed in 1,541 s beside two layout builds",,,,,,
+x22,2026-12-28,"make -j4 signoff THREADS=7 SIGNOFF_ARGS=--record in the working build from an empty build/: release 2.0's stages in 13,741 s with DEFs equal to eco/release-2.0.md5 on an Intel host with AVX-512, release 2.1's fix equal to eco/2.2/release-2.1.md5, release 2.2's fix routed with 0 violations; sign-off stopped after electrical failed on fanout6897/X, 9 loads against 8, in every mode at every corner",,,,,,
+x22b,2026-12-28,"x22 after the fanout fix (net6901, two spare inverter gates against a Metal4 antenna ratio of 221.8): stopped in the fix's path report on spare_1_4_inv_1/A, which drives no net",,,,,,
+rel22a,2026-12-28,"make -j4 signoff THREADS=7 in a fresh clone at 4327278 with an empty build/, fast-forwarded twice to 9d38b28 during release 2.0's routing: release 2.0's stages in 14,919 s with every stage DEF and the netlist equal to eco/release-2.0.md5, release 2.1's fix equal to eco/2.2/release-2.1.md5; stopped at the start of its release 2.2 fix, whose table predates the fanout fix",,,,,,
