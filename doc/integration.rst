@@ -7,30 +7,28 @@ from one 115 MHz clock pad, takes ADC data on a forwarded 50 MHz clock,
 is set up over SPI and sends one 16-byte result frame per sweep with a
 forwarded result clock. These notes give what you need to put the chip on
 a board or into a system, in the order in which you bring it up. They
-describe release 2.1, a fix on release 2.0's metal masks that runs x21b
-and rel21a (its release call) built with the same DEFs, and give the earlier releases where they differ. Releases 1.1 to
-2.1 have the same pins, pads, board timing and test structure. Release
-1.1 differs from 1.2 only in frame byte 15 and in ``ID`` (see the Check
-byte section of the *Coswig-DSP interface*), release 2.0 has release
-1.2's function on a new layout with spare cells, and release 2.1 differs
-from 2.0 only in the frame-sent flag and in ``ID``. Release 2.2 is a fix
-of release 2.1 on its layout with spare cells. It keeps ``ID`` 0xC05C and
-differs from release 2.1 only in what a ``BIST_CMD`` write does to
-sweeps, as the *Coswig-DSP interface* gives, and no figure in these notes
-is of its layout. The pad order is
+describe release 2.2, a fix on release 2.1's metal masks made and signed
+off in run x22c, and give the earlier releases where they differ.
+Releases 1.1 to 2.2 have the same pins, pads, board timing and test
+structure. Release 1.1 differs from 1.2 only in frame byte 15 and in
+``ID`` (see the Check byte section of the *Coswig-DSP interface*),
+release 2.0 has release 1.2's function on a new layout with spare cells,
+release 2.1 differs from 2.0 only in the frame-sent flag and in ``ID``,
+and release 2.2 differs from 2.1 only in what a ``BIST_CMD`` write does
+to sweeps, as the *Coswig-DSP interface* gives, with the same ``ID``. The pad order is
 in the *Coswig-DSP pinout*, the ports, registers and board budgets are in
 the *Coswig-DSP interface*, and test is described in the *Coswig-DSP test
 description*.
 
 The figures below name the run that made them, most of them release
-2.0's run e20a. The sign-offs of release 2.1 (runs x21b and rel21a) gave the same
-figures to the digits quoted: a static drop of 0.77% (9.26 mV) on
-``VDD`` and 0.49% (5.92 mV) on ``VSS``, 58.43 mW, and the ``adc_clk``
-port registers within 0.175 ns of their mean arrival at the slow corner.
-Its setup slack is +0.098 ns at the slow corner (+0.103 ns on release
-2.0) and its hold slack +0.043 ns at the fast corner (+0.042 ns). At the
-macro pins that hold figure rests on the macros' fast view at -55 C (see
-Supplies).
+2.0's run e20a. The sign-offs of release 2.1 (runs x21b and rel21a) and
+of release 2.2 (run x22c) gave the same figures to the digits quoted: a
+static drop of 0.77% (9.26 mV) on ``VDD`` and 0.49% (5.92 mV) on
+``VSS``, 58.43 mW, and the ``adc_clk`` port registers within 0.175 ns of
+their mean arrival at the slow corner. Their setup slack is +0.098 ns at
+the slow corner (+0.103 ns on release 2.0) and their hold slack
++0.043 ns at the fast corner (+0.042 ns). At the macro pins that hold
+figure rests on the macros' fast view at -55 C (see Supplies).
 
 Supplies
 --------
@@ -318,10 +316,11 @@ delays, so glitch power is left out.
 Hand-off views
 --------------
 
-``make views-eco`` writes the views of release 2.1's layout into
-``build/views_eco/``, and ``make signoff`` does so after its sign-off.
-Runs x21b and rel21a wrote the files below, the same 25 files as run e20a wrote for
-release 2.0 with ``make views`` into ``build/views/``.
+``make views-eco22`` writes the views of release 2.2's layout into
+``build/views_eco22/``, and ``make signoff`` does so after its sign-off.
+Run x22c wrote the files below, the same 25 files as runs x21b and
+rel21a wrote for release 2.1 with ``make views-eco`` and run e20a for
+release 2.0 with ``make views``.
 
 .. list-table::
    :header-rows: 1
@@ -383,12 +382,13 @@ on the netlist and SPEF.
 What is not signed off
 ----------------------
 
-The sign-off of release 2.1 in its release call (run rel21a, signoff
-1.6d) ended SIGNOFF OPEN, as that of release 2.0 (run e20a) had. It
+The sign-off of release 2.2 (run x22c, signoff 1.6d) ended SIGNOFF
+OPEN, as those of releases 2.0 and 2.1 (runs e20a and rel21a) had. It
 passed every check in all four modes at the three corners, DRC, LVS and
-the frozen comparison with release 2.0 included. Only the item below
-stays open, as it did for releases 1.1 to 2.0, so no release is signed
-off in full.
+the frozen comparison with release 2.1 included. Only the item below
+stays open, as it did for releases 1.1 to 2.1, so no release is signed
+off in full. Release 2.2 has had no release call from a fresh clone that
+ran to its end.
 
 .. list-table::
    :header-rows: 1
@@ -405,12 +405,12 @@ off in full.
 For ``top_layer`` the project's own layer check (``make signal-layers``)
 stands in. It requires every signal and clock net on Metal1 to Metal5,
 except the links from the I/O cells to the bond pads, and passed on
-release 2.0's layout of e20a and release 2.1's of x21b with 53 such
-links. The kit's antenna deck, made stricter so that a diode protects a
+release 2.0's layout of e20a, release 2.1's of x21b and release 2.2's
+of x22c with 53 such links. The kit's antenna deck, made stricter so that a diode protects a
 gate only from the layer on which it is joined, finds no gate over the
-ratio of 200 in e20a's or x21b's GDS (``make antenna-strict``). The ``VDD`` and ``VSS`` wires and vias are
+ratio of 200 in e20a's, x21b's or x22c's GDS (``make antenna-strict``). The ``VDD`` and ``VSS`` wires and vias are
 within the technology LEF's current limits, the worst at 42.1% of its
-limit (``make em``) in e20a and x21b alike. The power and drop figures
+limit (``make em``) in e20a, x21b and x22c alike. The power and drop figures
 are estimates. No ATPG pattern set exists, and the spare cells that
-release 2.1 does not use stay untestable, as the *Coswig-DSP test
+releases 2.1 and 2.2 do not use stay untestable, as the *Coswig-DSP test
 description* explains.

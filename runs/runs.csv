@@ -61,3 +61,4 @@ ci27,2026-12-28,"CI dry run of a fresh clone at 4327278 with an empty HOME: make
 x22,2026-12-28,"make -j4 signoff THREADS=7 SIGNOFF_ARGS=--record in the working build from an empty build/: release 2.0's stages in 13,741 s with DEFs equal to eco/release-2.0.md5 on an Intel host with AVX-512, release 2.1's fix equal to eco/2.2/release-2.1.md5, release 2.2's fix routed with 0 violations; sign-off stopped after electrical failed on fanout6897/X, 9 loads against 8, in every mode at every corner",,,,,,
 x22b,2026-12-28,"x22 after the fanout fix (net6901, two spare inverter gates against a Metal4 antenna ratio of 221.8): stopped in the fix's path report on spare_1_4_inv_1/A, which drives no net",,,,,,
 rel22a,2026-12-28,"make -j4 signoff THREADS=7 in a fresh clone at 4327278 with an empty build/, fast-forwarded twice to 9d38b28 during release 2.0's routing: release 2.0's stages in 14,919 s with every stage DEF and the netlist equal to eco/release-2.0.md5, release 2.1's fix equal to eco/2.2/release-2.1.md5; stopped at the start of its release 2.2 fix, whose table predates the fanout fix",,,,,,
+x22c,2026-12-28,"x22 after the path report's fix: release 2.1's fix again equal to eco/2.2/release-2.1.md5, release 2.2's fix in 4 min 28 s (equiv 6 of 6 before routing, 0 routing violations, 0 antenna faults), SIGNOFF OPEN coswig_eco22 on the routing tool row alone (30 passed), GDS comparison with release 2.0 PASS (run by hand on x22c's GDS), every own check passes, 25 views, 5,080 s",+0.098 (func slow),0,+0.043 (fast),0,0 (DRC clean; LVS clean),805568 um2 cells (53.86%)

@@ -35,3 +35,21 @@ coswig_eco,setup_slack_ns,0.098471
 coswig_eco,synth_cells,50637
 coswig_eco,timed_endpoints,58940
 coswig_eco,wire_length_um,2.85265e+06
+coswig_eco22,bench_bist_cycles,5136
+coswig_eco22,bench_dropped_sweeps,0
+coswig_eco22,bench_fft_cycles,5205
+coswig_eco22,bench_latency_cycles,6095
+coswig_eco22,bench_latency_spread_cycles,1
+coswig_eco22,cell_area_um2,805568
+coswig_eco22,core_area_um2,2.76365e+06
+coswig_eco22,die_area_um2,6.02194e+06
+coswig_eco22,excepted_endpoints,6280
+coswig_eco22,exceptions,17
+coswig_eco22,hold_slack_ns,0.042772
+coswig_eco22,max_delays_ns,8
+coswig_eco22,period_ns,8.695
+coswig_eco22,power_mw,58.4318
+coswig_eco22,setup_slack_ns,0.098471
+coswig_eco22,synth_cells,50534
+coswig_eco22,timed_endpoints,58940
+coswig_eco22,wire_length_um,2.85379e+06
