@@ -528,15 +528,16 @@ Requests that meet
   is counted neither as dropped nor as short, so ``DROPPED``,
   ``IRQ_FLAGS`` bits 1 and 3 and byte 3 leave it out. The sweep in
   progress is the one still open after the first ``clk`` cycle in which
-  ``STATUS`` bit 2 reads 1. A sweep that ends in that cycle or earlier
-  ends as usual and sets bit 3 if it is short, even when the bit is set
-  during BIST, and BIST then drops it without a frame and without
-  counting it as dropped. Sweeps dropped
-  before BIST are counted as usual: byte 3 of the first frame after BIST
-  counts those dropped since the last frame was formed,
-  and that frame carries the previous-sweep-lost flag if the last sweep to
-  end before BIST was dropped. A frame that BIST cuts takes its own count
-  with it, and you then see those drops only in ``DROPPED``.
+  ``STATUS`` bit 2 reads 1. A sweep that ends in that cycle or in the 10
+  cycles before it ends as usual and sets bit 3 if it is short, even when
+  the bit is set during BIST. BIST then drops it without a frame, does
+  not count it as dropped and leaves it out of the previous-sweep-lost
+  flag. A sweep that ends earlier is accepted or dropped as usual, and
+  each drop is counted: byte 3 of the first frame after BIST counts the
+  sweeps dropped since the last frame was formed, and that frame carries
+  the previous-sweep-lost flag if the last of these earlier sweeps was
+  dropped. A frame that BIST cuts takes its own count with it, and you
+  then see those drops only in ``DROPPED``.
 * A ``BIST_CMD`` write while BIST runs is ignored, except one in the
   cycle in which BIST ends, which starts BIST again.
 * A ``sweep_sync`` edge that reaches the core as a ``BIST_CMD`` write is

@@ -5,7 +5,7 @@ Release 2.2 closes the sweep in progress at a ``BIST_CMD`` write, so
 that ``STATUS`` bit 0 clears then and no short-sweep flag follows, and
 numbers every accepted start in ``SWEEPS`` and in byte 1 alike, in
 whatever cycle BIST arrives. ``ID`` stays 0xC05C. It is made on release
-2.1's final layout with four more spare gates and changes only the
+2.1's final layout with five more spare gates and changes only the
 Metal1 to Metal4 and Via1 to Via3 masks. The RTL and bench changes are
 the patches in ``eco/2.2/``, applied after release 2.1's. The table,
 spares and routing are in the *Coswig-DSP floorplan* (Release 2.2 fix),

@@ -15,7 +15,7 @@ clusters of spare cells and a 73-pad ring.
 **Status: SIGNOFF OPEN, not signed off in full.** Release 2.2 makes a
 `BIST_CMD` write close the sweep in progress and number every accepted
 start alike in `SWEEPS` and in the frame. It is made on release 2.1's
-layout with four more spare gates, so it changes only the Metal1 to
+layout with five more spare gates, so it changes only the Metal1 to
 Metal4 and Via1 to Via3 masks of release 2.0's base. Run x22, one
 `make -j4 signoff` from an empty `build/`, built release 2.0's stages,
 whose DEFs equal the committed sums of release 2.0's release call e20c,
